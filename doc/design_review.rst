@@ -1,0 +1,166 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ----------------------------------------------------------------------------
+
+===============================
+Mirpur-LDEC Design Review Table
+===============================
+
+1 Scope
+=======
+
+The architecture was reviewed before design work by working concrete cases
+through it in normal operation, at limits and mode changes, and against its
+budgets. Every fault below was shown with a failing case, and the plan was
+changed as stated. The last column names the test or run that covers the fix.
+Test names are bench runs (``+test=NAME``) of ``tb/ldec_engine_tb.sv`` (engine)
+and ``tb/ldec_top_tb.sv`` (top), model tests in ``model/test_model.py``, and
+flow runs recorded in ``runs/``.
+
+2 Faults
+========
+
+The faults are listed in the order they were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Weight-2 circulant with L = -55, R0 = +30, R'0 = +30, R1 = -21,
+       R'1 = +24. The combined update gives -55 + 0 + 45 = -10 (bit 1), but a
+       Q0 of -85 stored saturated to -63 gave +12 (bit 0).
+     - high
+     - The V2C memory keeps the APP word as scan 1 read it, in column order.
+       Scan 2 sends D0 and D1 through the inverse permuters and writes
+       sat(L + D0 + D1), with one saturation at the end.
+     - Model test ``test_dr1_combined_update``; engine runs on the
+       ``saturate`` set, bit-exact against the model.
+   * - DR-2
+     - Q0 + R'0 spans -110 to +110 and fills the 8-bit lane, so the old hard
+       decision needed a ninth lane bit or a 7-bit saturation that gave 23
+       where the update gives 50.
+     - medium
+     - The old hard decision is the sign of the L held in the V2C word, which
+       is already in column order.
+     - Engine runs on rows that stop early, with the iteration count taken
+       from the latency window and compared with the model.
+   * - DR-3
+     - At cfg_max_iter = 8 a row whose last wrong bit flips in iteration 8 is
+       a codeword but left with pass low. With early stop disabled no row
+       could pass, and at cfg_max_iter = 1 a corrected row failed.
+     - medium
+     - Pass comes from the syndrome of the final hard decisions, formed by one
+       read pass over the unload slot with four 32-bit rotators and 256 row
+       parities.
+     - Engine and top runs on the ``one_iter`` set (max_iter 1, early stop
+       off, every row passes); ``full8`` runs with early stop off.
+   * - DR-4
+     - The collector takes beat 0 in cycle t; the engine sees ready in t+1 and
+       offers beat 0 again, or advances on a stale ready and loses a beat
+       when out_ready drops. Rows arrive with 65 or 63 beats.
+     - medium
+     - ul_ready has a fixed one-cycle latency, the engine sends only after a
+       ready seen in the previous cycle, and the collector keeps a skid buffer
+       as deep as the round trip.
+     - Top run with out_ready toggled at random; engine run with ul_ready
+       toggled at random, both counting beats and checking data.
+   * - DR-5
+     - The first row after reset read three never-written minima words, so
+       every Q was unknown, and later rows subtracted the previous row's
+       messages where the algorithm starts R at zero.
+     - medium
+     - In iteration 0 every R_old is zero, and the minima and old signs are
+       not read.
+     - First row after reset and back-to-back rows compared with the model;
+       the four-state simulation after reset.
+   * - DR-6
+     - rst_n pulses after beat 30 of a row. The source resumes with beat 31,
+       the ingress counts 64 beats from there, and every later row is shifted
+       and fails, on retry too.
+     - high
+     - in_first marks beat 0. After a core reset, and after a row cut short by
+       an early in_first, beats are dropped until the next in_first, and the
+       cut row is counted.
+     - Top run with a core reset in mid-row and the source resuming mid-row;
+       top run with an early in_first counted in ROWS_CUT.
+   * - DR-7
+     - hresetn rises after hclk edge E0 and the master issues a NONSEQ write
+       at E1. A two-stage reset synchroniser still held the slave in reset,
+       hreadyout was 1, and the write completed without effect.
+     - high
+     - hresetn is released synchronously by the AHB rules and serves directly
+       as the synchronous reset of the hclk domain.
+     - Top run with a write and read-back in the first cycle after hresetn
+       rises.
+   * - DR-8
+     - cfg_max_iter = 3 is written, then rst_n alone resets the core shadow
+       to its default while hrdata still reads 3. In the final revision an
+       AHB reset cleared the hclk copy of the flagged-byte count while the
+       core kept it.
+     - medium
+     - After its reset the core requests the configuration again and holds
+       in_ready low until it has arrived. Counters live in the core domain and
+       are cleared by a core reset or by a clear carried across.
+     - Top runs of each reset alone in mid-traffic, checking the iteration
+       limit in force and the counters read afterwards.
+   * - DR-9
+     - At 27,000 cells an engine gave 228,000 cells for 8 engines and 201,000
+       for 7, so the rule picked 7 engines, leaving an empty place in the rows
+       and four constant scan outputs. It also compared a synthesis count with
+       a target given as placed.
+     - medium
+     - The count is of placed standard cells with the SRAM hold buffers, the
+       floorplans for 6 and 7 engines are stated, and the top has
+       4 x ENGINES + 4 scan chains.
+     - Trial placement cell count and the ENGINES decision in ``runs/``.
+   * - DR-10
+     - At y = 106 um in a 100 x 190 um engine about 2,430 nets cross about
+       2,035 usable M3 and M5 tracks (120%). At 48% utilization the outline
+       shrank to 90 um wide, beyond the 2:1 aspect limit.
+     - high
+     - Every cut through the lane area stays below 85% of the usable tracks.
+       The engine is lower and wider (about 150 x 120 um), with two APP SRAMs
+       stacked on each of the west and east edges, and candidates are compared
+       at global route.
+     - Cut count and global-route overflow of the engine candidates in
+       ``runs/``.
+   * - DR-11
+     - SRAMs alone give 1.58 W/mm2 in an engine and about 2.2 W/mm2 with
+       logic. The top read about 2.2% of drop against a 2% share while the
+       engine used about 0.2% of its 1%.
+     - medium
+     - The 3% static drop is shared as 0.5% in the engine and 2.5% at the
+       top, with each bump given to sign-off as its pad area on the straps.
+     - The ``ir`` check of the sign-off run at both levels.
+
+   * - DR-12
+     - Found by the reference model after the plan was fixed. A noiseless
+       codeword at full scale, early stop disabled: after iteration 0 every
+       APP is 63 and every R is 47. In iteration 1, Q = 16, R' = 12, and a
+       weight-2 column adds two deltas of -35, so 63 - 70 = -7 flips a correct
+       bit. The row passed after one iteration and failed after two.
+     - high
+     - Q saturates at 6 bits (-31 to 31), as the reference document's 6-bit R
+       value implies. R is then at most 23, a saturated APP gives Q = 31 and
+       R' = 23, and the state is stable. The minima shrink to 5 bits and the
+       deltas to -46 to 46.
+     - Model test ``test_dr12_saturated_codeword_holds_without_stop``; engine
+       and top runs on the ``full8`` set (early stop off, all 24 rows pass) and
+       the ``saturate`` set.
+
+3 Found Sound
+=============
+
+The layer pipeline and its 54 cycles, the use of every memory port in every
+cycle, the sign file packing, the minima window, the cycle budget (3,472 cycles
+a row and 4.13 Gb/s for 8 engines), slots and credits with out_ready held low,
+the stop rule (it never passes a non-codeword), stage timing at SS with the
+derated SRAM, the die size, the pins per edge and the spine's track demand were
+worked through without a failing case.

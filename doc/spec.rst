@@ -1,0 +1,488 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst
+.. Mirpur-LDEC specification and implementation plan
+.. ----------------------------------------------------------------------------
+
+===========================
+Mirpur-LDEC Specification
+===========================
+
+1 Design
+========
+
+Mirpur-LDEC is the iterative row decoder of an enterprise tape drive
+controller. It decodes 2,048-bit rows of a rate-7/8 quasi-cyclic LDPC code by
+layered scaled min-sum, as in "VLSI Architecture for Layered Decoding of
+QC-LDPC Codes With High Circulant Weight", Section II, and is closed at
+1.0 GHz in ASAP7.
+
+The top level ``ldec_top`` holds the shared logic (ingress, dispatcher,
+collector, AHB-Lite registers and clock-domain crossings) and ``ENGINES`` copies
+of the hardened partition ``ldec_engine``. ``ENGINES`` is a parameter of the top
+from 6 to 8, with 8 planned. Each engine decodes one row while it loads the
+next and unloads the last. The sign-off levels are ``ldec_engine`` and
+``ldec_top``. The ports, protocols and registers are given in the interface
+datasheet.
+
+The design is planned at about 212,000 placed standard cells and 64 SRAM
+macros: about 25,000 cells per engine and 12,000 in the shared logic. The count
+is of placed standard cells without taps and fill, with the hold buffers that
+the SRAM inputs need. ``ENGINES`` is set after the trial placement so that the
+total comes nearest 212,000.
+
+The final revision adds weak-bit erasure flags (Section 12). Both revisions
+ship, with the same outlines, pins and SRAM shapes.
+
+2 Code
+======
+
+2.1 Base Matrix
+---------------
+
+The parity-check matrix H has 8 layers of 64 block columns of 32 x 32
+circulants. Each layer holds 24 nonzero circulants, 16 of weight 1 and 8 of
+weight 2, and each block column holds 3 nonzero circulants in 3 layers, exactly
+one of weight 2. Each check row therefore has 32 edges and each bit has 4.
+
+A circulant with shift s in block column c connects check row r of its layer
+to bit 32 c + ((r + s) mod 32). A weight-2 circulant has two shifts s0 < s1,
+and s1 - s0 is never 16. The shifts are found by a seeded search
+(``model/gen_code.py``) under the rule that any two check rows share at most
+one bit, so the Tanner graph has no 4-cycle. The script writes the table as the
+generated package ``rtl/ldec_code_pkg.sv`` and as ``model/ldec_code.json``.
+
+Because every block column has even weight, the rows of H sum to zero and its
+rank is at most 255. The measured rank is given in Section 2.3. A row carries
+1,792 user bits, and the remaining positions are parity or fixed zero.
+
+2.2 Processing Order
+--------------------
+
+Within a layer the engine processes the circulants in slot order. Slots 0 to 7
+are the weight-2 circulants in increasing column order, and slots 8 to 23 the
+weight-1 circulants in increasing column order. The edges of a check row are
+numbered 0 to 31 by slot. Slot k < 8 owns edges 2k (shift s0) and 2k+1
+(shift s1), and slot k >= 8 owns edge k + 8.
+
+2.3 Measured Properties
+-----------------------
+
+The properties of the generated code are listed below, as printed by
+``model/gen_code.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Property
+     - Value
+   * - Seed
+     - see ``model/gen_code.py``
+   * - Rank of H over GF(2)
+     - printed by the script, at most 255
+   * - User bits per row
+     - 1,792
+
+3 Number Formats
+================
+
+The number formats follow the reference document's case study (Section IV: a
+7-bit LLR and a 6-bit R value), with the APP held in an 8-bit lane. The Q
+message is held to 6 bits so that a check message never exceeds the APP range
+by more than the update can restore (Section 3.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Channel LLR
+     - 6-bit two's complement
+   * - APP LLR L
+     - 7-bit saturating (-63 to 63) in an 8-bit lane whose bit 7 is the weak
+       flag
+   * - Q message
+     - 6-bit saturating (-31 to 31), feeding the minima only
+   * - Check state
+     - min0 and min1 (5 bits each), idx (5-bit edge index of min0), sgn (XOR
+       of the row's Q signs)
+   * - R message
+     - floor(3 m / 4) of the selected minimum m (0 to 23), with the sign
+       sgn XOR the edge's own Q sign
+   * - Delta D = R' - R
+     - 7-bit, -46 to 46, never saturated
+
+3.1 Message Width
+-----------------
+
+With 7-bit Q messages, R reached 47 while a confident APP sat at 63. In the
+next iteration Q fell to 63 - 47 = 16, R' to 12, and a weight-2 column took two
+deltas of -35, so 63 - 70 = -7 flipped a correct bit. A noiseless codeword at
+full scale passed after one iteration and failed after two with early stop
+disabled. With Q saturated at 31, R is at most 23, a saturated APP always gives
+Q = 31 and R' = 23, and the saturated state is stable. The model test
+``test_dr12_saturated_codeword_holds_without_stop`` holds this case.
+
+3.2 Loading and Decisions
+-------------------------
+
+A masked lane of a retry row loads at +63 or -63 with the sign of its channel
+LLR, and every other lane loads its LLR sign-extended. Saturation is
+sat(x) = min(63, max(-63, x)). The hard decision is 1 when L < 0.
+
+4 Decoding Algorithm
+====================
+
+4.1 Layer Update
+----------------
+
+A layer is processed in two scans of its 24 circulants, one circulant per
+cycle. Scan 1 reads the APP word of the circulant's block column, rotates it by
+both shifts, and forms Q = sat31(L - R_old) for each edge in each of the 32
+check rows. Each check row keeps a running state T, starting at min0 = min1 = 31,
+idx = 0 and sgn = 0. An edge with magnitude m = |Q| replaces min0 (moving the
+old min0 to min1 and setting idx) when m < min0, or replaces min1 when
+min0 <= m < min1. The two edges of a weight-2 slot are taken in edge order
+within one cycle. The sign of Q is stored for each edge.
+
+Because the APP memories are single-port and scan 2 writes them, scan 1 also
+copies each APP word as read into the V2C memory. With the stored check states
+and signs this copy is the layer's variable-to-check state, since Q = L - R.
+Scan 2 regenerates R_old and R' for both edges, sends D0 = R'0 - R0 and
+D1 = R'1 - R1 through the two inverse permuters, and writes
+L_new = sat(L + D0 + D1) back to the APP word. This is the combined update of
+the reference document, Section II-A, equation (1), with one saturation at the
+end. D1 is zero for a weight-1 circulant. The final T of the layer becomes its
+stored check state.
+
+In iteration 0 every R_old is zero, and the stored check states and old signs
+are not read. A row therefore never depends on the previous row's messages.
+
+4.2 Stop Rule and Pass
+----------------------
+
+In scan 1 each check row forms the parity of the hard decisions that it reads.
+In scan 2 the write-back compares each new hard decision with the sign of the L
+it came from. An iteration in which every layer's parities are zero and no hard
+decision changed stops the row when early stop is enabled. Otherwise the row
+runs ``max_iter`` iterations, at most 8. Since the hard decisions did not change
+during that iteration, every check was evaluated on the same word, so the rule
+never stops on a non-codeword.
+
+Pass is decided separately from the syndrome of the final hard decisions. The
+unload unit reads the finished slot once before the row is offered, rotates each
+word by its block column's shifts and XORs it into 256 row parities. A row that
+converges in its last iteration therefore passes.
+
+4.3 Reference Model
+-------------------
+
+``model/ldec_model.py`` is the bit-exact reference of this section. The vector
+sets in ``tests/cases/`` are written by ``model/gen_vectors.py`` from random
+codewords through AWGN, and the testbenches compare the RTL with them.
+
+5 Engine
+========
+
+5.1 Units
+---------
+
+The engine contains the units listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - ``ldec_eng_ctrl``
+     - Slot roles, sequencer (iteration, layer, scan, slot), base-matrix ROM,
+       stop decision, memory addresses
+   * - ``ldec_permuter`` (2)
+     - 32-lane 8-bit rotator, forward in scan 1 and inverse in scan 2
+   * - ``ldec_cnu_slice`` (32)
+     - R regeneration, Q, running minima, signs, R' and deltas, row parity
+   * - ``ldec_writeback``
+     - APP sum and saturation, hard-decision change, weak flag (final revision)
+   * - ``ldec_load``
+     - Load slot writes from the ``ld_`` port
+   * - ``ldec_unload``
+     - Final syndrome pass, then unload slot reads to the ``ul_`` port
+
+5.2 Memories
+------------
+
+The memories are listed below. Each macro sits behind a wrapper
+(``ldec_sram_1p64x256``, ``ldec_sram_2p128x64``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Instance
+     - Macro
+     - Content and access
+   * - ``u_app0`` to ``u_app3``
+     - fakeram7_64x256
+     - One row each, a word per block column. The roles load, decode, unload
+       and spare rotate among them.
+   * - ``u_v2c``
+     - fakeram7_64x256
+     - APP words of the current layer as scan 1 read them, written in scan 1
+       and read in scan 2
+   * - ``u_minima``
+     - fakeram7_64x256
+     - Stored check states of every layer (16 bits per check row), written
+       after the layer and read before it in the next iteration
+   * - ``u_sign0``, ``u_sign1``
+     - fakeregfile_128x64
+     - One iteration's 8,192 edge signs each, alternating by iteration parity.
+       Edge e of check row r of layer l is bit 32 (e mod 2) + r of word
+       16 l + e / 2.
+
+5.3 Layer Pipeline
+------------------
+
+The pipeline below sets the cycle budget. Cycle numbers count from a layer's
+first APP address. Scan 1 handles slot k in cycle k and scan 2 handles slot k
+in cycle 26 + k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Stage
+     - Scan 1
+     - Scan 2
+   * - 0
+     - APP address
+     - Sign addresses
+   * - 1
+     - APP data, slot multiplexer, register
+     - R_old, R', D0 and D1, register
+   * - 2
+     - Rotate, V2C write, register
+     - Inverse rotate, V2C address, register
+   * - 3
+     - Q, minima update, sign writes
+     - V2C data plus both deltas, saturate, register
+   * - 4
+     -
+     - APP write
+
+Scan 2 starts 2 cycles after scan 1 ends, since R' needs the final T. V2C
+writes fall in cycles 2 to 25 and its reads in cycles 28 to 51, so the
+single-port V2C never sees both. The last APP write falls in cycle 53 and the
+next layer reads in cycle 54.
+
+5.4 Cycle Budget
+----------------
+
+The budget is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Cycles
+     - Limit
+   * - Layer (24 + 2 + 24 + 4)
+     - 54
+     - 56 (8 of turnaround)
+   * - Iteration (8 layers)
+     - 432
+     - 448
+   * - Row at 8 iterations, with at most 16 between rows
+     - 3,472
+     - 3,600
+
+An engine thus returns 1,792 user bits every 3,472 ns at 8 iterations, which is
+0.516 Gb/s. Eight engines give 4.13 Gb/s, seven 3.61 Gb/s and six 3.10 Gb/s,
+against the drive's 2.8 Gb/s.
+
+5.5 Slots and Credits
+---------------------
+
+Each engine has four APP slots whose roles rotate: one loads, one decodes, one
+is checked and unloaded, and one is spare, so a loaded row can wait while the
+previous row decodes. The dispatcher keeps one credit per free slot. A finished
+slot first receives the 64-cycle syndrome pass and is then offered to the
+collector.
+
+6 Top
+=====
+
+The ingress takes 64 beats per row and applies the retry mask. The dispatcher
+sends a whole row to the next engine in round-robin order that holds a credit.
+The load bus is a 224-bit word with tag and first flag, plus a valid for each
+engine, registered along the spine, and needs no ready. The collector grants
+one engine with a finished row at a time, round robin, and turns its 32-bit
+unload beats into 64-bit output beats. Since the engine registers
+``ul_ready``, the collector keeps a skid buffer as deep as the round trip.
+The AHB-Lite slave holds the configuration and status registers in the ``hclk``
+domain.
+
+7 Clocks, Resets and Modes
+==========================
+
+The clocks and modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Name
+     - Kind
+     - Value
+   * - ``clk``
+     - Core clock port
+     - 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``hclk``
+     - Fabric clock port, asynchronous to ``clk``
+     - 400 MHz in ``func``, 100 MHz in ``shift``
+   * - ``func``
+     - Mode
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - Mode
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchroniser in the ``clk`` domain. ``hresetn`` is released synchronously to
+``hclk`` by the AHB rules, so it serves directly as the synchronous reset of the
+``hclk`` domain. The core reset reaches each engine as a registered synchronous
+``rst_n``, and the engines use synchronous resets only, since no ASAP7 scan flop
+has an asynchronous reset. The effect of each reset alone is given in the
+interface datasheet, Section 6.
+
+Configuration crosses from ``hclk`` to ``clk`` by a request and acknowledge
+handshake that loads a core shadow register, and the status counters return by
+the same kind of handshake. Every crossing path is bounded to 1.0 ns. In
+``shift`` mode the reset synchroniser and the clock gates are bypassed by
+``scan_mode`` and ``scan_en``.
+
+8 Scan
+======
+
+Every flip-flop except those of the synchronisers is a scan flop. Each engine
+has 4 chains and the shared logic has 4, and all 4 ENGINES + 4 chains reach top
+ports. The chains are stitched by location after placement, and no chain ends
+on a synchroniser's first stage. ASAP7 scan flops have only an inverted output,
+so a chain inverts at every flop. Shift runs at 100 MHz with half the period as
+port budget.
+
+9 Floorplan
+===========
+
+9.1 Engine
+----------
+
+The engine floorplan is judged by a cut count before it is placed. Along every
+horizontal and vertical cut through the lane logic, the nets that must cross
+(butterfly stages, SRAM buses, load and unload paths) stay below 85% of the
+usable tracks on M2 to M6, with straps and the router's layer adjustments taken
+off. A tall engine with all four APP SRAMs stacked on one edge fails this at
+mid-height, so the engine is lower and wider.
+
+The first candidate is about 150 um wide and 120 um tall. Two APP SRAMs are
+stacked on each of the west and east edges with their pins facing the centre,
+the other four macros go where the cut count is lowest, and the 32 lanes lie in
+the centre. All ports lie on the north edge, which faces the top's spine. The
+candidates are compared at global route, and the chosen one is recorded in
+``runs/`` with its cut count and overflow. The outline is fixed at RTL freeze
+so that the final revision's estimated standard-cell area fills 48% of the core
+less the macros, with an aspect of at most 2:1.
+
+9.2 Top
+-------
+
+The engines are placed in two rows of four. The upper row is mirrored about the
+x axis, so that every engine's port edge faces a central spine about 24 um tall
+that holds the shared logic. The dispatcher lies at the spine's west end beside
+the ingress pins, the collector at its east end beside the output pins, and the
+AHB block and crossings at its centre. Plain channels between engine columns and
+at the die edge are at most 10 um. Since the engine's long edge carries its
+ports, the die is about 4 x 150 + 5 x 10 = 650 um wide and
+2 x 120 + 24 + 2 x 10 = 284 um tall for the first engine candidate.
+
+``clk`` enters at the north edge centre, runs down the middle channel to the
+spine, and then along it to each engine's clock pin at the middle of its port
+edge. With 7 engines the lower row holds three and the collector takes the free
+place at its east end. With 6 each row holds three.
+
+10 Power
+========
+
+VDD and VSS form one domain. The engine grid uses M1 and M2 rails and M5 and M6
+straps, with its pins on M6. The top adds M7 straps that land on the engine
+pins and an M8 and M9 mesh fed from bumps on M9 at a 40 um pitch for each rail,
+which are given to sign-off as the power sources.
+
+The static drop limit of 3% is shared as 0.5% in the engine and 2.5% at the
+top, since the engine's own drop is near 0.2% while the top's mesh carries the
+whole die's current. Each single-port SRAM counts 4 mW and each two-port SRAM
+3 mW, so the macros of one engine draw 30 mW.
+
+Clock gates (``ldec_clock_gate`` around the ASAP7 ICG, test enable on
+``scan_en``) stop the slices, permuters and write-back while an engine is idle.
+
+11 Timing Budgets
+=================
+
+Setup is closed at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty, and hold
+at SS and FF with 10 ps. The SRAM views are typical only and carry a 10%
+derate, so their 218 ps access is budgeted as 240 ps. Their 50 ps hold on about
+1,900 inputs per engine is met with ASAP7 delay cells, and their clock pins hang
+on the register tree rather than on a separate macro tree.
+
+The port budgets are listed below. Engine budgets are set by the project from
+the spine's registers, which drive and capture every engine port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - Top ``in_``, ``out_``, scan in ``func``
+     - ``clk``
+     - 500 ps
+     - 400 ps
+   * - Top AHB-Lite
+     - ``hclk``
+     - 1,250 ps
+     - 1,100 ps
+   * - Top, every port in ``shift``
+     - all
+     - 50% of the period
+     - 50% of the period
+   * - Engine, every port in ``func``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+
+Flip-flops and the clock tree use RVT, and LVT and SLVT serve critical paths,
+with SLVT at most 32% of each level's cells.
+
+12 Final Revision
+=================
+
+In the final revision the write-back compares each new APP magnitude with
+``threshold`` in stage 3 and stores the weak flag (|L_new| < ``threshold``) in
+bit 7 of the lane. Every column is written in every iteration, so the flags left
+at the end are those of the last iteration. The unload ORs them per byte onto
+``ul_side``, and the collector counts flagged bytes into ``FLAGGED_BYTES``. The
+base revision already carries these ports and registers, so outlines, pins and
+SRAM shapes stay. The RTL change is a patch in ``eco/`` that make applies to a
+copy, and the final configurations hold outline, ports and pin order to the
+base layout.
+
+13 Status
+=========
+
+This section states what has been built and run. The README holds the current
+table of targets against measured results, each with its run and commit.

@@ -1,0 +1,432 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gen_vectors.py
+# Deterministic test vector sets for the row decoder
+# -----------------------------------------------------------------------------
+
+import math
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import numpy as np  # noqa: E402
+
+import ldec_model as model  # noqa: E402
+
+SEED       = 4157
+RATE       = model.USER_BITS / model.ROW_BITS
+LLR_LIMIT  = 31
+BEATS      = model.ROW_BITS // model.LANES
+
+MODEL_DIR  = pathlib.Path(__file__).resolve().parent
+REPO_DIR   = MODEL_DIR.parent
+CASES_DIR  = REPO_DIR / "tests" / "cases"
+GENERATOR  = "model/gen_vectors.py"
+
+CODE = model.load_code()
+
+
+# -----------------------------------------------------------------------------
+# Channel
+# -----------------------------------------------------------------------------
+
+def noise_sigma(ebn0_db):
+    return math.sqrt(1.0 / (2.0 * RATE * 10.0 ** (ebn0_db / 10.0)))
+
+
+def channel_scale(ebn0_db):
+    return 2.0 / noise_sigma(ebn0_db) ** 2
+
+
+def random_codeword(rng):
+    return CODE.encode(np.array([rng.getrandbits(1) for _ in range(model.USER_BITS)]))
+
+
+def awgn_llr(rng, word, ebn0_db, scale_factor=1.0):
+    sigma = noise_sigma(ebn0_db)
+    received = 1.0 - 2.0 * word + np.array([rng.gauss(0.0, sigma) for _ in range(model.ROW_BITS)])
+    scale = scale_factor * channel_scale(ebn0_db)
+    return np.clip(np.rint(received * scale), -LLR_LIMIT, LLR_LIMIT).astype(np.int64)
+
+
+def signed(word, magnitude):
+    return np.where(word == 1, -magnitude, magnitude).astype(np.int64)
+
+
+def neighbours(bits):
+    checks = np.flatnonzero(CODE.matrix[:, bits].any(axis=1))
+    return np.flatnonzero(CODE.matrix[checks].any(axis=0))
+
+
+# -----------------------------------------------------------------------------
+# Row builders, each returns (llr, mask, retry)
+# -----------------------------------------------------------------------------
+
+def build_awgn(ebn0_values, scale_factor=1.0):
+    def build(rng, index):
+        word = random_codeword(rng)
+        return awgn_llr(rng, word, ebn0_values[index % len(ebn0_values)], scale_factor), None, False
+    return build
+
+
+def build_retry(rng, index):
+    word = random_codeword(rng)
+    llr = awgn_llr(rng, word, RETRY_EBN0)
+    flipped = np.array(rng.sample(range(model.ROW_BITS), rng.randint(3, 6)))
+    llr[flipped] = signed(1 - word[flipped], np.array([rng.randint(20, LLR_LIMIT) for _ in flipped]))
+
+    # The mask pins correct bits next to the flipped ones, never a flipped bit.
+    candidates = np.setdiff1d(neighbours(flipped), flipped)
+    candidates = candidates[(llr[candidates] < 0) == (word[candidates] == 1)]
+    mask = np.zeros(model.ROW_BITS, dtype=bool)
+    mask[[bit for bit in candidates if rng.random() < RETRY_COVER]] = True
+    return llr, mask, True
+
+
+def build_one_iter(rng, index):
+    word = random_codeword(rng)
+    llr = signed(word, np.array([rng.randint(10, LLR_LIMIT) for _ in range(model.ROW_BITS)]))
+    wrong = rng.randrange(model.ROW_BITS)
+    llr[wrong] = signed(1 - word[wrong], rng.randint(1, 4))
+    return llr, None, False
+
+
+def build_saturate(rng, index):
+    word = random_codeword(rng)
+    magnitude = np.full(model.ROW_BITS, LLR_LIMIT)
+    softened = [bit for bit in range(model.ROW_BITS) if rng.random() < 0.15]
+    magnitude[softened] = [rng.randint(0, LLR_LIMIT) for _ in softened]
+    llr = signed(word, magnitude)
+    strong = np.array(rng.sample(range(model.ROW_BITS), rng.randint(4, 16)))
+    llr[strong] = signed(1 - word[strong], LLR_LIMIT)
+    return llr, None, False
+
+
+# -----------------------------------------------------------------------------
+# Set definitions
+# -----------------------------------------------------------------------------
+
+HIGH_EBN0    = (6.0, 7.0, 8.0, 9.0)
+MID_EBN0     = 4.0
+FULL_EBN0    = 5.0
+FULL_SCALE   = 0.75
+RETRY_EBN0   = 5.5
+RETRY_COVER  = 0.8
+WEAK_EBN0    = 5.0
+WEAK_SCALE   = 0.75
+
+SETS = [
+    {"name": "awgn_high", "number": 1, "rows": 16, "max_iter": 8, "early_stop": 1, "threshold": 12,
+     "build": build_awgn(HIGH_EBN0),
+     "content": "AWGN, rows cycle through 6, 7, 8 and 9 dB"},
+    {"name": "awgn_mid", "number": 2, "rows": 16, "max_iter": 8, "early_stop": 1, "threshold": 20,
+     "build": build_awgn((MID_EBN0,)),
+     "content": f"AWGN at {MID_EBN0} dB"},
+    {"name": "full8", "number": 3, "rows": 24, "max_iter": 8, "early_stop": 0, "threshold": 12,
+     "build": build_awgn((FULL_EBN0,), FULL_SCALE),
+     "content": f"AWGN at {FULL_EBN0} dB, scale x {FULL_SCALE}"},
+    {"name": "retry", "number": 4, "rows": 12, "max_iter": 8, "early_stop": 1, "threshold": 12,
+     "build": build_retry,
+     "content": f"AWGN at {RETRY_EBN0} dB, 3 to 6 flipped strong bits, retry mask"},
+    {"name": "one_iter", "number": 5, "rows": 12, "max_iter": 1, "early_stop": 0, "threshold": 16,
+     "build": build_one_iter,
+     "content": "clean codeword, one weak wrong bit"},
+    {"name": "saturate", "number": 6, "rows": 12, "max_iter": 8, "early_stop": 1, "threshold": 63,
+     "build": build_saturate,
+     "content": "mostly +-31, 4 to 16 bits flipped at full scale"},
+    {"name": "weak", "number": 7, "rows": 8, "max_iter": 4, "early_stop": 1, "threshold": 40,
+     "build": build_awgn((WEAK_EBN0,), WEAK_SCALE),
+     "content": f"AWGN at {WEAK_EBN0} dB, scale x {WEAK_SCALE}"},
+    {"name": "limit3", "number": 8, "rows": 8, "max_iter": 3, "early_stop": 1, "threshold": 12,
+     "build": build_awgn((MID_EBN0,)),
+     "content": f"AWGN at {MID_EBN0} dB, iteration limit 3"},
+]
+SET_NAMES = [entry["name"] for entry in SETS]
+
+
+# -----------------------------------------------------------------------------
+# File formats
+# -----------------------------------------------------------------------------
+
+def config_word(max_iter, early_stop, threshold, rows):
+    return (max_iter & 0xF) | ((early_stop & 1) << 4) | ((threshold & 0x3F) << 8) | ((rows & 0xFFFF) << 16)
+
+
+def row_word(tag, retry, passed, iterations):
+    return (tag & 0xFFFF) | (int(retry) << 16) | (int(passed) << 17) | ((iterations & 0xF) << 18)
+
+
+def input_words(llr, mask):
+    mask = np.zeros(model.ROW_BITS, dtype=bool) if mask is None else np.asarray(mask, dtype=bool)
+    words = []
+    for beat in range(BEATS):
+        word = 0
+        for lane in range(model.LANES):
+            bit = model.LANES * beat + lane
+            word |= (int(llr[bit]) & 0x3F) << (6 * lane)
+            word |= int(mask[bit]) << (192 + lane)
+        words.append(word)
+    return words
+
+
+def output_words(hard, flags):
+    words = []
+    for beat in range(BEATS):
+        word = 0
+        for lane in range(model.LANES):
+            word |= int(hard[model.LANES * beat + lane]) << lane
+        for byte in range(4):
+            word |= int(flags[4 * beat + byte]) << (32 + byte)
+        words.append(word)
+    return words
+
+
+def hex_lines(words, digits):
+    return "".join(f"{word:0{digits}x}\n" for word in words)
+
+
+def parse_hex(path, digits, count):
+    lines = pathlib.Path(path).read_text().splitlines()
+    if len(lines) != count:
+        raise ValueError(f"{path}: {len(lines)} lines, expected {count}")
+    words = []
+    for number, line in enumerate(lines, 1):
+        if len(line) != digits or any(char not in "0123456789abcdefABCDEF" for char in line):
+            raise ValueError(f"{path}:{number}: not a {digits}-digit hex word: {line!r}")
+        words.append(int(line, 16))
+    return words
+
+
+def read_set(folder, name):
+    folder = pathlib.Path(folder)
+    config_value = parse_hex(folder / f"{name}.cfg.hex", 8, 1)[0]
+    config = {
+        "max_iter":   config_value & 0xF,
+        "early_stop": (config_value >> 4) & 1,
+        "threshold":  (config_value >> 8) & 0x3F,
+        "rows":       config_value >> 16,
+    }
+    if config_value & 0xC0E0:
+        raise ValueError(f"{name}.cfg.hex: reserved bits set")
+    count = config["rows"]
+    row_values = parse_hex(folder / f"{name}.row.hex", 10, count)
+    inputs = parse_hex(folder / f"{name}.in.hex", 56, count * BEATS)
+    outputs = parse_hex(folder / f"{name}.out.hex", 9, count * BEATS)
+    rows = []
+    for index, value in enumerate(row_values):
+        if value >> 22:
+            raise ValueError(f"{name}.row.hex:{index + 1}: reserved bits set")
+        llr = np.zeros(model.ROW_BITS, dtype=np.int64)
+        mask = np.zeros(model.ROW_BITS, dtype=bool)
+        hard = np.zeros(model.ROW_BITS, dtype=np.uint8)
+        flags = np.zeros(model.ROW_BYTES, dtype=np.uint8)
+        for beat in range(BEATS):
+            word_in = inputs[index * BEATS + beat]
+            word_out = outputs[index * BEATS + beat]
+            for lane in range(model.LANES):
+                bit = model.LANES * beat + lane
+                field = (word_in >> (6 * lane)) & 0x3F
+                llr[bit] = field - 64 if field & 0x20 else field
+                mask[bit] = (word_in >> (192 + lane)) & 1
+                hard[bit] = (word_out >> lane) & 1
+            for byte in range(4):
+                flags[4 * beat + byte] = (word_out >> (32 + byte)) & 1
+        rows.append({
+            "tag":        value & 0xFFFF,
+            "retry":      bool((value >> 16) & 1),
+            "pass":       bool((value >> 17) & 1),
+            "iterations": (value >> 18) & 0xF,
+            "llr":        llr,
+            "mask":       mask,
+            "hard":       hard,
+            "flags":      flags,
+        })
+    return config, rows
+
+
+def write_if_changed(path, text):
+    path = pathlib.Path(path)
+    if path.exists() and path.read_text() == text:
+        return False
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text)
+    return True
+
+
+# -----------------------------------------------------------------------------
+# Generation
+# -----------------------------------------------------------------------------
+
+def make_set(entry):
+    rng = random.Random(SEED * 16 + entry["number"])
+    rows = []
+    for index in range(entry["rows"]):
+        llr, mask, retry = entry["build"](rng, index)
+        hard, passed, iterations, flags = model.decode_row(
+            llr, mask, retry, entry["max_iter"], entry["early_stop"], entry["threshold"])
+        rows.append({
+            "tag":        entry["number"] * 256 + index,
+            "llr":        llr,
+            "mask":       mask,
+            "retry":      retry,
+            "hard":       hard,
+            "pass":       passed,
+            "iterations": iterations,
+            "flags":      flags,
+        })
+    if entry["name"] == "one_iter" and not all(row["pass"] and row["iterations"] == 1 for row in rows):
+        raise RuntimeError("one_iter: a row is not corrected in one iteration")
+    return rows
+
+
+def set_files(entry, rows):
+    name = entry["name"]
+    inputs, outputs = [], []
+    for row in rows:
+        inputs += input_words(row["llr"], row["mask"])
+        outputs += output_words(row["hard"], row["flags"])
+    config = config_word(entry["max_iter"], entry["early_stop"], entry["threshold"], entry["rows"])
+    return {
+        f"{name}.cfg.hex": hex_lines([config], 8),
+        f"{name}.row.hex": hex_lines([row_word(row["tag"], row["retry"], row["pass"], row["iterations"])
+                                      for row in rows], 10),
+        f"{name}.in.hex":  hex_lines(inputs, 56),
+        f"{name}.out.hex": hex_lines(outputs, 9),
+    }
+
+
+def summarize(entry, rows):
+    histogram = [0] * 8
+    for row in rows:
+        histogram[row["iterations"] - 1] += 1
+    unmasked = None
+    if any(row["retry"] for row in rows):
+        unmasked = sum(model.decode_row(row["llr"], None, False, entry["max_iter"], entry["early_stop"],
+                                        entry["threshold"])[1] for row in rows)
+    return {
+        "name":      entry["name"],
+        "rows":      len(rows),
+        "passes":    sum(row["pass"] for row in rows),
+        "histogram": histogram,
+        "flagged":   int(sum(row["flags"].sum() for row in rows)),
+        "unmasked":  unmasked,
+    }
+
+
+def rst_table(header, body):
+    cells = [header] + [[str(value) for value in row] for row in body]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def summary_table(summaries):
+    header = ["Set", "Rows", "Passes"] + [f"It {count}" for count in range(1, 9)] + ["Flagged bytes"]
+    body = [[item["name"], item["rows"], item["passes"]] + item["histogram"] + [item["flagged"]]
+            for item in summaries]
+    return rst_table(header, body)
+
+
+def readme_text(summaries):
+    sets = rst_table(
+        ["Set", "Number", "Rows", "max_iter", "early_stop", "threshold", "Rows built from"],
+        [[entry["name"], entry["number"], entry["rows"], entry["max_iter"], entry["early_stop"],
+          entry["threshold"], entry["content"]] for entry in SETS])
+    formats = rst_table(
+        ["File", "Lines", "Word (MSB first)"],
+        [
+            ["NAME.cfg.hex", "1", "32 bits: [3:0] max_iter, [4] early_stop, [13:8] threshold, [31:16] rows"],
+            ["NAME.row.hex", "1 per row", "40 bits: [15:0] tag, [16] retry, [17] expected pass, "
+                                          "[21:18] expected iterations, [39:22] zero"],
+            ["NAME.in.hex", "64 per row", "224 bits: {mask[31:0], llr[191:0]}, llr lane i in [6i+5:6i]"],
+            ["NAME.out.hex", "64 per row", "36 bits: {side[3:0], hd[31:0]}, side bit b flags lanes 8b..8b+7"],
+        ])
+    retry = next(item for item in summaries if item["name"] == "retry")
+    return "\n".join([
+        "Decoder test vectors",
+        "====================",
+        "",
+        f"The files in this folder are generated by ``{GENERATOR}`` and must not be edited.",
+        "Run ``python3 model/gen_vectors.py`` from the repository root to rebuild them.",
+        "The script uses fixed seeds, so the output is identical on every run, and it rewrites",
+        "a file only when its content changes. The expected outputs come from the reference",
+        "model (``model/ldec_model.py``) with the code tables of ``model/ldec_code.json``.",
+        "",
+        "Rows",
+        "----",
+        "",
+        "Every row starts from a random codeword carrying 1,792 random user bits. Bit 0 is",
+        "sent as +1 and bit 1 as -1 over an AWGN channel with noise variance 1/(2 R Eb/N0) at",
+        "R = 7/8. The channel LLR is clip(round(y * scale), -31, 31). The scale is the exact",
+        f"channel LLR factor 2/sigma^2 ({channel_scale(4.0):.1f} at 4 dB, {channel_scale(8.0):.1f} at 8 dB) "
+        "unless the table gives a",
+        "factor, which is applied on top of it.",
+        "",
+        "In the retry set 3 to 6 bits per row are flipped to a magnitude of 20 to 31. The mask",
+        "pins 80 % of the correct bits that share a check with a flipped bit, chosen at random.",
+        "A masked bit loads as +-63 in the sign of its own channel LLR, so the mask never covers",
+        f"a flipped bit. Without the mask {retry['unmasked']} of the {retry['rows']} rows pass.",
+        "",
+        "Note that the APP limit of 63 makes converged rows unstable once every bit of a check",
+        "saturates. The stale messages (up to 47) are then subtracted from a clipped APP, and",
+        "the combined update of a weight-2 circulant subtracts two of them, which can flip the",
+        "bit. Rows of the full8 and saturate sets show this, so a row that has converged",
+        "earlier can still end with pass = 0.",
+        "",
+        "A row's tag is the set number times 256 plus the row index.",
+        "",
+        sets,
+        "",
+        "Formats",
+        "-------",
+        "",
+        "All files hold one hex word per line, with no comments and no address markers, for",
+        "``$readmemh``. Row k takes lines 64k to 64k+63 of the ``in`` and ``out`` files, and beat",
+        "j carries bits 32j to 32j+31 of the row. The side bits hold the final revision's",
+        "weak-byte flags.",
+        "",
+        formats,
+        "",
+        "Summary",
+        "-------",
+        "",
+        "The iteration columns count the rows that ended after that many iterations.",
+        "",
+        summary_table(summaries),
+        "",
+    ])
+
+
+def write_sets(folder, quiet=False, names=None):
+    folder = pathlib.Path(folder)
+    summaries = []
+    for entry in SETS:
+        if names is not None and entry["name"] not in names:
+            continue
+        rows = make_set(entry)
+        for file_name, text in set_files(entry, rows).items():
+            changed = write_if_changed(folder / file_name, text)
+            if not quiet and changed:
+                print(f"{file_name}  written")
+        summaries.append(summarize(entry, rows))
+    if names is None:
+        changed = write_if_changed(folder / "README.rst", readme_text(summaries))
+        if not quiet and changed:
+            print("README.rst  written")
+    return summaries
+
+
+def main():
+    summaries = write_sets(CASES_DIR)
+    print(summary_table(summaries))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
