@@ -437,8 +437,18 @@ while any slot holds a row that is loading, waiting, decoding or unloading.
 
 An iteration takes 432 cycles, 8 layers of 54 cycles. With early stop enabled
 a row stops after the first iteration in which every layer's check parities are
-zero and no hard decision changed. In an otherwise idle engine, the time from a
-row's last load beat to the rise of ``ul_req`` lies between 432 I and
-432 I + 200 cycles, where I is the row's iteration count. In steady state, with
-loads kept ahead and ``ul_ready`` high, an engine at 8 iterations returns a row
-at least every 3,472 cycles, against the specification's limit of 3,600.
+zero and no hard decision changed. In an otherwise idle engine, the time from
+the cycle that carries a row's last load beat on ``ld_`` to the first cycle with
+``ul_req`` high is 432 I + 137 cycles, where I is the row's iteration count
+(a testbench may accept 432 I to 432 I + 200). The 137 cycles are the load
+port register, the start of decoding, the final syndrome pass at one block
+column every other cycle, and the request register. In steady state, with loads
+kept ahead and ``ul_ready`` high, an engine at 8 iterations returns a row every
+3,459 cycles, against 3,472 in the budget and the specification's limit of
+3,600.
+
+The first of the four ``ld_credit`` pulses comes 2 cycles after ``rst_n``
+rises, and ``ld_credit``, ``ul_req``, ``ul_valid`` and ``st_busy`` are low from
+2 cycles after ``rst_n`` falls. ``ul_grant`` and ``ul_ready`` reach the unload
+output registers through one gate level rather than through a port register,
+since the one-cycle ready rule leaves no room for a second register.
