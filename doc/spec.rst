@@ -172,7 +172,10 @@ never stops on a non-codeword.
 
 Pass is decided separately from the syndrome of the final hard decisions. The
 unload unit reads the finished slot once before the row is offered, rotates each
-word by its block column's shifts and XORs it into 256 row parities. A row that
+word by its block column's shifts and XORs it into 256 row parities. It takes
+one block column every other cycle through two 32-bit rotators (one for the
+weight-2 circulant's two shifts in turn, one for the weight-1 circulants), so
+the pass takes 128 cycles of the unload slot and no decode cycles. A row that
 converges in its last iteration therefore passes.
 
 4.3 Reference Model
@@ -233,8 +236,11 @@ The memories are listed below. Each macro sits behind a wrapper
        and read in scan 2
    * - ``u_minima``
      - fakeram7_64x256
-     - Stored check states of every layer (16 bits per check row), written
-       after the layer and read before it in the next iteration
+     - Stored check states, two words per layer at 2 l and 2 l + 1. Byte r of
+       the first word is {idx[4:2], R0} and byte r of the second
+       {sgn, idx[1:0], R1}, where R0 and R1 are the minima already scaled to
+       floor(3 m / 4). Written in cycles 27 and 28 of the layer and read in
+       cycles 50 and 51 before the layer's next visit, from iteration 1 on.
    * - ``u_sign0``, ``u_sign1``
      - fakeregfile_128x64
      - One iteration's 8,192 edge signs each, alternating by iteration parity.
@@ -259,14 +265,14 @@ in cycle 26 + k.
      - APP address
      - Sign addresses
    * - 1
-     - APP data, slot multiplexer, register
-     - R_old, R', D0 and D1, register
+     - APP data, slot multiplexer, R_old, register
+     - R', R_old, D0 and D1, register
    * - 2
-     - Rotate, V2C write, register
-     - Inverse rotate, V2C address, register
+     - Rotate, V2C write, L - R_old, register
+     - Inverse rotate, V2C read, D0 + D1, register
    * - 3
-     - Q, minima update, sign writes
-     - V2C data plus both deltas, saturate, register
+     - Clip to 6 bits, minima update, sign writes
+     - V2C data plus the delta sum, saturate, register
    * - 4
      -
      - APP write
@@ -308,8 +314,9 @@ against the drive's 2.8 Gb/s.
 Each engine has four APP slots whose roles rotate: one loads, one decodes, one
 is checked and unloaded, and one is spare, so a loaded row can wait while the
 previous row decodes. The dispatcher keeps one credit per free slot. A finished
-slot first receives the 64-cycle syndrome pass and is then offered to the
-collector.
+slot first receives the 128-cycle syndrome pass and is then offered to the
+collector. Successive rows start decoding 3 cycles apart, so the row period at
+8 iterations is 3,459 cycles, within the 3,472 of the budget.
 
 6 Top
 =====

@@ -1,0 +1,147 @@
+// -----------------------------------------------------------------------------
+// ldec_status_cross.sv
+// Counter snapshots to hclk, counter clear to the core
+// -----------------------------------------------------------------------------
+
+module ldec_status_cross #(
+  parameter int ENGINES = 8
+) (
+  // hclk side
+  input  logic               hclk,
+  input  logic               hresetn,
+  input  logic               clear_write,
+  output logic               clear_pending,
+  output logic [ENGINES-1:0] snapshot_busy,
+  output logic [31:0]        snapshot_rows_in,
+  output logic [31:0]        snapshot_rows_pass,
+  output logic [31:0]        snapshot_rows_fail,
+  output logic [31:0]        snapshot_rows_cut,
+  output logic [31:0]        snapshot_flagged_bytes,
+
+  // Core side
+  input  logic               clk,
+  input  logic [ENGINES-1:0] busy,
+  input  logic [31:0]        rows_in,
+  input  logic [31:0]        rows_pass,
+  input  logic [31:0]        rows_fail,
+  input  logic [31:0]        rows_cut,
+  input  logic [31:0]        flagged_bytes,
+  output logic               clear_counters
+);
+
+  localparam int WIDTH = ENGINES + 5 * 32;
+
+  logic             request_q;
+  logic             clear_hold_q;
+  logic             acknowledge_q;
+  logic [WIDTH-1:0] hold_q;
+
+  // ---------------------------------------------------------------------------
+  // hclk side
+  // ---------------------------------------------------------------------------
+
+  logic             acknowledge_sync;
+  logic             primed_q;
+  logic             cycle;
+  logic             clear_request_q;
+  logic             clear_sent_q;
+  logic             clear_tail_q;
+  logic [WIDTH-1:0] snapshot_q;
+
+  ldec_sync u_acknowledge_sync (
+    .clk (hclk),
+    .d   (acknowledge_q),
+    .q   (acknowledge_sync)
+  );
+
+  // One request is always outstanding; each acknowledge loads the snapshot
+  // and sends the next request in the same cycle.
+  assign cycle = hresetn && (request_q == acknowledge_sync);
+
+  // The toggle and the clear bit carry over hresetn, so that a request under
+  // way completes from stable data.
+  always_ff @(posedge hclk) begin
+    if (cycle) begin
+      request_q    <= !request_q;
+      clear_hold_q <= clear_request_q;
+    end
+  end
+
+  // The first acknowledge after hresetn may answer an older request, so only
+  // later ones load the snapshot.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      primed_q   <= 1'b0;
+      snapshot_q <= '0;
+    end else if (cycle) begin
+      primed_q <= 1'b1;
+      if (primed_q) begin
+        snapshot_q <= hold_q;
+      end
+    end
+  end
+
+  // Clear: requested, sent with a request, then one more snapshot, because
+  // the snapshot that answers the clearing request was taken before the clear.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      clear_request_q <= 1'b0;
+      clear_sent_q    <= 1'b0;
+      clear_tail_q    <= 1'b0;
+    end else begin
+      clear_request_q <= (clear_request_q && !cycle) || clear_write;
+      if (cycle) begin
+        clear_sent_q <= clear_request_q;
+        clear_tail_q <= clear_sent_q;
+      end
+    end
+  end
+
+  assign clear_pending = clear_request_q || clear_sent_q || clear_tail_q;
+
+  assign {snapshot_busy, snapshot_rows_in, snapshot_rows_pass, snapshot_rows_fail,
+          snapshot_rows_cut, snapshot_flagged_bytes} = snapshot_q;
+
+  // ---------------------------------------------------------------------------
+  // Core side
+  // ---------------------------------------------------------------------------
+
+  logic request_sync;
+  logic take;
+  logic take_q;
+  logic clear_taken_q;
+
+  ldec_sync u_request_sync (
+    .clk (clk),
+    .d   (request_q),
+    .q   (request_sync)
+  );
+
+  // Answers in reset too, with the cleared counters
+  always_ff @(posedge clk) begin
+    acknowledge_q <= request_sync;
+  end
+
+  assign take = request_sync != acknowledge_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      hold_q <= {busy, rows_in, rows_pass, rows_fail, rows_cut, flagged_bytes};
+    end
+  end
+
+  // The clear acts a cycle after the capture, so the answering snapshot is
+  // the last one from before the clear.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      clear_taken_q <= clear_hold_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_q <= take;
+  end
+
+  assign clear_counters = take_q && clear_taken_q;
+
+endmodule
