@@ -42,7 +42,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=awgn",
+      "+test=retry",
+      "+test=one_iter",
+      "+test=saturate",
+      "+test=weak",
+      "+test=flow +seed=3",
+      "+test=reset +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

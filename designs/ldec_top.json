@@ -64,7 +64,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=out_stall +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=config_core_reset",
+      "+test=ahb_reset +seed=4",
+      "+test=one_iter",
+      "+test=retry",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module ldec_ahb_regs #(
-  parameter int          ENGINES  = 8,
+  parameter int          ENGINES  = 6,
   parameter logic [7:0]  REVISION = 8'h01
 ) (
   input  logic               hclk,

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module ldec_dispatch #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module ldec_status_cross #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 6
 ) (
   // hclk side
   input  logic               hclk,

@@ -4,7 +4,7 @@
 // -----------------------------------------------------------------------------
 
 module ldec_top #(
-  parameter int ENGINES = 8
+  parameter int ENGINES = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
