@@ -1,0 +1,150 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Mirpur-LDEC build and check entry points
+# -----------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.DEFAULT_GOAL := help
+
+.PHONY: help
+help:
+	@echo "Physical design (LEVEL=ldec_engine|ldec_top, VARIANT=candidate):"
+	@echo "  make synth floorplan pdn gplace place groute   one stage and those before it"
+	@echo "  make cut-count                                 routing demand across the lane area"
+	@echo "  make check-floorplan                           placed design against the plan"
+	@echo "  make test-check-floorplan                      the check must reject a bad case"
+	@echo "  make abstract                                  engine views for the top"
+	@echo "  make flow-ci                                   engine through global placement"
+
+# =============================================================================
+# Physical design flow
+# =============================================================================
+
+LEVEL       ?= ldec_engine
+VARIANT     ?=
+ENGINES     ?=
+DESIGN_JSON ?= designs/$(LEVEL).json
+
+RUN_NAME    := $(LEVEL)$(if $(VARIANT),.$(VARIANT))
+SYNTH_DIR   := build/$(LEVEL)
+RUN_DIR     := build/$(RUN_NAME)
+BASE_CONFIG := flow/$(LEVEL).cfg.tcl
+CONFIG      := flow/$(RUN_NAME).cfg.tcl
+STAMPS      := $(RUN_DIR)/stamps
+SCRIPTS     := flow/scripts
+
+STAMP        = python3 $(SCRIPTS)/stamp.py
+OPENROAD     = openroad -no_init -no_splash -threads 8 -exit
+PICTURE      = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -gui -exit
+FLOW_ENV     = LEVEL=$(LEVEL) CONFIG=$(CONFIG) SYNTH_DIR=$(SYNTH_DIR) RUN_DIR=$(RUN_DIR) \
+               DESIGN_JSON=$(DESIGN_JSON) ENGINES=$(ENGINES) TMPDIR=/tmp TERM=xterm
+
+SESSION     := flow/kit.tcl $(SCRIPTS)/session.tcl constraints/$(LEVEL).func.sdc
+
+# The settings that a stage reads: its sections of the level's file, and a candidate's whole file.
+settings     = --section $(BASE_CONFIG) "Views of other levels|$(1)" $(if $(VARIANT),$(CONFIG)) --text "$(ENGINES)"
+
+# Runs one tool, keeps its log and its wall-clock time, and shows the log's end if it fails.
+define run_logged
+	@mkdir -p $(RUN_DIR)/logs $(RUN_DIR)/reports
+	@start=$$(date +%s); \
+	if ! $(FLOW_ENV) $(2) > $(RUN_DIR)/logs/$(1).log 2>&1; then \
+	    tail -25 $(RUN_DIR)/logs/$(1).log; echo "$(1) failed, see $(RUN_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(RUN_DIR)/reports/$(1).time
+endef
+
+.PHONY: synth floorplan pdn gplace place groute cut-count check-floorplan test-check-floorplan abstract flow-ci
+synth:     $(SYNTH_DIR)/1_synth.v
+floorplan: $(RUN_DIR)/2_floorplan.odb
+pdn:       $(RUN_DIR)/3_pdn.odb
+gplace:    $(RUN_DIR)/4_gplace.odb
+place:     $(RUN_DIR)/5_place.odb
+groute:    $(RUN_DIR)/6_groute.odb
+
+# Stamps
+# Each stage depends on a stamp of its inputs' content, which is rewritten only when the content changes.
+.PHONY: FORCE
+FORCE:
+
+$(SYNTH_DIR)/stamps/synth: FORCE
+	@$(STAMP) $@ --json $(DESIGN_JSON) --section $(BASE_CONFIG) Synthesis --text "$(ENGINES)" flow/kit.tcl $(SCRIPTS)/synth.tcl
+
+$(STAMPS)/floorplan: $(SYNTH_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(call settings,Floorplan|Scan) $(SESSION) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl
+
+$(STAMPS)/pdn: $(RUN_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Power grid) $(SESSION) $(SCRIPTS)/pdn.tcl
+
+$(STAMPS)/gplace: $(RUN_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Placement|Scan) $(SESSION) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/picture.tcl
+
+$(STAMPS)/place: $(RUN_DIR)/4_gplace.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Placement) $(SESSION) $(SCRIPTS)/detail.tcl $(SCRIPTS)/picture.tcl
+
+$(STAMPS)/groute: $(RUN_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Routing) $(SESSION) $(SCRIPTS)/groute.tcl $(SCRIPTS)/picture.tcl
+
+# Stages
+$(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/stamps/synth
+	@mkdir -p $(SYNTH_DIR)/logs
+	@start=$$(date +%s); \
+	if ! $(FLOW_ENV) RUN_DIR=$(SYNTH_DIR) CONFIG=$(BASE_CONFIG) yosys -q -l $(SYNTH_DIR)/logs/synth.log -c $(SCRIPTS)/synth.tcl > /dev/null 2>&1; then \
+	    tail -25 $(SYNTH_DIR)/logs/synth.log; echo "synth failed, see $(SYNTH_DIR)/logs/synth.log"; exit 1; \
+	fi; \
+	echo "synth: $$(( $$(date +%s) - start )) s" | tee $(SYNTH_DIR)/reports/synth.time
+
+$(RUN_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_logged,floorplan,$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
+
+$(RUN_DIR)/3_pdn.odb: $(STAMPS)/pdn
+	$(call run_logged,pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
+
+$(RUN_DIR)/4_gplace.odb: $(STAMPS)/gplace
+	$(call run_logged,gplace,$(OPENROAD) $(SCRIPTS)/place.tcl)
+	$(call run_logged,gplace_picture,STAGE=4_gplace $(PICTURE) $(SCRIPTS)/picture.tcl)
+
+$(RUN_DIR)/5_place.odb: $(STAMPS)/place
+	$(call run_logged,place,$(OPENROAD) $(SCRIPTS)/detail.tcl)
+	$(call run_logged,place_picture,STAGE=5_place $(PICTURE) $(SCRIPTS)/picture.tcl)
+
+$(RUN_DIR)/6_groute.odb: $(STAMPS)/groute
+	$(call run_logged,groute,$(PICTURE) $(SCRIPTS)/groute.tcl)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(RUN_DIR)/logs/groute.log > $(RUN_DIR)/reports/groute_overflow.txt
+	@cat $(RUN_DIR)/reports/groute_overflow.txt
+
+# Checks
+cut-count: $(RUN_DIR)/3_pdn.odb
+	$(call run_logged,cut_count,$(OPENROAD) $(SCRIPTS)/cut_count.tcl)
+	@cat $(RUN_DIR)/reports/cut_count.txt
+
+CHECK_STAGE ?= 5_place
+check-floorplan: $(RUN_DIR)/$(CHECK_STAGE).odb
+	$(call run_logged,check_floorplan,STAGE=$(CHECK_STAGE) $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl)
+
+# The case breaks a copy of the placed engine. The check must fail on it, and name each fault.
+# Keep-outs are judged from detailed placement on.
+BAD_CASE       := tests/cases/check_floorplan/broken_engine.tcl
+KEEP_OUT_FAULT := $(if $(filter 4_gplace,$(CHECK_STAGE)),,"inside the keep-out")
+test-check-floorplan: $(RUN_DIR)/$(CHECK_STAGE).odb
+	@mkdir -p $(RUN_DIR)/logs
+	@if $(FLOW_ENV) STAGE=$(CHECK_STAGE) BREAK=$(BAD_CASE) $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl \
+	        > $(RUN_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed the broken case"; exit 1; \
+	fi
+	@for fault in "orientation of u_app0.u_ram" "port ld_valid" "routing layer" $(KEEP_OUT_FAULT); do \
+	    grep -q "$$fault" $(RUN_DIR)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected the broken case"
+
+# Views
+# Written from the placed engine until the engine is routed. One session for each corner.
+ABSTRACT_STAGE ?= 5_place
+abstract: $(RUN_DIR)/$(ABSTRACT_STAGE).odb
+	$(call run_logged,abstract_ss,STAGE=$(ABSTRACT_STAGE) CORNER=ss $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+	$(call run_logged,abstract_ff,STAGE=$(ABSTRACT_STAGE) CORNER=ff $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+
+# Continuous integration
+flow-ci:
+	$(MAKE) LEVEL=ldec_engine gplace
+	$(MAKE) LEVEL=ldec_engine CHECK_STAGE=4_gplace check-floorplan test-check-floorplan

@@ -1,0 +1,58 @@
+# -----------------------------------------------------------------------------
+# ldec_engine.shift.sdc
+# Engine partition constraints, scan shift mode
+# -----------------------------------------------------------------------------
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# Mode
+# Every scan flop shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+# The SRAM views are typical only, so their delays carry 10% in place of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+# The tester's budget is half of the shift period on either side.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Load interface
+set load_in [get_ports {ld_valid ld_first ld_llr[*] ld_tag[*]}]
+set_input_delay {*}$outside -max 5000 $load_in
+set_input_delay {*}$outside -min 0   $load_in
+set_output_delay {*}$outside -max 5000 [get_ports ld_credit]
+set_output_delay {*}$outside -min 0   [get_ports ld_credit]
+
+# Unload interface
+set unload_in  [get_ports {ul_grant ul_ready}]
+set unload_out [get_ports {ul_req ul_valid ul_pass ul_last ul_data[*] ul_side[*] ul_tag[*]}]
+set_input_delay  {*}$outside -max 5000 $unload_in
+set_input_delay  {*}$outside -min 0   $unload_in
+set_output_delay {*}$outside -max 5000 $unload_out
+set_output_delay {*}$outside -min 0   $unload_out
+
+# Configuration, status and reset
+set control_in [get_ports {rst_n cfg_max_iter[*] cfg_early_stop cfg_threshold[*]}]
+set_input_delay  {*}$outside -max 5000 $control_in
+set_input_delay  {*}$outside -min 0   $control_in
+set_output_delay {*}$outside -max 5000 [get_ports st_busy]
+set_output_delay {*}$outside -min 0   [get_ports st_busy]
+
+# Scan
+set scan_ports_in [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 5000 $scan_ports_in
+set_input_delay  {*}$outside -min 0   $scan_ports_in
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,125 @@
+# -----------------------------------------------------------------------------
+# ldec_top.shift.sdc
+# Top level constraints, scan shift mode
+# -----------------------------------------------------------------------------
+
+# Clocks
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk hclk}]
+
+# Mode
+# Test mode bypasses the reset synchroniser and opens the clock gates.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan flop shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+# The SRAM views are typical only, so their delays carry 10% in place of 5%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+# Drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets
+# The tester's budget is half of the shift period on either side.
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk]
+set fabric_outside [at_mean_arrival hclk]
+
+# AHB-Lite slave (hclk)
+set ahb_in  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay  {*}$fabric_outside -max 5000 $ahb_in
+set_input_delay  {*}$fabric_outside -min 0    $ahb_in
+set_output_delay {*}$fabric_outside -max 5000 $ahb_out
+set_output_delay {*}$fabric_outside -min 0    $ahb_out
+
+# Row ingress (clk)
+set ingress_in [get_ports {in_valid in_first in_retry in_llr[*] in_mask[*] in_tag[*]}]
+set_input_delay  {*}$core_outside -max 5000 $ingress_in
+set_input_delay  {*}$core_outside -min 0   $ingress_in
+set_output_delay {*}$core_outside -max 5000 [get_ports in_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports in_ready]
+
+# Result output (clk)
+set output_out [get_ports {out_valid out_pass out_last out_data[*] out_side[*] out_tag[*]}]
+set_input_delay  {*}$core_outside -max 5000 [get_ports out_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports out_ready]
+set_output_delay {*}$core_outside -max 5000 $output_out
+set_output_delay {*}$core_outside -min 0   $output_out
+
+# Scan (clk)
+set scan_ports_in [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay  {*}$core_outside -max 5000 $scan_ports_in
+set_input_delay  {*}$core_outside -min 0   $scan_ports_in
+set_output_delay {*}$core_outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# Core reset
+# With the synchroniser bypassed, rst_n acts as a clocked input of the core domain.
+set_input_delay  {*}$core_outside -max 5000 [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 0    [get_ports rst_n]
+
+# Configuration crossing, hclk to clk
+# The toggled request is sampled by the first stage of its synchroniser in the core domain. The bound
+# keeps its skew to the held word within one core cycle.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_cfg_cross.request_q*}] -to [get_pins {u_cfg_cross.u_request_sync.stage1_q*/D}]
+# A synchroniser's first stage may go metastable by design, so the crossing has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_cfg_cross.request_q*}] -to [get_pins {u_cfg_cross.u_request_sync.stage1_q*/D}]
+# The held configuration word is stable from the request toggle until the acknowledge returns, and the core
+# loads it only after the synchronised request, so its path into the core domain is bounded like the
+# request's. Synthesis names the core's copy after the port it drives, so the core clock marks the end.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_cfg_cross.hold_q*}] -to [get_clocks clk]
+# The held word changes only while the core does not load it, so it has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_cfg_cross.hold_q*}] -to [get_clocks clk]
+
+# Configuration crossing, clk to hclk
+# The acknowledge and the need flag each enter a two-flop synchroniser in the hclk domain.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_cfg_cross.acknowledge_q* u_cfg_cross.need_q*}] \
+    -to [get_pins {u_cfg_cross.u_acknowledge_sync.stage1_q*/D u_cfg_cross.u_need_sync.stage1_q*/D}]
+# A synchroniser's first stage may go metastable by design, so the crossing has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_cfg_cross.acknowledge_q* u_cfg_cross.need_q*}] \
+    -to [get_pins {u_cfg_cross.u_acknowledge_sync.stage1_q*/D u_cfg_cross.u_need_sync.stage1_q*/D}]
+
+# Status crossing, hclk to clk
+# The snapshot request toggles into its synchroniser in the core domain.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_status_cross.request_q*}] -to [get_pins {u_status_cross.u_request_sync.stage1_q*/D}]
+# A synchroniser's first stage may go metastable by design, so the crossing has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_status_cross.request_q*}] -to [get_pins {u_status_cross.u_request_sync.stage1_q*/D}]
+# The clear request is held with the snapshot request and taken into the core domain only after its
+# synchronised toggle.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_status_cross.clear_hold_q*}] -to [get_clocks clk]
+# The held clear request changes only while the core does not take it, so it has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_status_cross.clear_hold_q*}] -to [get_clocks clk]
+
+# Status crossing, clk to hclk
+# The acknowledge toggles into its synchroniser in the hclk domain.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_status_cross.acknowledge_q*}] -to [get_pins {u_status_cross.u_acknowledge_sync.stage1_q*/D}]
+# A synchroniser's first stage may go metastable by design, so the crossing has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_status_cross.acknowledge_q*}] -to [get_pins {u_status_cross.u_acknowledge_sync.stage1_q*/D}]
+# The counter snapshot is stable from the acknowledge toggle until the next request, and the hclk side
+# copies it only after the synchronised acknowledge, so its path into the hclk domain is bounded like
+# the acknowledge's.
+set_max_delay 1000 -ignore_clock_latency \
+    -from [get_cells {u_status_cross.hold_q*}] -to [get_clocks hclk]
+# The snapshot changes only while the hclk side does not copy it, so it has no hold check.
+set_false_path -hold \
+    -from [get_cells {u_status_cross.hold_q*}] -to [get_clocks hclk]

@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# ldec_engine.cfg.tcl
+# Engine partition settings by flow stage
+# -----------------------------------------------------------------------------
+
+# Synthesis
+set synth_flavours   {RVT LVT}
+set synth_period_ps  1000
+# Adders are left to ABC. With the kit's full-adder map the write-back sums were 113 ps slower before
+# placement, for 6% less cell area.
+set synth_adders     none
+set synth_blackboxes {}
+set synth_parameters {}
+
+# Views of other levels
+set level_lefs {}
+set level_libs {ss {} ff {}}
+
+# Floorplan
+set fp_die         {0 0 170.019 120.015}
+set fp_core        {1.08 1.08 168.939 118.935}
+set fp_halo        {2.0 2.0}
+set fp_row_min_um  14
+
+# APP memories stand on the west and east edges with their pins facing the lanes in the centre.
+# V2C and minima face each other across a channel at the south, with the sign memories above them.
+# The outline is 170 um wide, so that the cells fill about half of the core less the macros.
+set fp_macros {
+    u_app1.u_ram    fakeram7_64x256     west                           north                        MY
+    u_app0.u_ram    fakeram7_64x256     west                           {below u_app1.u_ram}         MY
+    u_app3.u_ram    fakeram7_64x256     east                           north                        R0
+    u_app2.u_ram    fakeram7_64x256     east                           {below u_app3.u_ram}         R0
+    u_v2c.u_ram     fakeram7_64x256     {east_of u_app0.u_ram 4.0}     south                        MY
+    u_minima.u_ram  fakeram7_64x256     {west_of u_app2.u_ram 4.0}     south                        R0
+    u_sign0.u_ram   fakeregfile_128x64  {aligned_east u_v2c.u_ram}     {above u_v2c.u_ram 4.0}      MY
+    u_sign1.u_ram   fakeregfile_128x64  {aligned_west u_minima.u_ram}  {above u_minima.u_ram 4.0}   R0
+}
+
+# Every port lies on the north edge, which faces the top's spine. The clock enters at its middle.
+set fp_pins {
+    {north M5 0.03 0.12 {scan_in[*] scan_en rst_n cfg_max_iter[*] cfg_early_stop cfg_threshold[*]}}
+    {north M5 0.14 0.49 {ld_valid ld_first ld_tag[*] ld_llr[*]}}
+    {north M5 0.50 0.50 {clk}}
+    {north M5 0.51 0.86 {ld_credit ul_req ul_grant ul_ready ul_valid ul_pass ul_last ul_data[*] ul_side[*] ul_tag[*]}}
+    {north M5 0.88 0.97 {st_busy scan_out[*]}}
+}
+
+# Power grid
+set pdn_pin_layers  M6
+set pdn_macro_halo  {2.0 2.0 2.0 2.0}
+set pdn_straps {
+    M5  0.120  0.072  5.4  0.300
+    M6  0.288  0.096  5.4  0.513
+}
+set pdn_connects {
+    M1  M2  -
+    M2  M5  -
+    M5  M6  -
+}
+set pdn_blocks         {}
+set pdn_block_straps   {}
+set pdn_block_connects {}
+
+# Placement
+set place_density            0.70
+set place_padding            1
+set place_timing_driven      1
+set place_routability_driven 0
+set place_slew_margin        20
+set place_cap_margin         20
+set place_setup_margin       0
+set place_slvt_max_pct       32
+set scan_band_um             6.0
+
+# Scan
+set scan_exclude {*stage1_q* *reset_sync*}
+set scan_chains  {
+    {scan_in[0] scan_out[0]}
+    {scan_in[1] scan_out[1]}
+    {scan_in[2] scan_out[2]}
+    {scan_in[3] scan_out[3]}
+}
+
+# Routing
+# Signals stay at or below M6, whose straps are the engine's supply pins and which the top crosses on M7.
+set route_signal_layers M2-M6
+set route_clock_layers  M4-M6
+set route_adjustments {
+    M2  0.50
+    M3  0.30
+    M4  0.25
+    M5  0.25
+    M6  0.25
+}
+
+# Cut count
+# The lanes fill the centre above the lower macros. Each lane owns 8 bits of a 1-port SRAM word in
+# order, and bit r of each 32-bit half of a sign word.
+set cut_lane_area  {36.33 51.8 133.69 118.8}
+set cut_lane_grid  {8 4}
+set cut_lanes      32
+set cut_steps      8
+set cut_layers     {M2 M3 M4 M5 M6}
+set cut_limit_pct  85
+set cut_buses {
+    fakeram7_64x256     {rd_out lane_major wd_in lane_major}
+    fakeregfile_128x64  {rdata_out lane_minor wdata_in lane_minor wmask_in lane_minor}
+}
+set cut_ports    {ld_llr 7 ul_data 1}
+set cut_rotators {3 8 4 1}
+
+# Plan
+# The base engine fills about 44% of the core less the macros, and the final revision 48%.
+set plan_util_pct   {35 60}
+set plan_top_layer  M6

@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# ldec_top.cfg.tcl
+# Top level settings by flow stage
+# -----------------------------------------------------------------------------
+
+set engines [expr {[info exists ::env(ENGINES)] && $::env(ENGINES) ne "" ? $::env(ENGINES) : 8}]
+
+# Synthesis
+set synth_flavours   {RVT LVT}
+set synth_period_ps  1000
+set synth_adders     none
+set synth_blackboxes {ldec_engine}
+set synth_parameters [list ENGINES $engines]
+
+# Views of other levels
+# The engines are placed from their own abstract, written by the engine's flow.
+set level_lefs [list build/ldec_engine/abstract/ldec_engine.lef]
+set level_libs [list \
+    ss [list build/ldec_engine/abstract/ldec_engine_ss.lib] \
+    ff [list build/ldec_engine/abstract/ldec_engine_ff.lib]]
+
+# Floorplan
+# Engines stand in two rows with 6 um channels between columns and at the die edge. The upper row is
+# mirrored about the x axis, so every engine's port edge faces the 24 um spine between the rows. The core
+# ends at the engines' outer edges, so the channels at the die edge are plain routing space. The edges
+# are whole sites and rows.
+set engine_width  170.019
+set engine_height 120.015
+set edge_x_um     6.048
+set edge_y_um     6.21
+set channel_um    6.048
+set spine_um      24.03
+set columns       [expr {$engines > 6 ? 4 : 3}]
+set die_width     [expr {$columns * $engine_width + ($columns - 1) * $channel_um + 2 * $edge_x_um}]
+set die_height    [expr {2 * $engine_height + $spine_um + 2 * $edge_y_um}]
+set fp_die        [list 0 0 $die_width $die_height]
+set fp_core       [list $edge_x_um $edge_y_um [expr {$die_width - $edge_x_um}] [expr {$die_height - $edge_y_um}]]
+set fp_halo       {1.0 1.0}
+set fp_row_min_um 14
+
+# Engine e goes to the upper row while it has room, then to the lower row from the west. With 7 engines
+# the lower row's east place is left to the collector.
+set fp_macros {}
+set lower_y $edge_y_um
+set upper_y [expr {$edge_y_um + $engine_height + $spine_um}]
+for {set engine 0} {$engine < $engines} {incr engine} {
+    set upper  [expr {$engine < $columns}]
+    set column [expr {$upper ? $engine : $engine - $columns}]
+    set x      [expr {$edge_x_um + $column * ($engine_width + $channel_um)}]
+    lappend fp_macros "g_engine\[$engine\].u_engine" ldec_engine $x [expr {$upper ? $upper_y : $lower_y}] [expr {$upper ? "MX" : "R0"}]
+}
+
+# Ingress pins on the west edge, result pins on the east, both centred on the spine, and clocks, AHB
+# and scan on the north. The clock enters at the middle of the north edge.
+set fp_pins {
+    {west  M4 0.40 0.60 {in_valid in_first in_retry in_tag[*] in_mask[*] in_llr[*] in_ready}}
+    {east  M4 0.42 0.58 {out_ready out_valid out_pass out_last out_tag[*] out_side[*] out_data[*]}}
+    {north M5 0.05 0.45 {scan_en scan_mode scan_in[*] rst_n}}
+    {north M5 0.50 0.50 {clk}}
+    {north M5 0.52 0.54 {hclk hresetn}}
+    {north M5 0.56 0.95 {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*] hreadyout hresp hrdata[*] scan_out[*]}}
+}
+
+# Scan
+set scan_exclude {*stage1_q* u_core_reset_sync.*}
+set scan_chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set bit [expr {4 * $engines + $chain}]
+    lappend scan_chains [list "scan_in\[$bit\]" "scan_out\[$bit\]"]
+}
+
+# Power grid
+# M7 straps land on the engines' M6 pins, and M8 and M9 carry power alone. The M9 straps, 40 um apart
+# for each rail, are the supply pins that the bumps feed. The cut pitches keep the upper vias apart by
+# the deck's spacing.
+set pdn_pin_layers  M9
+set pdn_macro_halo  {1.0 1.0 1.0 1.0}
+set pdn_straps {
+    M5  0.120  0.072   5.4   0.300
+    M6  0.288  0.096   5.4   0.513
+    M7  0.544  0.192  10.8   2.000
+    M8  1.600  2.400  40.0   4.000
+    M9  1.600  2.400  40.0   4.000
+}
+set pdn_connects {
+    M1  M2  -
+    M2  M5  -
+    M5  M6  -
+    M6  M7  0.078
+    M7  M8  -
+    M8  M9  0.114
+}
+set pdn_blocks  {ldec_engine}
+set pdn_block_straps {
+    M7  0.544  0.192  10.8  2.000
+}
+set pdn_block_connects {
+    M6  M7  0.078
+    M7  M8  -
+}
+
+# Placement
+set place_density            0.55
+set place_padding            1
+set place_timing_driven      1
+set place_routability_driven 0
+set place_slew_margin        20
+set place_cap_margin         20
+set place_setup_margin       0
+set place_slvt_max_pct       32
+set scan_band_um             20.0
+
+# Routing
+# Top signals use M2 to M7. M8 and M9 carry power alone.
+set route_signal_layers M2-M7
+set route_clock_layers  M4-M7
+set route_adjustments {
+    M2  0.50
+    M3  0.30
+    M4  0.25
+    M5  0.25
+    M6  0.25
+    M7  0.25
+}
+
+# Plan
+set plan_util_pct   {5 60}
+set plan_top_layer  M7
