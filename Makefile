@@ -15,6 +15,12 @@ help:
 	@echo "  make test-check-floorplan                      the check must reject a bad case"
 	@echo "  make abstract                                  engine views for the top"
 	@echo "  make flow-ci                                   engine through global placement"
+	@echo "Model and checks:"
+	@echo "  make model vectors                             regenerate the code package and test vectors"
+	@echo "  make model-test                                reference model tests"
+	@echo "  make bench-engine bench-top                    sign-off bench and mutants of each level"
+	@echo "  make early-engine early-top                    sign-off constraint checks before routing"
+	@echo "  make ci                                        all of the above, as continuous integration runs it"
 
 # =============================================================================
 # Physical design flow
@@ -148,3 +154,39 @@ abstract: $(RUN_DIR)/$(ABSTRACT_STAGE).odb
 flow-ci:
 	$(MAKE) LEVEL=ldec_engine gplace
 	$(MAKE) LEVEL=ldec_engine CHECK_STAGE=4_gplace check-floorplan test-check-floorplan
+
+# =============================================================================
+# Model, benches and sign-off checks
+# =============================================================================
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT  := build/signoff
+
+.PHONY: model vectors model-test bench-engine bench-top early-engine early-top ci
+model:
+	python3 model/gen_code.py
+
+vectors:
+	python3 model/gen_vectors.py
+
+model-test:
+	python3 -m unittest discover -s model
+
+# Each run gets its own folder, since a run empties the one it writes.
+bench-engine:
+	signoff run signoff/ldec_engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_engine_bench -j $(SIGNOFF_JOBS)
+
+bench-top:
+	signoff run signoff/ldec_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
+
+early-engine: flow-ci
+	signoff run signoff/ldec_engine.toml --early build/ldec_engine/4_gplace.odb --out $(SIGNOFF_OUT)/ci_engine_early -j $(SIGNOFF_JOBS)
+
+early-top:
+	$(MAKE) LEVEL=ldec_top synth
+	signoff run signoff/ldec_top.toml --early build/ldec_top/1_synth.v --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
+
+# The test command of the README. The benches and the engine flow run side by side.
+ci: model-test
+	$(MAKE) -j 3 --output-sync=target bench-engine bench-top early-engine
+	$(MAKE) early-top

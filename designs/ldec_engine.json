@@ -49,7 +49,8 @@
       "+test=saturate",
       "+test=weak",
       "+test=flow +seed=3",
-      "+test=reset +seed=5"
+      "+test=reset +seed=5",
+      "+test=flow +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
@@ -58,8 +59,7 @@
   "flow": {
     "config": "flow/ldec_engine.cfg.tcl",
     "sdc": [
-      "constraints/ldec_engine.func.sdc",
-      "constraints/ldec_engine.shift.sdc"
+      "constraints/ldec_engine.func.sdc"
     ]
   },
   "goal": {

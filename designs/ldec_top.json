@@ -71,7 +71,8 @@
       "+test=ahb_reset +seed=4",
       "+test=one_iter",
       "+test=retry",
-      "+test=registers"
+      "+test=registers",
+      "+test=out_stall +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
@@ -80,8 +81,7 @@
   "flow": {
     "config": "flow/ldec_top.cfg.tcl",
     "sdc": [
-      "constraints/ldec_top.func.sdc",
-      "constraints/ldec_top.shift.sdc"
+      "constraints/ldec_top.func.sdc"
     ]
   },
   "goal": {

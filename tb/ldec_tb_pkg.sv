@@ -19,7 +19,7 @@ package ldec_tb_pkg;
   localparam int USER_BITS        = 1792;
   localparam int SETS             = 8;
   localparam int MAX_ROWS         = 128;
-  localparam int MAX_FAILURES     = 200;
+  localparam int MAX_FAILURES     = 20;
 
   // ---------------------------------------------------------------------------
   // Vector sets
@@ -49,8 +49,8 @@ package ldec_tb_pkg;
   // ---------------------------------------------------------------------------
   // Vector store
   // ---------------------------------------------------------------------------
-  // Rows of every set lie one after the other; a row is addressed by its global
-  // index, the first row of set s being set_first[s].
+  // Rows of every set lie one after the other, and a row is addressed by its
+  // global index (set s starts at set_first[s]).
   logic [223:0] in_words   [MAX_ROWS*BEATS];
   logic [35:0]  out_words  [MAX_ROWS*BEATS];
   logic [39:0]  row_words  [MAX_ROWS];
@@ -176,7 +176,7 @@ package ldec_tb_pkg;
     return in_words[row * BEATS + beat][223:192];
   endfunction
 
-  // Engine load beat: 7-bit lanes, sign-extended, masked lanes at full scale
+  // Engine load beat with sign-extended 7-bit lanes, masked lanes at full scale
   function automatic logic [223:0] engine_beat(int row, int beat);
     logic [223:0] lanes;
     logic [191:0] llr  = channel_llr(row, beat);

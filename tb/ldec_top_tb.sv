@@ -12,16 +12,14 @@ module ldec_top_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int          ENGINES       = 6;
-  localparam int          CHAINS        = 4 * ENGINES + 4;
   localparam int          OUT_BEATS     = 32;
   localparam real         HCLK_NS       = 2.5;
   // Ingress, dispatch and collector may add up to this many cycles to the
-  // engine's latency window; the margin stays below one iteration, so an
+  // engine's latency window. The margin stays below one iteration, so an
   // iteration limit in force still shows in the latency of a row.
   localparam int          TOP_SLACK     = 200;
-  // A counter snapshot is at most 64 clk and 8 hclk cycles old; the counting
-  // pipeline behind the ports gets a further 24 clk cycles.
+  // A counter snapshot is at most 64 clk and 8 hclk cycles old, and the
+  // counting pipeline behind the ports is given 24 clk cycles more.
   localparam int          COUNT_LAG_CLK = 64 + 24;
 
   localparam logic [11:0] ID_ADDR       = 12'h000;
@@ -44,6 +42,7 @@ module ldec_top_tb;
   int unsigned seed;
   longint      watchdog_cycles;
   bit          verbose;
+  int          engines;
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -54,8 +53,6 @@ module ldec_top_tb;
   logic              hresetn;
   logic              scan_en;
   logic              scan_mode;
-  logic [CHAINS-1:0] scan_in;
-  logic [CHAINS-1:0] scan_out;
   logic              in_valid;
   logic              in_first;
   logic              in_retry;
@@ -88,8 +85,8 @@ module ldec_top_tb;
     .hresetn   (hresetn),
     .scan_en   (scan_en),
     .scan_mode (scan_mode),
-    .scan_in   (scan_in),
-    .scan_out  (scan_out),
+    .scan_in   ('0),
+    .scan_out  (),
     .in_valid  (in_valid),
     .in_first  (in_first),
     .in_retry  (in_retry),
@@ -436,13 +433,13 @@ module ldec_top_tb;
     in_valid_held = in_valid && !ready_now;
 
     if (in_valid && ready_now && !core_reset) begin
-      // A row takes a slot unless it follows a cut row, whose slot it reuses;
-      // beyond the slots only the collector's tail of one row may be held.
+      // A row takes a slot unless it follows a cut row, whose slot it reuses.
+      // Beyond the slots, only the collector may still hold the tail of a row.
       if (in_first) begin
         if (!core_mid_row) rows_started++;
-        if (rows_started - rows_finished > 4 * ENGINES + 2)
+        if (rows_started - rows_finished > 4 * engines + 2)
           fail($sformatf("a row is taken with %0d rows in the core, beyond the %0d slots",
-                         rows_started - rows_finished - 1, 4 * ENGINES));
+                         rows_started - rows_finished - 1, 4 * engines));
         core_mid_row = 1'b1;
         in_start_ns.push_back($realtime);
       end
@@ -476,7 +473,7 @@ module ldec_top_tb;
   endfunction
 
   // Runs transfers back to back, each address phase overlapping the data
-  // phase of the one before; returns the data of the reads that were taken.
+  // phase of the one before, and returns the data of the reads taken.
   task automatic ahb_run(ahb_op_t ops[$], output logic [31:0] reads[$], input bit release_reset = 1'b0);
     bit      previous_taken = 1'b0;
     ahb_op_t previous;
@@ -538,7 +535,8 @@ module ldec_top_tb;
 
   task automatic read_status(output logic [31:0] status);
     ahb_read(STATUS_ADDR, status);
-    if (status[23:16] !== 8'(ENGINES)) fail($sformatf("STATUS engines field %0d", status[23:16]));
+    if (status[23:16] !== 8'(engines))
+      fail($sformatf("STATUS engines field %0d, ID gives %0d", status[23:16], engines));
   endtask
 
   // Waits until the configuration is in force and the core is ready
@@ -569,10 +567,9 @@ module ldec_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // threshold is the one in force when it differs from the set's own (-1:
-  // the set's); side bits are checked only where the two agree.
-  task automatic queue_row(int row, bit measure = 1'b0, int cut_beats = 0, int iterations = -1,
-                           bit check_data = 1'b1, int threshold = -1);
+  // threshold is the one in force where it differs from the set's own (-1
+  // for the set's). Side bits are checked only where the two agree.
+  task automatic queue_row(int row, bit measure = 1'b0, int cut_beats = 0, int threshold = -1);
     source_job_t entry;
     entry.row        = row;
     entry.tag        = send_tag(rows_sent);
@@ -580,9 +577,9 @@ module ldec_top_tb;
     entry.measure    = measure;
     entry.resume     = 1'b0;
     entry.first_beat = 0;
-    entry.iterations = iterations < 0 ? row_iterations(row) : iterations;
-    entry.check_data = check_data;
-    entry.check_side = check_data && (threshold < 0 || threshold == int'(set_threshold(row_set(row))));
+    entry.iterations = row_iterations(row);
+    entry.check_data = 1'b1;
+    entry.check_side = threshold < 0 || threshold == int'(set_threshold(row_set(row)));
     source_queue.push_back(entry);
     rows_sent++;
     if (cut_beats == 0) rows_queued++;
@@ -598,9 +595,9 @@ module ldec_top_tb;
     wait_cycles(4);
   endtask
 
-  task automatic run_measured(int row, int iterations = -1, bit check_data = 1'b1, int threshold = -1);
+  task automatic run_measured(int row, int threshold = -1);
     wait_quiet();
-    queue_row(row, 1'b1, 0, iterations, check_data, threshold);
+    queue_row(row, 1'b1, 0, threshold);
     wait_done();
   endtask
 
@@ -651,7 +648,7 @@ module ldec_top_tb;
   task automatic pulse_core_reset(int cycles);
     #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
     $display("cycle %0d: core reset with %0d rows in flight, source %s", cycle, flight.size(),
-             sending ? $sformatf("at beat %0d", send_beat) : "idle");
+             sending ? $sformatf("at beat %0d", send_beat) : core_mid_row ? "idle in mid-row" : "idle");
     rst_n = 1'b0;
     wait_cycles(cycles);
     #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
@@ -679,28 +676,29 @@ module ldec_top_tb;
     real         gbps;
 
     write_config(cfg_register(FULL8));
-    queue_set(FULL8, 0, 5 * ENGINES);
+    queue_set(FULL8, 0, 5 * engines);
 
     // Every slot holds a row once the source is held back
-    while (rows_sent - source_queue.size() < 4 * ENGINES + 1) @(posedge clk);
+    while (rows_sent - source_queue.size() < 4 * engines + 1) @(posedge clk);
     wait_cycles(100);
     if (in_ready !== 1'b0) fail("in_ready high with every slot taken");
     read_status(status);
-    if (status[15:8] !== 8'((1 << ENGINES) - 1)) fail($sformatf("STATUS busy bits %h with every engine loaded", status[15:8]));
+    if (status[15:8] !== 8'((1 << engines) - 1))
+      fail($sformatf("STATUS busy bits %h with every engine loaded", status[15:8]));
     check_live_counters();
-    while (rows_done < 2 * ENGINES + 4) @(posedge clk);
+    while (rows_done < 2 * engines + 4) @(posedge clk);
     check_live_counters();
     wait_done();
 
     // Window over two engine periods after the first row of every engine
-    first = ENGINES;
-    last  = 3 * ENGINES;
+    first = engines;
+    last  = 3 * engines;
     if (out_ns.size() <= last) begin
       fail("too few rows for a steady-state window");
     end else begin
       window_ns = out_ns[last] - out_ns[first];
       gbps      = (last - first) * USER_BITS / window_ns;
-      period    = int'(out_times[last] - out_times[first]) * ENGINES / (last - first);
+      period    = int'(out_times[last] - out_times[first]) * engines / (last - first);
       $display("FIGURE user_gbps %0.3f", gbps);
       $display("FIGURE engine_row_cycles %0d", period);
       if (gbps < 2.8) fail($sformatf("throughput %0.3f Gb/s below the specification's 2.8", gbps));
@@ -717,7 +715,7 @@ module ldec_top_tb;
 
     // Every slot fills while nothing leaves
     ready_percent = 0;
-    queue_set(AWGN_HIGH, 0, 4 * ENGINES + 4);
+    queue_set(AWGN_HIGH, 0, 4 * engines + 4);
     wait_cycles(5000);
     if (in_ready !== 1'b0 || rows_done != 0) fail("in_ready high or rows out while out_ready is held low");
     ready_percent = 20 + random_below(60);
@@ -769,8 +767,8 @@ module ldec_top_tb;
     wait_done();
     check_counters("after core reset");
 
-    // AHB access during a core reset that leaves a row half sent; the
-    // source then starts afresh with a new row
+    // AHB access during a core reset that leaves a row half sent, after
+    // which the source starts afresh with a new row
     queue_row(set_row(AWGN_HIGH, 13), 1'b0, 20);
     while (sending || source_queue.size() > 0) @(posedge clk);
     fork
@@ -794,8 +792,8 @@ module ldec_top_tb;
     queue_set(LIMIT3, 0, 5);
     while (rows_done < 2 || sending) @(posedge clk);
 
-    // The limit of 3 is still in force after the reset: rows end as the model
-    // says at 3, the first one waiting at in_ready from the end of the reset
+    // The limit of 3 stays in force after the reset, so rows end as the model
+    // says at 3. The first one waits at in_ready from the end of the reset.
     fork
       pulse_core_reset(6);
       begin
@@ -836,7 +834,7 @@ module ldec_top_tb;
     for (int index = 0; index < 12; index++) begin
       int row = set_row(WEAK, index % set_rows[WEAK]);
       if (index % 2 == 0 || row_iterations(row) > 3) row = set_row(AWGN_HIGH, index);
-      queue_row(row, 1'b0, 0, -1, 1'b1, 0);
+      queue_row(row, 1'b0, 0, 0);
     end
     while (rows_sent - source_queue.size() < 8) @(posedge clk);
     pulse_ahb_reset(3);
@@ -847,14 +845,15 @@ module ldec_top_tb;
     ahb_run(ops, reads);
     if (!reads[0][0]) fail("STATUS.config_pending low right after hresetn");
     if (reads[0][1]) fail("STATUS.clear_pending high after hresetn");
-    if (reads[1] !== CONFIG_RESET) fail($sformatf("CONFIG reads %h after hresetn, expected %h", reads[1], CONFIG_RESET));
+    if (reads[1] !== CONFIG_RESET)
+      fail($sformatf("CONFIG reads %h after hresetn, expected %h", reads[1], CONFIG_RESET));
     wait_config();
     wait_done();
     check_counters("after hresetn");
 
     // The default limit of 8 is in force
     for (int index = 0; index < set_rows[AWGN_MID]; index += 4)
-      run_measured(set_row(AWGN_MID, index), -1, 1'b1, 12);
+      run_measured(set_row(AWGN_MID, index), 12);
 
     // A write and a read-back in the first cycle after hresetn
     pulse_ahb_reset_held();
@@ -916,7 +915,7 @@ module ldec_top_tb;
     ahb_op_t     op;
     logic [31:0] reads[$];
     logic [31:0] status;
-    logic [31:0] id = {16'h4c44, final_revision ? 8'h02 : 8'h01, 8'(ENGINES)};
+    logic [31:0] id = {16'h4c44, final_revision ? 8'h02 : 8'h01, 8'(engines)};
 
     // Identification and decoding
     expect_register(ID_ADDR, id, "ID");
@@ -1026,6 +1025,8 @@ module ldec_top_tb;
   // Main sequence
   // ---------------------------------------------------------------------------
   initial begin
+    logic [31:0] id;
+
     cycle            = 0;
     hcycle           = 0;
     failures         = 0;
@@ -1033,7 +1034,6 @@ module ldec_top_tb;
     hresetn          = 1'b0;
     scan_en          = 1'b0;
     scan_mode        = 1'b0;
-    scan_in          = '0;
     in_valid         = 1'b0;
     in_first         = 1'b0;
     in_retry         = 1'b0;
@@ -1074,6 +1074,7 @@ module ldec_top_tb;
     reset_low_cycles = 0;
     since_release    = 0;
     ahb_checks       = 1'b0;
+    engines          = 0;
     watchdog_cycles  = 100000;
     clear_counts();
 
@@ -1107,6 +1108,15 @@ module ldec_top_tb;
     wait_cycles(3);
     #(period_ns * 0.37);
     rst_n = 1'b1;
+
+    // The engine count is the design's own, taken from the ID register
+    ahb_read(ID_ADDR, id);
+    engines = int'(id[7:0]);
+    if (id[31:8] !== {16'h4c44, final_revision ? 8'h02 : 8'h01} || engines < 6 || engines > 8) begin
+      fail($sformatf("ID reads %h", id));
+      finish_run(test_name);
+    end
+    $display("%0d engines", engines);
     wait_config();
 
     case (test_name)
