@@ -156,12 +156,14 @@ other lanes load their LLR sign-extended to the 7-bit APP format.
 
 A beat with ``in_first`` high that arrives before the open row has all 64 beats
 cuts that row. The cut row is discarded and counted in ``ROWS_CUT``, and the new
-row starts with this beat. After a core reset, beats without ``in_first`` are
-accepted and dropped until a beat with ``in_first`` arrives. Dropped beats are
-not counted.
+row starts with this beat. After a core reset, and after a complete row, beats
+without ``in_first`` are accepted and dropped until a beat with ``in_first``
+arrives. Dropped beats are not counted.
 
-``in_ready`` is low while the core is in reset, and after a core reset until the
-configuration has arrived from the ``hclk`` domain. Between rows it is low while
+``in_ready`` is low while the core is in reset (from the first ``clk`` edge
+after ``rst_n`` falls, since it comes from a register), and after a core reset
+until the configuration has arrived from the ``hclk`` domain and the engines
+have returned their credits. Between rows it is low while
 no engine has a free slot. Within a row it is high, because an engine slot is
 already reserved for the row. ``in_ready`` may fall while ``in_valid`` is low.
 
@@ -230,7 +232,7 @@ The registers are listed below. Offsets are byte addresses.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x0008_0000
+     - see below
      - [0] ``config_pending``, [1] ``clear_pending``, [2] ``core_ready``,
        [15:8] engine busy bits (bit e for engine e), [23:16] ``ENGINES``
    * - 0x00C
@@ -242,7 +244,7 @@ The registers are listed below. Offsets are byte addresses.
      - ``ROWS_IN``
      - RO
      - 0
-     - Rows dispatched to the engines
+     - Rows whose 64th beat has gone to an engine (cut rows are not counted)
    * - 0x014
      - ``ROWS_PASS``
      - RO
@@ -264,6 +266,8 @@ The registers are listed below. Offsets are byte addresses.
      - 0
      - Bytes sent with their ``out_side`` bit set (zero in the base revision)
 
+``STATUS`` reads ``ENGINES`` in bits [23:16], and after ``hresetn`` it shows
+``config_pending`` = 1 until the reset configuration has reached the core.
 ``STATUS.config_pending`` is 1 from a ``CONFIG`` write until the core has loaded
 it. ``STATUS.clear_pending`` is 1 from a clear until a snapshot taken after it
 has arrived. ``STATUS.core_ready`` is 1 while the core is out of reset and holds

@@ -19,8 +19,8 @@ QC-LDPC Codes With High Circulant Weight", Section II, and is closed at
 The top level ``ldec_top`` holds the shared logic (ingress, dispatcher,
 collector, AHB-Lite registers and clock-domain crossings) and ``ENGINES`` copies
 of the hardened partition ``ldec_engine``. ``ENGINES`` is a parameter of the top
-from 6 to 8, with 8 planned. Each engine decodes one row while it loads the
-next and unloads the last. The sign-off levels are ``ldec_engine`` and
+from 6 to 8. Each engine decodes one row while it loads the next and unloads
+the last. The sign-off levels are ``ldec_engine`` and
 ``ldec_top``. The ports, protocols and registers are given in the interface
 datasheet.
 
@@ -28,7 +28,9 @@ The design is planned at about 212,000 placed standard cells and 64 SRAM
 macros: about 25,000 cells per engine and 12,000 in the shared logic. The count
 is of placed standard cells without taps and fill, with the hold buffers that
 the SRAM inputs need. ``ENGINES`` is set after the trial placement so that the
-total comes nearest 212,000.
+total comes nearest 212,000. The trial placement gave about 37,900 cells per
+engine, so ``ENGINES`` is 6 (about 237,000 cells), which still carries 3.10 Gb/s
+against the drive's 2.8 Gb/s. With 8 engines the total would be about 313,000.
 
 The final revision adds weak-bit erasure flags (Section 12). Both revisions
 ship, with the same outlines, pins and SRAM shapes.
@@ -491,5 +493,9 @@ base layout.
 13 Status
 =========
 
-This section states what has been built and run. The README holds the current
-table of targets against measured results, each with its run and commit.
+The RTL of both levels is complete and matches the reference model bit for bit
+on every vector set, and ``ENGINES`` is 6 (``runs/``, record 001). RTL freeze is
+not declared, and the engine outline is not fixed, because the first outlines
+do not global-route without overflow (``runs/``, record 002). The README holds
+the current table of targets against measured results, each with its run and
+commit.

@@ -1,0 +1,26 @@
+# -----------------------------------------------------------------------------
+# figure.tcl
+# Small layout picture for the documents
+# -----------------------------------------------------------------------------
+
+set odb    $::env(ODB)
+set output $::env(OUTPUT)
+set width  [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
+read_db $odb
+
+# Cells and macros with their names, pins, no supply wiring
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible false
+
+# Offscreen, the picture needs its area spelt out.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / double($width)}]
+save_image -area $area -resolution $resolution $output
