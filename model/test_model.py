@@ -318,7 +318,7 @@ class VectorTest(unittest.TestCase):
         with tempfile.TemporaryDirectory() as folder:
             gen_vectors.write_sets(pathlib.Path(folder), quiet=True)
             names = sorted(path.name for path in pathlib.Path(folder).iterdir())
-            self.assertEqual(names, sorted(path.name for path in CASES_DIR.iterdir()))
+            self.assertEqual(names, sorted(path.name for path in CASES_DIR.iterdir() if path.is_file()))
             for name in names:
                 self.assertEqual((pathlib.Path(folder) / name).read_text(), (CASES_DIR / name).read_text(), name)
 
