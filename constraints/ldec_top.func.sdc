@@ -57,8 +57,30 @@ set_output_delay {*}$core_outside -min 0   $output_out
 set scan_ports_in [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay  {*}$core_outside -max 500 $scan_ports_in
 set_input_delay  {*}$core_outside -min 0   $scan_ports_in
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# The chains are stitched one clock domain after the other, hclk last, so the last chain ends on an hclk
+# register and its output counts from hclk.
+set scan_ends [llength [get_ports {scan_out[*]}]]
+set core_scan_out {}
+for {set bit 0} {$bit < $scan_ends - 1} {incr bit} {
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set fabric_scan_out "scan_out\[[expr {$scan_ends - 1}]\]"
+set_output_delay {*}$core_outside   -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside   -min 0   [get_ports $core_scan_out]
+set_output_delay {*}$fabric_outside -max 400 [get_ports $fabric_scan_out]
+set_output_delay {*}$fabric_outside -min 0   [get_ports $fabric_scan_out]
+
+# Scan enable in the flow
+# The flow reads this file with scan_en free, so that shift paths get hold repair. scan_en then has one
+# core cycle to reach every scan flop, hclk ones too, and each engine's own scan tree, which no tree
+# meets. It switches only between shift cycles at 100 MHz, so the flow gives its setup the ten core
+# cycles of one shift cycle and keeps its hold. Both counts are in capture cycles, so that hold stays
+# at the launch edge on the paths into hclk too. Sign-off holds scan_en by case analysis and skips this.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_multicycle_path -setup -end 10 -from [get_ports scan_en]
+    set_multicycle_path -hold  -end 9  -from [get_ports scan_en]
+}
 
 # Core reset
 # rst_n asserts asynchronously and is released through u_core_reset_sync, so it has no clocked budget.

@@ -17,23 +17,27 @@ set level_lefs {}
 set level_libs {ss {} ff {}}
 
 # Floorplan
-set fp_die         {0 0 170.019 120.015}
-set fp_core        {1.08 1.08 168.939 118.935}
+# V2C and minima stand below the APP memories on the west and east edges, so that every 64x256 SRAM
+# faces the lanes across the whole centre and no pin edge faces another macro or a narrow channel.
+# The SRAMs are turned upside down (R180 west, MX east): lane 0's bits then lie at the north end of
+# each pin group, as the lanes run from the port edge, and the columns fill the 520 rows exactly on
+# the M4 tracks. The outline is 157.6 um wide, since a narrower centre leaves the lane area's middle
+# cut over its limit.
+set fp_die         {0 0 157.572 142.56}
+set fp_core        {1.08 1.08 156.492 141.48}
 set fp_halo        {2.0 2.0}
 set fp_row_min_um  14
 
-# APP memories stand on the west and east edges with their pins facing the lanes in the centre.
-# V2C and minima face each other across a channel at the south, with the sign memories above them.
-# The outline is 170 um wide, so that the cells fill about half of the core less the macros.
+# The sign memories stand back to back at the middle of the south edge, pins facing the lanes.
 set fp_macros {
-    u_app1.u_ram    fakeram7_64x256     west                           north                        MY
-    u_app0.u_ram    fakeram7_64x256     west                           {below u_app1.u_ram}         MY
-    u_app3.u_ram    fakeram7_64x256     east                           north                        R0
-    u_app2.u_ram    fakeram7_64x256     east                           {below u_app3.u_ram}         R0
-    u_v2c.u_ram     fakeram7_64x256     {east_of u_app0.u_ram 4.0}     south                        MY
-    u_minima.u_ram  fakeram7_64x256     {west_of u_app2.u_ram 4.0}     south                        R0
-    u_sign0.u_ram   fakeregfile_128x64  {aligned_east u_v2c.u_ram}     {above u_v2c.u_ram 4.0}      MY
-    u_sign1.u_ram   fakeregfile_128x64  {aligned_west u_minima.u_ram}  {above u_minima.u_ram 4.0}   R0
+    u_v2c.u_ram     fakeram7_64x256     west            south                   R180
+    u_app0.u_ram    fakeram7_64x256     west            {above u_v2c.u_ram}     R180
+    u_app1.u_ram    fakeram7_64x256     west            {above u_app0.u_ram}    R180
+    u_minima.u_ram  fakeram7_64x256     east            south                   MX
+    u_app2.u_ram    fakeram7_64x256     east            {above u_minima.u_ram}  MX
+    u_app3.u_ram    fakeram7_64x256     east            {above u_app2.u_ram}    MX
+    u_sign0.u_ram   fakeregfile_128x64  {centre -4.18}  south                   R0
+    u_sign1.u_ram   fakeregfile_128x64  {centre 4.18}   south                   MY
 }
 
 # Every port lies on the north edge, which faces the top's spine. The clock enters at its middle.
@@ -62,7 +66,9 @@ set pdn_block_straps   {}
 set pdn_block_connects {}
 
 # Placement
-set place_density            0.70
+# A target density of 0.6 spreads the cells over the centre instead of packing the lanes at 0.7 and
+# leaving the rest empty.
+set place_density            0.60
 set place_padding            1
 set place_timing_driven      1
 set place_routability_driven 0
@@ -85,6 +91,9 @@ set scan_chains  {
 # Signals stay at or below M6, whose straps are the engine's supply pins and which the top crosses on M7.
 set route_signal_layers M2-M6
 set route_clock_layers  M4-M6
+# Clocks have no tree yet. Their nets (513 to 2,465 sinks) are left out of global route, since the
+# tree is built first in the real flow. Every other net has fewer than 200 terminals.
+set route_skip_fanout   200
 set route_adjustments {
     M2  0.50
     M3  0.30
@@ -94,10 +103,10 @@ set route_adjustments {
 }
 
 # Cut count
-# The lanes fill the centre above the lower macros. Each lane owns 8 bits of a 1-port SRAM word in
+# The lanes fill the centre between the SRAM columns. Each lane owns 8 bits of a 1-port SRAM word in
 # order, and bit r of each 32-bit half of a sign word.
-set cut_lane_area  {36.33 51.8 133.69 118.8}
-set cut_lane_grid  {8 4}
+set cut_lane_area  {36.33 1.08 121.24 141.48}
+set cut_lane_grid  {4 8}
 set cut_lanes      32
 set cut_steps      8
 set cut_layers     {M2 M3 M4 M5 M6}
@@ -110,6 +119,6 @@ set cut_ports    {ld_llr 7 ul_data 1}
 set cut_rotators {3 8 4 1}
 
 # Plan
-# The base engine fills about 44% of the core less the macros, and the final revision 48%.
+# The base engine fills about 40% of the core less the macros, and the final revision 43%.
 set plan_util_pct   {35 60}
 set plan_top_layer  M6

@@ -3,7 +3,7 @@
 # Top level settings by flow stage
 # -----------------------------------------------------------------------------
 
-set engines [expr {[info exists ::env(ENGINES)] && $::env(ENGINES) ne "" ? $::env(ENGINES) : 8}]
+set engines [expr {[info exists ::env(ENGINES)] && $::env(ENGINES) ne "" ? $::env(ENGINES) : 6}]
 
 # Synthesis
 set synth_flavours   {RVT LVT}
@@ -24,42 +24,67 @@ set level_libs [list \
 # mirrored about the x axis, so every engine's port edge faces the 24 um spine between the rows. The core
 # ends at the engines' outer edges, so the channels at the die edge are plain routing space. The edges
 # are whole sites and rows.
-set engine_width  170.019
-set engine_height 120.015
 set edge_x_um     6.048
 set edge_y_um     6.21
 set channel_um    6.048
 set spine_um      24.03
-set columns       [expr {$engines > 6 ? 4 : 3}]
-set die_width     [expr {$columns * $engine_width + ($columns - 1) * $channel_um + 2 * $edge_x_um}]
-set die_height    [expr {2 * $engine_height + $spine_um + 2 * $edge_y_um}]
-set fp_die        [list 0 0 $die_width $die_height]
-set fp_core       [list $edge_x_um $edge_y_um [expr {$die_width - $edge_x_um}] [expr {$die_height - $edge_y_um}]]
+set columns       [expr {($engines + 1) / 2}]
 set fp_halo       {1.0 1.0}
 set fp_row_min_um 14
 
-# Engine e goes to the upper row while it has room, then to the lower row from the west. With 7 engines
-# the lower row's east place is left to the collector.
+# The outline follows the engine's abstract, which the floorplan reads before it calls this.
+proc fp_outline {} {
+    global fp_die fp_core columns edge_x_um edge_y_um channel_um spine_um
+    set master [[ord::get_db] findMaster ldec_engine]
+    if {$master eq "NULL"} { error "no ldec_engine view is loaded" }
+    set width  [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set die_width  [expr {$columns * $width + ($columns - 1) * $channel_um + 2 * $edge_x_um}]
+    set die_height [expr {2 * $height + $spine_um + 2 * $edge_y_um}]
+    set fp_die  [list 0 0 $die_width $die_height]
+    set fp_core [list $edge_x_um $edge_y_um [expr {$die_width - $edge_x_um}] [expr {$die_height - $edge_y_um}]]
+}
+
+# Engine e stands in column e / 2 from the west, as the spine's register stages assume: even engines in
+# the upper row, odd ones in the lower. With 7 engines the lower row's east place is left to the collector.
 set fp_macros {}
-set lower_y $edge_y_um
-set upper_y [expr {$edge_y_um + $engine_height + $spine_um}]
 for {set engine 0} {$engine < $engines} {incr engine} {
-    set upper  [expr {$engine < $columns}]
-    set column [expr {$upper ? $engine : $engine - $columns}]
-    set x      [expr {$edge_x_um + $column * ($engine_width + $channel_um)}]
-    lappend fp_macros "g_engine\[$engine\].u_engine" ldec_engine $x [expr {$upper ? $upper_y : $lower_y}] [expr {$upper ? "MX" : "R0"}]
+    set column [expr {$engine / 2}]
+    set upper  [expr {$engine % 2 == 0}]
+    if {$column == 0} {
+        set anchor_x west
+    } elseif {$column == $columns - 1} {
+        set anchor_x east
+    } else {
+        # An anchor names the instance as the database spells it, with its brackets escaped.
+        set anchor_x [list east_of "g_engine\\\[[expr {2 * ($column - 1)}]\\\].u_engine" $channel_um]
+    }
+    lappend fp_macros "g_engine\[$engine\].u_engine" ldec_engine $anchor_x \
+        [expr {$upper ? "north" : "south"}] [expr {$upper ? "MX" : "R0"}]
 }
 
 # Ingress pins on the west edge, result pins on the east, both centred on the spine, and clocks, AHB
-# and scan on the north. The clock enters at the middle of the north edge.
-set fp_pins {
-    {west  M4 0.40 0.60 {in_valid in_first in_retry in_tag[*] in_mask[*] in_llr[*] in_ready}}
-    {east  M4 0.42 0.58 {out_ready out_valid out_pass out_last out_tag[*] out_side[*] out_data[*]}}
-    {north M5 0.05 0.45 {scan_en scan_mode scan_in[*] rst_n}}
-    {north M5 0.50 0.50 {clk}}
-    {north M5 0.52 0.54 {hclk hresetn}}
-    {north M5 0.56 0.95 {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*] hreadyout hresp hrdata[*] scan_out[*]}}
+# and scan on the north. The clock enters at the middle of the north edge. The stitched chains of the
+# shared logic end anywhere along the spine, with no buffer between their last flop and the pin, so
+# their ports stand at the middle of the north edge, away from the engines' own chains.
+set engine_scan_in  {}
+set engine_scan_out {}
+for {set bit 0} {$bit < 4 * $engines} {incr bit} {
+    lappend engine_scan_in  "scan_in\[$bit\]"
+    lappend engine_scan_out "scan_out\[$bit\]"
 }
+set shared_scan {}
+for {set bit [expr {4 * $engines}]} {$bit < 4 * $engines + 4} {incr bit} {
+    lappend shared_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set fp_pins [list \
+    {west  M4 0.40 0.60 {in_valid in_first in_retry in_tag[*] in_mask[*] in_llr[*] in_ready}} \
+    {east  M4 0.42 0.58 {out_ready out_valid out_pass out_last out_tag[*] out_side[*] out_data[*]}} \
+    [list north M5 0.05 0.42 [concat {scan_en scan_mode rst_n} $engine_scan_in]] \
+    [list north M5 0.44 0.48 $shared_scan] \
+    {north M5 0.50 0.50 {clk}} \
+    {north M5 0.52 0.54 {hclk hresetn}} \
+    [list north M5 0.56 0.95 [concat {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*] hreadyout hresp hrdata[*]} $engine_scan_out]]]
 
 # Scan
 set scan_exclude {*stage1_q* u_core_reset_sync.*}

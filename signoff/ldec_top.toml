@@ -35,6 +35,10 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The engine's views follow from its placed layout. Until they are listed, its ports come from the RTL.
+[[macro]]
+name = "ldec_engine"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -16,6 +16,9 @@ set_cell_choices
 require_constrained
 
 # Outline
+# A level whose outline follows another level's block sets fp_die and fp_core in a proc fp_outline, which
+# reads the block's size from the views loaded above.
+if {[llength [info procs fp_outline]]} { fp_outline }
 initialize_floorplan -die_area $fp_die -core_area $fp_core -site $kit_site
 source $kit_tracks_tcl
 
