@@ -76,8 +76,11 @@ FORCE:
 $(SYNTH_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ --json $(DESIGN_JSON) --section $(BASE_CONFIG) Synthesis --text "$(ENGINES)" flow/kit.tcl $(SCRIPTS)/synth.tcl
 
+# A level that holds hardened engines follows the content of their views.
+LEVEL_VIEWS := $(if $(filter ldec_top,$(LEVEL)),$(wildcard build/ldec_engine/abstract/*))
+
 $(STAMPS)/floorplan: $(SYNTH_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(call settings,Floorplan|Scan) $(SESSION) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl
+	@$(STAMP) $@ $< $(call settings,Floorplan|Scan) $(SESSION) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_swap.tcl $(LEVEL_VIEWS)
 
 $(STAMPS)/pdn: $(RUN_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Power grid) $(SESSION) $(SCRIPTS)/pdn.tcl
@@ -149,6 +152,15 @@ ABSTRACT_STAGE ?= 5_place
 abstract: $(RUN_DIR)/$(ABSTRACT_STAGE).odb
 	$(call run_logged,abstract_ss,STAGE=$(ABSTRACT_STAGE) CORNER=ss $(OPENROAD) $(SCRIPTS)/abstract.tcl)
 	$(call run_logged,abstract_ff,STAGE=$(ABSTRACT_STAGE) CORNER=ff $(OPENROAD) $(SCRIPTS)/abstract.tcl)
+
+# Pictures for the documents, from the placed engine and top
+FIGURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui -exit $(SCRIPTS)/figure.tcl
+.PHONY: figures
+figures:
+	ODB=build/ldec_engine/5_place.odb OUTPUT=build/engine_place.png WIDTH=640 $(FIGURE) > /dev/null 2>&1
+	convert build/engine_place.png -colors 8 PNG8:runs/pictures/engine_place.png
+	ODB=build/ldec_top/5_place.odb OUTPUT=build/top_place.png WIDTH=800 $(FIGURE) > /dev/null 2>&1
+	convert build/top_place.png -colors 8 PNG8:runs/pictures/top_place.png
 
 # Continuous integration
 flow-ci:

@@ -50,7 +50,8 @@
       "+test=weak",
       "+test=flow +seed=3",
       "+test=reset +seed=5",
-      "+test=flow +seed=2"
+      "+test=flow +seed=2",
+      "+test=stall"
     ]
   },
   "spec": "doc/spec.rst",

@@ -26,7 +26,8 @@
   "inc": [],
   "macros": [
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ldec_engine"
   ],
   "clocks": [
     {
@@ -72,7 +73,9 @@
       "+test=one_iter",
       "+test=retry",
       "+test=registers",
-      "+test=out_stall +seed=1"
+      "+test=out_stall +seed=1",
+      "+test=stall",
+      "+test=sets"
     ]
   },
   "spec": "doc/spec.rst",

@@ -49,6 +49,8 @@ set kit_tap_um     25
 set kit_driver     BUFx4_ASAP7_75t_R
 set kit_scan_flop  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set kit_lockup     DLLx1_ASAP7_75t_R
+# Repair may upsize a lockup latch, so checks know it by its family.
+set kit_lockups    DLLx*_ASAP7_75t_*
 set kit_adder_map  $kit_dir/yoSys/cells_adders_R.v
 
 # Platform scripts used in place

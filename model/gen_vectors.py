@@ -61,6 +61,49 @@ def neighbours(bits):
 
 
 # -----------------------------------------------------------------------------
+# Iteration history
+# -----------------------------------------------------------------------------
+
+def iteration_log(llr, mask=None, retry=False, max_iter=8, early_stop=True):
+    """Per iteration: whether a layer write changed a hard decision, and the parities read."""
+    app = model.load_row(llr, mask, retry)
+    edge_column = np.arange(model.EDGES)[:, None]
+    old_state = [None] * model.LAYERS
+    old_signs = [None] * model.LAYERS
+    log = []
+    for iteration in range(model.effective_iterations(max_iter)):
+        changed = False
+        parity = np.zeros((model.LAYERS, model.LANES), dtype=bool)
+        for layer in range(model.LAYERS):
+            bits = CODE.edges[layer]
+            read_values = app[bits]
+            if iteration == 0:
+                old_messages = np.zeros_like(read_values)
+            else:
+                state = old_state[layer]
+                old_messages = model.check_message(state["minimum0"], state["minimum1"], state["index"],
+                                                   state["sign"], edge_column, old_signs[layer])
+            _, signs, state = model.scan_checks(read_values, old_messages)
+            parity[layer] = np.bitwise_xor.reduce(read_values < 0, axis=0)
+            new_messages = model.check_message(state["minimum0"], state["minimum1"], state["index"],
+                                               state["sign"], edge_column, signs)
+            updated = model.combined_update(app, bits, new_messages, old_messages)
+            touched = CODE.layer_bits[layer]
+            changed |= bool(np.any((updated[touched] < 0) != (app[touched] < 0)))
+            app = updated
+            old_state[layer] = state
+            old_signs[layer] = signs
+        log.append({"changed": changed, "parity": parity})
+        if early_stop and not changed and not parity.any():
+            break
+    return log
+
+
+def stalled(step):
+    return not step["changed"] and step["parity"].any()
+
+
+# -----------------------------------------------------------------------------
 # Row builders, each returns (llr, mask, retry)
 # -----------------------------------------------------------------------------
 
@@ -104,18 +147,74 @@ def build_saturate(rng, index):
     return llr, None, False
 
 
+def build_stall(rng, index):
+    # Rows are drawn until one stalls before its last iteration.
+    while True:
+        word = random_codeword(rng)
+        llr = awgn_llr(rng, word, STALL_EBN0)
+        log = iteration_log(llr, max_iter=STALL_LIMIT)
+        if any(stalled(step) for step in log[:-1]):
+            return llr, None, False
+
+
+def build_erased(rng, index):
+    word = random_codeword(rng)
+    llr = awgn_llr(rng, word, ERASED_EBN0)
+    for column in rng.sample(range(model.COLUMNS), ERASED_COLUMNS):
+        bits = np.arange(model.LANES * column, model.LANES * (column + 1))
+        magnitude = np.array([rng.randint(0, ERASED_MAGNITUDE) for _ in bits])
+        llr[bits] = np.where([rng.random() < 0.5 for _ in bits], -magnitude, magnitude)
+    return llr, None, False
+
+
+def pinned_checks(index):
+    """Check-row offset and the two layers whose checks fail in pinned row index."""
+    first = index % model.LAYERS
+    second = (first + 1 + (index // model.LAYERS) % (model.LAYERS - 1)) % model.LAYERS
+    return index % model.LANES, first, second
+
+
+_pinned_errors = None
+
+
+def pinned_error(index):
+    """A word whose syndrome is exactly the two checks of pinned_checks(index)."""
+    global _pinned_errors
+    if _pinned_errors is None:
+        targets = np.zeros((model.CHECKS, model.LANES), dtype=np.uint8)
+        for number in range(model.LANES):
+            row, first, second = pinned_checks(number)
+            targets[model.LANES * first + row, number] = 1
+            targets[model.LANES * second + row, number] = 1
+        reduced, pivots = model.gf2_reduce(np.hstack([CODE.matrix, targets]), range(model.ROW_BITS))
+        _pinned_errors = np.zeros((model.LANES, model.ROW_BITS), dtype=np.uint8)
+        _pinned_errors[:, pivots] = reduced[:, model.ROW_BITS:].T
+    return _pinned_errors[index % model.LANES]
+
+
+def build_pinned(rng, index):
+    word = random_codeword(rng) ^ pinned_error(index)
+    magnitude = np.array([rng.randint(1, LLR_LIMIT) for _ in range(model.ROW_BITS)])
+    return signed(word, magnitude), np.ones(model.ROW_BITS, dtype=bool), True
+
+
 # -----------------------------------------------------------------------------
 # Set definitions
 # -----------------------------------------------------------------------------
 
-HIGH_EBN0    = (6.0, 7.0, 8.0, 9.0)
-MID_EBN0     = 4.0
-FULL_EBN0    = 5.0
-FULL_SCALE   = 0.75
-RETRY_EBN0   = 5.5
-RETRY_COVER  = 0.8
-WEAK_EBN0    = 5.0
-WEAK_SCALE   = 0.75
+HIGH_EBN0        = (6.0, 7.0, 8.0, 9.0)
+MID_EBN0         = 4.0
+FULL_EBN0        = 5.0
+FULL_SCALE       = 0.75
+RETRY_EBN0       = 5.5
+RETRY_COVER      = 0.8
+WEAK_EBN0        = 5.0
+WEAK_SCALE       = 0.75
+STALL_EBN0       = 3.0
+STALL_LIMIT      = 8
+ERASED_EBN0      = 6.0
+ERASED_COLUMNS   = 4
+ERASED_MAGNITUDE = 4
 
 SETS = [
     {"name": "awgn_high", "number": 1, "rows": 16, "max_iter": 8, "early_stop": 1, "threshold": 12,
@@ -142,6 +241,15 @@ SETS = [
     {"name": "limit3", "number": 8, "rows": 8, "max_iter": 3, "early_stop": 1, "threshold": 12,
      "build": build_awgn((MID_EBN0,)),
      "content": f"AWGN at {MID_EBN0} dB, iteration limit 3"},
+    {"name": "stall", "number": 9, "rows": 6, "max_iter": STALL_LIMIT, "early_stop": 1, "threshold": 24,
+     "build": build_stall,
+     "content": f"AWGN at {STALL_EBN0} dB, a stalled iteration before the last"},
+    {"name": "pinned", "number": 10, "rows": 32, "max_iter": 2, "early_stop": 1, "threshold": 63,
+     "build": build_pinned,
+     "content": "every lane masked, one check-row offset fails in two layers"},
+    {"name": "erased", "number": 11, "rows": 8, "max_iter": 4, "early_stop": 1, "threshold": 20,
+     "build": build_erased,
+     "content": f"AWGN at {ERASED_EBN0} dB, {ERASED_COLUMNS} block columns at 0 to {ERASED_MAGNITUDE}, random signs"},
 ]
 SET_NAMES = [entry["name"] for entry in SETS]
 
@@ -278,6 +386,11 @@ def make_set(entry):
         })
     if entry["name"] == "one_iter" and not all(row["pass"] and row["iterations"] == 1 for row in rows):
         raise RuntimeError("one_iter: a row is not corrected in one iteration")
+    if entry["name"] == "pinned":
+        for row in rows:
+            log = iteration_log(row["llr"], row["mask"], True, entry["max_iter"], entry["early_stop"])
+            if row["pass"] or row["iterations"] != entry["max_iter"] or not stalled(log[0]):
+                raise RuntimeError(f"pinned: row {row['tag']:04x} does not stall in its first iteration")
     return rows
 
 
@@ -378,6 +491,21 @@ def readme_text(summaries):
         "the combined update of a weight-2 circulant subtracts two of them, which can flip the",
         "bit. Rows of the full8 and saturate sets show this, so a row that has converged",
         "earlier can still end with pass = 0.",
+        "",
+        "A stall row is kept only when some iteration before its last changes no hard decision",
+        "while checks still fail. The stop rule must not end the row in that iteration.",
+        "",
+        "Every lane of a pinned row is masked, so every bit loads at +-63. The hard decisions are",
+        "a random codeword plus a word whose syndrome holds exactly two checks, both in check row",
+        "k mod 32 of two different layers, where k is the row index. The first iteration changes",
+        "no decision and is therefore a stall on the checks of one check-row offset, and the 32",
+        "rows place it at every offset. Some rows flip bits in the second iteration, once the",
+        "stale messages are subtracted from saturated APP values.",
+        "",
+        "In an erased row every bit of four random block columns has a magnitude of 0 to 4 and a",
+        "random sign. Each block column is weight 2 in one layer, so in that layer the two weakest",
+        "edges of every check row belong to one slot and update the minima in the same cycle, in",
+        "either order.",
         "",
         "A row's tag is the set number times 256 plus the row index.",
         "",

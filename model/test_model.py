@@ -31,8 +31,12 @@ def clean_llr(word, magnitude=20):
     return np.where(word == 1, -magnitude, magnitude).astype(np.int64)
 
 
-def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold):
-    """Scalar transcription of the decoding pseudocode, used to cross-check the model."""
+def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold, log=None):
+    """Scalar transcription of the decoding pseudocode, used to cross-check the model.
+
+    log, when given, receives per iteration whether a hard decision changed and the
+    failing checks as (layer, check row) pairs.
+    """
     layers = CODE.layers
     app = [int(value) for value in llr6]
     if retry and mask is not None:
@@ -58,6 +62,8 @@ def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold):
     iterations = 0
     for iteration in range(limit):
         converged = True
+        changed = False
+        failing = set()
         for layer in range(8):
             state = [[31, 31, 0, 0] for _ in range(32)]
             new_sign = [[0] * 32 for _ in range(32)]
@@ -79,6 +85,7 @@ def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold):
                     parity[row] ^= int(app[bit] < 0)
             if any(parity):
                 converged = False
+            failing |= {(layer, row) for row in range(32) if parity[row]}
             for slot, entry in enumerate(layers[layer]):
                 for lane in range(32):
                     bit = 32 * entry["column"] + lane
@@ -91,10 +98,13 @@ def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold):
                     updated = sat(app[bit] + total)
                     if (updated < 0) != (app[bit] < 0):
                         converged = False
+                        changed = True
                     app[bit] = updated
             old[layer] = state
             old_sign[layer] = new_sign
         iterations = iteration + 1
+        if log is not None:
+            log.append({"changed": changed, "failing": failing})
         if early_stop and converged:
             break
     hard = np.array([int(value < 0) for value in app], dtype=np.uint8)
@@ -291,6 +301,36 @@ class DecodeTest(unittest.TestCase):
         _, signs, state = model.scan_checks(np.array([[63], [-63], [40]]), np.array([[0], [0], [0]]))
         self.assertEqual(signs[:, 0].tolist(), [False, True, False])
         self.assertEqual((int(state["minimum0"][0]), int(state["minimum1"][0])), (31, 31))
+
+    def test_stall_rows_stall_before_their_last_iteration(self):
+        config, rows = gen_vectors.read_set(CASES_DIR, "stall")
+        self.assertEqual((config["max_iter"], config["early_stop"]), (8, 1))
+        for row in rows:
+            log = []
+            result = decode_literal(row["llr"], row["mask"], row["retry"], config["max_iter"],
+                                    config["early_stop"], config["threshold"], log=log)
+            self.assertEqual(result[2], row["iterations"], row["tag"])
+            stalls = [number for number, step in enumerate(log[:-1], 1) if not step["changed"] and step["failing"]]
+            self.assertTrue(stalls, f"row {row['tag']:04x} has no stalled iteration before its last")
+            hard = model.decode_row(row["llr"], None, False, stalls[0], False, 0)[0]
+            self.assertTrue(CODE.syndrome(hard).any())
+
+    def test_pinned_rows_stall_on_one_offset(self):
+        config, rows = gen_vectors.read_set(CASES_DIR, "pinned")
+        self.assertEqual(len(rows), 32)
+        self.assertEqual((config["max_iter"], config["early_stop"]), (2, 1))
+        offsets = set()
+        for index, row in enumerate(rows):
+            self.assertTrue(row["retry"] and row["mask"].all())
+            check_row, first, second = gen_vectors.pinned_checks(index)
+            log = []
+            result = decode_literal(row["llr"], row["mask"], True, config["max_iter"], config["early_stop"],
+                                    config["threshold"], log=log)
+            self.assertEqual((result[1], result[2]), (False, 2), row["tag"])
+            self.assertFalse(log[0]["changed"], row["tag"])
+            self.assertEqual(log[0]["failing"], {(first, check_row), (second, check_row)}, row["tag"])
+            offsets.add(check_row)
+        self.assertEqual(offsets, set(range(32)))
 
     def test_model_matches_literal_pseudocode(self):
         rng = random.Random(24)

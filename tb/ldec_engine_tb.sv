@@ -522,6 +522,19 @@ module ldec_engine_tb;
     run_back_to_back(FULL8, 8, 2);
   endtask
 
+  // Rows with an iteration that changes no hard decision while checks still
+  // fail. The stop rule must let each of them run on to its iteration count.
+  // The pinned rows stall on each check-row offset in turn.
+  task automatic test_stall();
+    if (!set_early_stop(STALL) || !set_early_stop(PINNED))
+      fail("stall and pinned vectors are not made with early stop on");
+    for (int index = 0; index < set_rows[PINNED]; index++)
+      if (row_pass(set_row(PINNED, index)) || row_iterations(set_row(PINNED, index)) != int'(set_max_iter(PINNED)))
+        fail($sformatf("pinned vector row %0d does not fail at its iteration limit", index));
+    test_sets(STALL, 1, 0);
+    test_sets(PINNED, 2, 0);
+  endtask
+
   task automatic test_flow();
     ready_percent    = 30 + random_below(50);
     ready_bursts     = seed[0];
@@ -655,6 +668,7 @@ module ldec_engine_tb;
       "one_iter": watchdog_cycles = 40000;
       "saturate": watchdog_cycles = 50000;
       "weak":     watchdog_cycles = 40000;
+      "stall":    watchdog_cycles = 90000;
       "flow":     watchdog_cycles = 40000;
       "reset":    watchdog_cycles = 40000;
       default: begin
@@ -678,7 +692,9 @@ module ldec_engine_tb;
       "weak": begin
         test_sets(WEAK, 3, 3);
         test_sets(LIMIT3, 2, 2);
+        test_sets(ERASED, 2, 2);
       end
+      "stall":    test_stall();
       "flow":     test_flow();
       "reset":    test_reset();
       default: ;

@@ -17,8 +17,8 @@ package ldec_tb_pkg;
   localparam int WINDOW_CYCLES    = 200;
   localparam int ROW_CYCLE_LIMIT  = 3600;
   localparam int USER_BITS        = 1792;
-  localparam int SETS             = 8;
-  localparam int MAX_ROWS         = 128;
+  localparam int SETS             = 11;
+  localparam int MAX_ROWS         = 160;
   localparam int MAX_FAILURES     = 20;
 
   // ---------------------------------------------------------------------------
@@ -32,6 +32,9 @@ package ldec_tb_pkg;
   localparam int SATURATE  = 5;
   localparam int WEAK      = 6;
   localparam int LIMIT3    = 7;
+  localparam int STALL     = 8;
+  localparam int PINNED    = 9;
+  localparam int ERASED    = 10;
 
   function automatic string set_name(int set);
     case (set)
@@ -42,7 +45,10 @@ package ldec_tb_pkg;
       ONE_ITER:  return "one_iter";
       SATURATE:  return "saturate";
       WEAK:      return "weak";
-      default:   return "limit3";
+      LIMIT3:    return "limit3";
+      STALL:     return "stall";
+      PINNED:    return "pinned";
+      default:   return "erased";
     endcase
   endfunction
 

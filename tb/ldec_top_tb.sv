@@ -605,6 +605,20 @@ module ldec_top_tb;
     for (int index = first; index < first + count; index++) queue_row(set_row(set, index % set_rows[set]));
   endtask
 
+  // Each row goes out once per engine in a row, and the dispatcher's round
+  // robin hands the copies to every engine in turn.
+  task automatic queue_every_engine(int set, int first, int count);
+    for (int index = first; index < first + count; index++)
+      repeat (engines) queue_row(set_row(set, index % set_rows[set]));
+  endtask
+
+  task automatic run_every_engine(int set, int first, int count);
+    wait_done();
+    write_config(cfg_register(set));
+    queue_every_engine(set, first, count);
+    wait_done();
+  endtask
+
   // Counters once every count has settled into a snapshot
   task automatic check_counters(string when);
     logic [31:0] value;
@@ -822,6 +836,41 @@ module ldec_top_tb;
     queue_set(ONE_ITER, 1, 5);
     wait_done();
     check_counters("after CONFIG written in core reset");
+    test_core_before_ahb();
+  endtask
+
+  // Both resets, with the core released first. No configuration can cross
+  // while hresetn holds the AHB side, so in_ready stays low until hresetn has
+  // risen and the reset CONFIG has reached the core, which then decodes with
+  // it rather than with the one written before.
+  task automatic test_core_before_ahb();
+    ahb_op_t     ops[$];
+    logic [31:0] reads[$];
+    int          row = set_row(AWGN_MID, 0);
+
+    for (int index = 0; index < set_rows[AWGN_MID]; index++)
+      if (row_iterations(set_row(AWGN_MID, index)) > row_iterations(row)) row = set_row(AWGN_MID, index);
+    wait_quiet();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    ahb_bus_idle();
+    repeat (4) @(negedge hclk);
+    pulse_core_reset(8);
+    repeat (300) begin
+      @(negedge clk);
+      if (in_ready !== 1'b0) fail("in_ready high after a core reset while hresetn is still low");
+    end
+
+    ops.push_back(word_op(1'b0, STATUS_ADDR));
+    ops.push_back(word_op(1'b0, CONFIG_ADDR));
+    ahb_run(ops, reads, 1'b1);
+    if (!reads[0][0]) fail("STATUS.config_pending low in the first cycle after hresetn");
+    if (reads[0][2]) fail("STATUS.core_ready high before the configuration has reached the core");
+    if (reads[1] !== CONFIG_RESET)
+      fail($sformatf("CONFIG reads %h after hresetn, expected %h", reads[1], CONFIG_RESET));
+    wait_config();
+    run_measured(row, 12);
+    check_counters("after a core reset released before hresetn");
   endtask
 
   task automatic test_ahb_reset();
@@ -877,6 +926,26 @@ module ldec_top_tb;
     hresetn = 1'b0;
     ahb_bus_idle();
     repeat (4) @(negedge hclk);
+  endtask
+
+  // A stalled iteration never stops a row, so every stall row runs to its
+  // limit on every engine, and the pinned rows stall on every check-row
+  // offset of every engine.
+  task automatic test_stall();
+    run_every_engine(STALL, 0, set_rows[STALL]);
+    run_every_engine(PINNED, 0, set_rows[PINNED]);
+    check_counters("stall and pinned rows");
+  endtask
+
+  task automatic test_sets();
+    gap_percent   = 10;
+    ready_percent = 70;
+    run_every_engine(AWGN_MID, 0, set_rows[AWGN_MID]);
+    run_every_engine(SATURATE, 0, set_rows[SATURATE]);
+    run_every_engine(WEAK, 0, set_rows[WEAK]);
+    run_every_engine(LIMIT3, 0, set_rows[LIMIT3]);
+    run_every_engine(ERASED, 0, set_rows[ERASED]);
+    check_counters("sets on every engine");
   endtask
 
   task automatic test_one_iter();
@@ -1094,6 +1163,8 @@ module ldec_top_tb;
       "one_iter":          watchdog_cycles = 20000;
       "retry":             watchdog_cycles = 30000;
       "registers":         watchdog_cycles = 40000;
+      "stall":             watchdog_cycles = 120000;
+      "sets":              watchdog_cycles = 200000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run(test_name);
@@ -1128,6 +1199,8 @@ module ldec_top_tb;
       "one_iter":          test_one_iter();
       "retry":             test_retry();
       "registers":         test_registers();
+      "stall":             test_stall();
+      "sets":              test_sets();
       default: ;
     endcase
 

@@ -204,13 +204,13 @@ proc buffered_nets {net} {
 
 # The next scan input after a net: {iterm net}, or {"" net} at the end of the chain.
 proc chain_step {net} {
-    global kit_lockup
+    global kit_lockups
     foreach reached [buffered_nets $net] {
         foreach iterm [$reached getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
             set master [[[$iterm getInst] getMaster] getName]
-            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && $master eq $kit_lockup)} {
+            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match $kit_lockups $master])} {
                 return [list $iterm $reached]
             }
         }
@@ -250,7 +250,7 @@ foreach pair $scan_chains {
             break
         }
         set inst [$next getInst]
-        if {[[$inst getMaster] getName] eq $kit_lockup} {
+        if {[string match $kit_lockups [[$inst getMaster] getName]]} {
             set net [[$inst findITerm Q] getNet]
             continue
         }
