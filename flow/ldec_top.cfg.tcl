@@ -64,27 +64,42 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 }
 
 # Ingress pins on the west edge, result pins on the east, both centred on the spine, and clocks, AHB
-# and scan on the north. The clock enters at the middle of the north edge. The stitched chains of the
-# shared logic end anywhere along the spine, with no buffer between their last flop and the pin, so
-# their ports stand at the middle of the north edge, away from the engines' own chains.
-set engine_scan_in  {}
-set engine_scan_out {}
-for {set bit 0} {$bit < 4 * $engines} {incr bit} {
-    lappend engine_scan_in  "scan_in\[$bit\]"
-    lappend engine_scan_out "scan_out\[$bit\]"
+# and scan on the north. Each engine's chain ends stand above its own column, since the chains run at the
+# mission budget into the engines' registered scan pins. The clock enters over the channel west of the
+# middle, the one nearest the edge's centre, and the AHB and the shared chains fill the gaps between the
+# columns' scan pins.
+proc column_fraction {column} {
+    global columns
+    return [expr {($column + 0.5) / $columns}]
+}
+set fp_pins [list \
+    {west  M4 0.40 0.60 {in_valid in_first in_retry in_tag[*] in_mask[*] in_llr[*] in_ready}} \
+    {east  M4 0.42 0.58 {out_ready out_valid out_pass out_last out_tag[*] out_side[*] out_data[*]}}]
+for {set column 0} {$column < $columns} {incr column} {
+    set names {}
+    foreach engine [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
+        if {$engine >= $engines} continue
+        for {set bit [expr {4 * $engine}]} {$bit < 4 * $engine + 4} {incr bit} {
+            lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+    }
+    set centre [column_fraction $column]
+    lappend fp_pins [list north M5 [expr {$centre - 0.04}] [expr {$centre + 0.04}] $names]
 }
 set shared_scan {}
 for {set bit [expr {4 * $engines}]} {$bit < 4 * $engines + 4} {incr bit} {
     lappend shared_scan "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-set fp_pins [list \
-    {west  M4 0.40 0.60 {in_valid in_first in_retry in_tag[*] in_mask[*] in_llr[*] in_ready}} \
-    {east  M4 0.42 0.58 {out_ready out_valid out_pass out_last out_tag[*] out_side[*] out_data[*]}} \
-    [list north M5 0.05 0.42 [concat {scan_en scan_mode rst_n} $engine_scan_in]] \
-    [list north M5 0.44 0.48 $shared_scan] \
-    {north M5 0.50 0.50 {clk}} \
-    {north M5 0.52 0.54 {hclk hresetn}} \
-    [list north M5 0.56 0.95 [concat {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*] hreadyout hresp hrdata[*]} $engine_scan_out]]]
+set west_gap [list [expr {[column_fraction 0] + 0.05}] [expr {[column_fraction 1] - 0.05}]]
+set east_gap [list [expr {[column_fraction [expr {$columns - 2}]] + 0.05}] [expr {[column_fraction [expr {$columns - 1}]] - 0.05}]]
+set channel  [expr {1.0 / $columns}]
+lappend fp_pins \
+    [list north M5 [lindex $west_gap 0] [expr {$channel - 0.02}] {scan_en scan_mode rst_n}] \
+    [list north M5 $channel $channel {clk}] \
+    [list north M5 [expr {$channel + 0.01}] [expr {$channel + 0.015}] {hclk hresetn}] \
+    [list north M5 [expr {$channel + 0.025}] [lindex $west_gap 1] {hsel hwrite hready htrans[*] hsize[*] haddr[*] hwdata[*]}] \
+    [list north M5 [lindex $east_gap 0] [expr {[lindex $east_gap 0] + 0.04}] $shared_scan] \
+    [list north M5 [expr {[lindex $east_gap 0] + 0.05}] [lindex $east_gap 1] {hreadyout hresp hrdata[*]}]
 
 # Scan
 set scan_exclude {*stage1_q* u_core_reset_sync.*}

@@ -109,6 +109,52 @@ last column gives the cause and the fix.
      - 9,713
      - 1,457 um2
      - 004
+   * - 8
+     - engine g, 157.6 x 142.6 um
+     - placement
+     - +4.6
+     - 0
+     - 18.4 / -7.4
+     - not run
+     - not run
+     - 35,813
+     - 4,822 um2, 41.0%
+     - 002, 003
+   * - 9
+     - engine g, 157.6 x 142.6 um
+     - global route
+     - -34.5
+     - -1,037
+     - 18.5 / -5.4
+     - 0
+     - not run
+     - 35,813
+     - 4,822 um2, 41.0%
+     - 002, 003
+   * - 10
+     - top, 6 engines, 170 x 120 um engine
+     - placement
+     - -9.9
+     - -20.5
+     - 25.8 / 8.5
+     - not run
+     - not run
+     - 7,982
+     - 1,279 um2
+     - 004
+   * - 11
+     - top, 6 engines, 157.6 x 142.6 um engine
+     - placement
+     - -10.8
+     - -23.7
+     - 23.8 / 6.4
+     - not run
+     - not run
+     - 8,289
+     - 
+     - 004
 
-Runs 1 to 6 come from the flow at commit 825a160 and the RTL at da97b3a; the
-engine RTL did not change between them.
+Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
+engine RTL did not change between them. Runs 8 to 11 come from the flow at
+commit bab6cb9 and later (run 11 with the top pin groups of the commit that
+adds this row). The hold figures are with ideal clocks, before any hold repair.

@@ -11,51 +11,63 @@ target is 1.0 GHz at the ASAP7 SS corner.
 
 ![Engine placement](runs/pictures/engine_place.png)
 
-The picture shows the engine after detailed placement (170 x 120 um): the APP
-memories stand on the west and east edges with their pins facing the lanes,
-and the ports lie on the north edge.
+The picture shows the engine after placement (157.6 x 142.6 um, drawn by
+`make figures`): three SRAMs stand on each of the west and east edges with
+their pins facing the 32 lanes in the centre, the two sign memories stand at
+the south, and every port lies on the north edge, which faces the top's spine.
+The top (`runs/pictures/top_place.png`) holds two rows of three engines, the
+upper row mirrored, around a 24 um spine.
 
 ## Status
 
 This is the trial netlist: RTL, testbenches, constraints and the flow through
-placement at both levels. Nothing is signed off. The design has not been
-routed, so no figure below is a sign-off figure. The flow's own figures come
-from OpenSTA at SS with ideal clocks and estimated wires.
+placement at both levels. Nothing is signed off and nothing is routed, so no
+figure below is a sign-off figure. The flow's figures come from OpenSTA at SS
+with ideal clocks and placement-estimated wires.
 
 Targets against measured results are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | `signoff --only bench`, engine, commit da97b3a |
-| Throughput of the top | at least 2.8 Gb/s | 3.108 Gb/s (6 engines) | `signoff --only bench`, top, commit da97b3a |
+| Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | `signoff --only bench`, engine, commit 7391677 |
+| Throughput of the top | at least 2.8 Gb/s | 3.108 Gb/s (6 engines) | `signoff --only bench`, top, commit 7391677 |
 | Engine row period at the top | at most 3,600 cycles | 3,459 cycles | same run |
-| Core clock | 1.0 GHz at SS, 5% OCV, 30 ps | engine placed WNS +0.3 ps; -612 ps at global route | runs 4 and 5, commit 825a160 |
-| Placed cells | about 212,000 | about 237,000 with 6 engines (37,921 per engine) | run 4, record 001 |
-| SLVT share | at most 32% | 1.5% (engine, placed) | run 4 |
-| Engine floorplan cut count | below 85% of tracks | 86.5% | record 002 |
-| Engine global-route overflow | none | 31,931 | run 5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | `signoff --only mutants`, commit 7391677 |
+| Core clock, engine | 1.0 GHz at SS, 5% OCV, 30 ps | placed WNS +4.6 ps; -34.5 ps at global route | runs 8 and 9 (`runs/runs.rst`), commit bab6cb9 |
+| Core clock, top | 1.0 GHz at SS | placed WNS -10.8 ps | run 11, commit of this table |
+| Placed cells | about 212,000 | about 223,000 with 6 engines (35,813 per engine, 8,289 top) | runs 8 and 11 |
+| SLVT share | at most 32% | 0% engine, 0.4% top (placed) | runs 8 and 10 |
+| Engine cut count | below 85% of tracks | 84.8% | record 002 |
+| Engine global-route overflow | none | 0 | run 9 |
+| Engine outline | aspect at most 2:1, 48% at RTL freeze | 157.6 x 142.6 um (1.1:1), 41.0% of the free core (base) | run 8; not frozen |
+| Top channels | at most 10 um | 6.05 um | run 11 |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
 | Hold at SS and FF | no violation | not run (no clock tree) | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Closed and open
 
-Closed in this round: the specification (doc/spec.rst), the interface
-datasheet (doc/interface.rst), the design review table with a new finding
+Closed in this round: the specification (`doc/spec.rst`), the interface
+datasheet (`doc/interface.rst`), the design review table with a new finding
 (DR-12: Q messages held to 6 bits), the code search and the bit-exact
-reference model with its tests, the full RTL of both levels, both testbenches,
-`ENGINES` set to 6, constraints for both modes at both levels, and the flow
-through placement. `signoff run --only lock,design,bench` passes at both
-levels, and the engine's mutants pass.
+reference model with its tests, the full RTL of both levels, both testbenches
+with their mutant bars met, `ENGINES` set to 6, constraints for both modes at
+both levels, an engine floorplan that global-routes without overflow, and
+both levels placed within 5% of the period. `signoff run --only
+lock,design,bench,mutants` passes at both levels, and `signoff run --early`
+passes on the placed engine and on the top's netlist.
 
 Open:
-- The top's mutant check catches 25 of 30 mutants against 26 required, so it
-  stands in `signoff/pending` until the better tests land.
-- The engine floorplan overflows at global route and its cut count is 86.5%.
-  The outline is not frozen.
-- The top level has reached global placement only (8 engines, before the
-  engine count was set).
-- Clock trees, routing, GDS and every layout sign-off check are not run.
+- Clock trees, hold repair, routing, GDS and every layout sign-off check have
+  not been run, so the design is not signed off.
+- The engine outline is not frozen. It fills 41% of the free core, below the
+  plan's 44% for the base revision, because the 85% cut limit sets its width.
+- Known verification gaps are listed in `doc/verification.rst`, among them
+  the crossings' toggle registers, which start unknown in a four-state
+  simulation.
+- The engine's worst paths are broadcasts of one control register into the
+  32 slices (record 003), and the top's are the scan inputs of the lower-row
+  engines (record 004).
 
 ## Layout of the repository
 
