@@ -156,5 +156,4 @@ last column gives the cause and the fix.
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
-commit bab6cb9 and later (run 11 with the top pin groups of the commit that
-adds this row). The hold figures are with ideal clocks, before any hold repair.
+commit bab6cb9 and later (run 11 with the top pin groups of commit 8fcf9ea). The hold figures are with ideal clocks, before any hold repair.

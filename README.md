@@ -34,7 +34,7 @@ Targets against measured results are listed below.
 | Engine row period at the top | at most 3,600 cycles | 3,459 cycles | same run |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | `signoff --only mutants`, commit 7391677 |
 | Core clock, engine | 1.0 GHz at SS, 5% OCV, 30 ps | placed WNS +4.6 ps; -34.5 ps at global route | runs 8 and 9 (`runs/runs.rst`), commit bab6cb9 |
-| Core clock, top | 1.0 GHz at SS | placed WNS -10.8 ps | run 11, commit of this table |
+| Core clock, top | 1.0 GHz at SS | placed WNS -10.8 ps | run 11, commit 8fcf9ea |
 | Placed cells | about 212,000 | about 223,000 with 6 engines (35,813 per engine, 8,289 top) | runs 8 and 11 |
 | SLVT share | at most 32% | 0% engine, 0.4% top (placed) | runs 8 and 10 |
 | Engine cut count | below 85% of tracks | 84.8% | record 002 |
