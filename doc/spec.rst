@@ -78,12 +78,19 @@ The properties of the generated code are listed below, as printed by
 
    * - Property
      - Value
-   * - Seed
-     - see ``model/gen_code.py``
+   * - Seed, candidate
+     - 1729, the first candidate
    * - Rank of H over GF(2)
-     - printed by the script, at most 255
+     - 255
+   * - Free positions
+     - 1,793
    * - User bits per row
-     - 1,792
+     - 1,792 (the free position at bit 1856 is held at zero)
+   * - Largest overlap of two check rows
+     - 1 bit (no 4-cycle)
+
+The encoder takes its 255 pivots from the highest columns (bits 1663 to 2047)
+and places the user bits in the lowest free positions.
 
 3 Number Formats
 ================
@@ -395,31 +402,45 @@ usable tracks on M2 to M6, with straps and the router's layer adjustments taken
 off. A tall engine with all four APP SRAMs stacked on one edge fails this at
 mid-height, so the engine is lower and wider.
 
-The first candidate is about 150 um wide and 120 um tall. Two APP SRAMs are
-stacked on each of the west and east edges with their pins facing the centre,
-the other four macros go where the cut count is lowest, and the 32 lanes lie in
-the centre. All ports lie on the north edge, which faces the top's spine. The
-candidates are compared at global route, and the chosen one is recorded in
-``runs/`` with its cut count and overflow. The outline is fixed at RTL freeze
-so that the final revision's estimated standard-cell area fills 48% of the core
-less the macros, with an aspect of at most 2:1.
+The plan's first candidate, about 150 um wide and 120 um tall with two APP
+SRAMs stacked on each of the west and east edges, did not hold the cells, and a
+170 x 120 um version overflowed at global route because the lower APP memories'
+pin edges faced the backs of V2C and minima 4 um away (``runs/``, record 002).
+The chosen floorplan is 157.6 um wide and 142.6 um tall. Three SRAMs stand on
+each of the west and east edges (the APP memories above, V2C on the west and
+minima on the east below them), all with their pins facing the lanes in the
+centre and flipped so that lane 0's bits lie at the north end of every pin
+edge. The two sign memories stand back to back at the south centre. All ports
+lie on the north edge, which faces the top's spine. Its worst cut reads 84.8%
+of the usable tracks, and global route ends without overflow.
+
+The outline is fixed at RTL freeze so that the final revision's estimated
+standard-cell area fills 48% of the core less the macros, with an aspect of at
+most 2:1. The base revision fills 41.0% of it at placement, below the plan's
+44%, because the cut limit sets the width of the lane area.
 
 9.2 Top
 -------
 
-The engines are placed in two rows of four. The upper row is mirrored about the
-x axis, so that every engine's port edge faces a central spine about 24 um tall
-that holds the shared logic. The dispatcher lies at the spine's west end beside
-the ingress pins, the collector at its east end beside the output pins, and the
-AHB block and crossings at its centre. Plain channels between engine columns and
-at the die edge are at most 10 um. Since the engine's long edge carries its
-ports, the die is about 4 x 150 + 5 x 10 = 650 um wide and
-2 x 120 + 24 + 2 x 10 = 284 um tall for the first engine candidate.
+The engines are placed in two rows, engine e in column e / 2 from the west,
+with the even engines in the upper row, as the spine's register stages assume.
+The upper row is mirrored about the x axis, so that every engine's port edge
+faces a central spine about 24 um tall that holds the shared logic. The
+dispatcher lies at the spine's west end beside the ingress pins, the collector
+at its east end beside the output pins, and the AHB block and crossings at its
+centre. Plain channels between engine columns and at the die edge are 6.05 um,
+within the 10 um allowed. With 8 engines the rows hold four each, with 7 the
+lower row holds three and the collector takes the free place at its east end,
+and with 6 each row holds three.
 
-``clk`` enters at the north edge centre, runs down the middle channel to the
-spine, and then along it to each engine's clock pin at the middle of its port
-edge. With 7 engines the lower row holds three and the collector takes the free
-place at its east end. With 6 each row holds three.
+The die follows the engine outline. With 6 engines it is
+3 x 157.6 + 4 x 6.05 = 496.9 um wide and 2 x 142.6 + 24 + 2 x 6 = 321.6 um
+tall.
+
+``clk`` enters at the north edge over the channel nearest its centre, runs down
+that channel to the spine, and then along it to each engine's clock pin at the
+middle of its port edge. Each engine column's scan chain ends stand on the
+north edge above that column.
 
 10 Power
 ========
@@ -431,7 +452,11 @@ which are given to sign-off as the power sources.
 
 The static drop limit of 3% is shared as 0.5% in the engine and 2.5% at the
 top, since the engine's own drop is near 0.2% while the top's mesh carries the
-whole die's current. Each single-port SRAM counts 4 mW and each two-port SRAM
+whole die's current. The drop is judged at the typical corner's 0.70 V, so the
+engine may lose 3.5 mV and the top 17.5 mV. One engine's macros draw
+6 x 4 + 2 x 3 = 30 mW, so six engines draw 180 mW in macros alone, about
+0.26 A at 0.70 V before the logic, spread over the die's bumps at a 40 um pitch
+for each rail. Each single-port SRAM counts 4 mW and each two-port SRAM
 3 mW, so the macros of one engine draw 30 mW.
 
 Clock gates (``ldec_clock_gate`` around the ASAP7 ICG, test enable on
