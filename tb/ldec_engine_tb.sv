@@ -405,7 +405,7 @@ module ldec_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ---------------------------------------------------------------------------
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);

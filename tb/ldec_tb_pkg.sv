@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // ldec_tb_pkg.sv
-// Vector store and shared testbench helpers
+// Vector store and shared testbench tasks
 // -----------------------------------------------------------------------------
 
 `timescale 1ns/1ps

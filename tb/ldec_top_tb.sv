@@ -561,7 +561,7 @@ module ldec_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // ---------------------------------------------------------------------------
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
