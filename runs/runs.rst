@@ -151,7 +151,7 @@ last column gives the cause and the fix.
      - not run
      - not run
      - 8,289
-     - 
+     - 1,305 um2
      - 004
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the

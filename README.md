@@ -36,7 +36,7 @@ Targets against measured results are listed below.
 | Core clock, engine | 1.0 GHz at SS, 5% OCV, 30 ps | placed WNS +4.6 ps; -34.5 ps at global route | runs 8 and 9 (`runs/runs.rst`), commit bab6cb9 |
 | Core clock, top | 1.0 GHz at SS | placed WNS -10.8 ps | run 11, commit 8fcf9ea |
 | Placed cells | about 212,000 | about 223,000 with 6 engines (35,813 per engine, 8,289 top) | runs 8 and 11 |
-| SLVT share | at most 32% | 0% engine, 0.4% top (placed) | runs 8 and 10 |
+| SLVT share | at most 32% | 0% engine, 0.3% top (placed) | runs 8 and 11 |
 | Engine cut count | below 85% of tracks | 84.8% | record 002 |
 | Engine global-route overflow | none | 0 | run 9 |
 | Engine outline | aspect at most 2:1, 48% at RTL freeze | 157.6 x 142.6 um (1.1:1), 41.0% of the free core (base) | run 8; not frozen |
