@@ -10,6 +10,7 @@ SHELL         := /bin/bash
 help:
 	@echo "Physical design (LEVEL=ldec_engine|ldec_top, VARIANT=candidate):"
 	@echo "  make synth floorplan pdn gplace place groute   one stage and those before it"
+	@echo "  make cts                                       clock tree and timing repair on the placed design"
 	@echo "  make cut-count                                 routing demand across the lane area"
 	@echo "  make check-floorplan                           placed design against the plan"
 	@echo "  make test-check-floorplan                      the check must reject a bad case"
@@ -60,13 +61,14 @@ define run_logged
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(RUN_DIR)/reports/$(1).time
 endef
 
-.PHONY: synth floorplan pdn gplace place groute cut-count check-floorplan test-check-floorplan abstract flow-ci
+.PHONY: synth floorplan pdn gplace place groute cts cut-count check-floorplan test-check-floorplan abstract flow-ci
 synth:     $(SYNTH_DIR)/1_synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
 pdn:       $(RUN_DIR)/3_pdn.odb
 gplace:    $(RUN_DIR)/4_gplace.odb
 place:     $(RUN_DIR)/5_place.odb
 groute:    $(RUN_DIR)/6_groute.odb
+cts:       $(RUN_DIR)/5_1_cts.odb
 
 # Stamps
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when the content changes.
@@ -93,6 +95,9 @@ $(STAMPS)/place: $(RUN_DIR)/4_gplace.odb FORCE
 
 $(STAMPS)/groute: $(RUN_DIR)/5_place.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing) $(SESSION) $(SCRIPTS)/groute.tcl $(SCRIPTS)/picture.tcl
+
+$(STAMPS)/cts: $(RUN_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Clock tree) $(SESSION) $(SCRIPTS)/cts.tcl
 
 # Stages
 $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/stamps/synth
@@ -121,6 +126,9 @@ $(RUN_DIR)/6_groute.odb: $(STAMPS)/groute
 	$(call run_logged,groute,$(PICTURE) $(SCRIPTS)/groute.tcl)
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(RUN_DIR)/logs/groute.log > $(RUN_DIR)/reports/groute_overflow.txt
 	@cat $(RUN_DIR)/reports/groute_overflow.txt
+
+$(RUN_DIR)/5_1_cts.odb: $(STAMPS)/cts
+	$(call run_logged,cts,$(OPENROAD) $(SCRIPTS)/cts.tcl)
 
 # Checks
 cut-count: $(RUN_DIR)/3_pdn.odb

@@ -87,6 +87,17 @@ set scan_chains  {
     {scan_in[3] scan_out[3]}
 }
 
+# Clock tree
+# Tree wires are estimated on M5, the layer they take, in place of the platform's 51 ohm/um average.
+# Root nets get no non-default rule, since repair after the tree can then stop at ODB-0445.
+set cts_buffer         BUFx12_ASAP7_75t_R
+set cts_wire_layer     M5
+set cts_apply_ndr      none
+set cts_sram_pins      {clk rclk wclk}
+set cts_setup_margin   0
+set cts_hold_margin    10
+set cts_buffer_max_pct 20
+
 # Routing
 # Signals stay at or below M6, whose straps are the engine's supply pins and which the top crosses on M7.
 set route_signal_layers M2-M6

@@ -153,7 +153,20 @@ last column gives the cause and the fix.
      - 8,289
      - 1,305 um2
      - 004
+   * - 12
+     - engine g, 157.6 x 142.6 um
+     - clock tree, repair
+     - -1.5
+     - -1.5
+     - 25.6 / 9.3
+     - not run
+     - not run
+     - 38,258
+     - 5,138 um2, 43.7%
+     - 005
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
 commit bab6cb9 and later (run 11 with the top pin groups of commit 8fcf9ea). The hold figures are with ideal clocks, before any hold repair.
+Run 12 comes from the clock-tree stage added with record 005; its hold figures
+are with propagated clocks after hold repair.

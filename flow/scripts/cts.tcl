@@ -1,0 +1,207 @@
+# -----------------------------------------------------------------------------
+# cts.tcl
+# Clock tree, SRAM clock hook-up and timing repair
+# -----------------------------------------------------------------------------
+
+source flow/scripts/session.tcl
+open_stage $run_dir/5_place.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Clock wires
+set_wire_rc -clock -layer $cts_wire_layer
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own, clocked well apart from the registers. Their
+# clock pins are taken off the clock here and joined to leaves of the register tree once it is built.
+set root_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name $cts_sram_pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {[$iterm getNet] ne $root_net} {
+            error "[$inst getName]/$name is clocked by [[$iterm getNet] getName], not by the clk port"
+        }
+        lappend sram_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "Clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
+
+# Tree
+# Dummy loads are left out, since the tree builder finds no master for its INVx2 load (CTS-0118)
+# with two corners loaded.
+clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clustering_enable \
+    -apply_ndr $cts_apply_ndr -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Register tree leaves
+# Only buffers are followed from the root, so clock gates and everything behind them stay out.
+set leaves {}
+set nets [list $root_net]
+while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $net ni $leaves} {
+            lappend leaves $net
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "no leaf of the clk tree reaches a register"
+}
+
+# SRAM clock hook-up
+# Each SRAM gets a tree buffer of its own at its clock pins, driven from the net above the nearest
+# leaf, so that it is clocked with the registers. A long wire from a leaf to the pins would slow
+# that leaf's registers past the clock slew limit.
+set sram_insts {}
+foreach iterm $sram_pins { dict lappend sram_insts [$iterm getInst] $iterm }
+set buffer_master [[ord::get_db] findMaster $cts_buffer]
+set handle [open $run_dir/reports/cts_sram_clocks.txt w]
+set index 0
+dict for {inst pins} $sram_insts {
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach net $leaves {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} continue
+        lassign [[$output getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no buffered leaf of the clk tree for [$inst getName]"
+    }
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+    set net    [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts $handle [format "%-16s %-18s %-28s %7.1f um" [$inst getName] clkbuf_sram_$index [$parent getName] \
+        [expr {double($best_distance) / $dbu}]]
+    incr index
+}
+close $handle
+
+repair_clock_nets
+
+# Legal placement of the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+require_constrained
+
+# Timing before repair
+set before [dict create \
+    wns_ss_ps [format %.1f [sta::worst_slack -max -corner ss]] \
+    tns_ss_ps [format %.1f [sta::total_negative_slack -max -corner ss]] \
+    whs_ss_ps [format %.1f [sta::worst_slack -min -corner ss]] \
+    whs_ff_ps [format %.1f [sta::worst_slack -min -corner ff]]]
+puts "Timing after the tree, before repair: $before"
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/cts_unrepaired.hold.rpt
+
+# Setup repair at SS
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -skip_last_gasp \
+    -max_buffer_percent $cts_buffer_max_pct
+
+# Hold repair at SS and FF
+# The SRAM inputs need 50 ps of hold at every corner. The HB delay cells, which the kit frees from
+# the xp ban, meet it with fewer cells than chains of buffers.
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_buffer_max_pct
+set hold_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+        dict incr hold_cells [[$inst getMaster] getName]
+    }
+}
+
+# Legal placement
+detailed_placement
+set violations [check_placement -verbose -report_file_name $run_dir/reports/cts_violations.rpt]
+if {$violations ne "" && $violations > 0} {
+    error "detailed placement left $violations violations, see $run_dir/reports/cts_violations.rpt"
+}
+global_connect
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net -error_file $run_dir/reports/cts_$net.rpt]} {
+        error "supply net $net has unconnected pins after the tree, see $run_dir/reports/cts_$net.rpt"
+    }
+}
+estimate_parasitics -placement
+require_constrained
+
+# Clock figures
+# Latencies are midway between early and late, against the registers' mean at each corner.
+lassign [::clock_arrival::measure clk] clock registers means
+set handle [open $run_dir/reports/cts.clock w]
+foreach corner {ss ff} {
+    set mean [expr {[dict get $means $corner] * 1e12}]
+    set low  $mean
+    set high $mean
+    dict for {pin corners} $registers {
+        set latency [expr {[dict get $corners $corner] * 1e12}]
+        set low  [expr {min($low, $latency)}]
+        set high [expr {max($high, $latency)}]
+    }
+    puts $handle [format "%-28s %7.1f" "register_mean_${corner}_ps" $mean]
+    puts $handle [format "%-28s %7.1f" "register_skew_${corner}_ps" [expr {$high - $low}]]
+    puts $handle [format "%-28s %7.1f" "register_spread_${corner}_ps" [expr {max($high - $mean, $mean - $low)}]]
+    set low  ""
+    set high ""
+    foreach iterm $sram_pins {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set latency [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner] * 1e12}]
+        set low  [expr {$low eq "" ? $latency : min($low, $latency)}]
+        set high [expr {$high eq "" ? $latency : max($high, $latency)}]
+    }
+    puts $handle [format "%-28s %7.1f %7.1f" "sram_latency_${corner}_ps" $low $high]
+    puts $handle [format "%-28s %7.1f %7.1f" "sram_offset_${corner}_ps" [expr {$low - $mean}] [expr {$high - $mean}]]
+}
+set slew 0.0
+foreach pin [concat [dict keys $registers] [lmap iterm $sram_pins {
+        get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+}
+puts $handle [format "%-28s %7.1f" "clock_pin_slew_ss_ps" $slew]
+dict for {name value} $before {
+    puts $handle [format "%-28s %7s" "unrepaired_$name" $value]
+}
+dict for {master count} $hold_cells {
+    puts $handle [format "%-28s %7d" "added_$master" $count]
+}
+close $handle
+report_clock_skew -setup -digits 1 > $run_dir/reports/cts_skew.rpt
+report_clock_skew -hold -digits 1 >> $run_dir/reports/cts_skew.rpt
+report_cts -out_file $run_dir/reports/cts_tree.rpt
+
+# Results
+write_figures cts
+write_timing cts
+write_db $run_dir/5_1_cts.odb

@@ -42,7 +42,8 @@ Targets against measured results are listed below.
 | Engine outline | aspect at most 2:1, 48% at RTL freeze | 157.6 x 142.6 um (1.1:1), 41.0% of the free core (base) | run 8; not frozen |
 | Top channels | at most 10 um | 6.05 um | run 11 |
 | Static IR drop | 0.5% engine, 2.5% top | not run | |
-| Hold at SS and FF | no violation | not run (no clock tree) | |
+| Engine after clock tree | setup and hold met at SS and FF | setup -1.5 ps (scan_en into a clock gate), hold +25.6 / +9.3 ps, 1,921 hold cells | run 12, record 005 |
+| Top hold at SS and FF | no violation | not run (no clock tree) | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Closed and open
@@ -58,8 +59,9 @@ lock,design,bench,mutants` passes at both levels, and `signoff run --early`
 passes on the placed engine and on the top's netlist.
 
 Open:
-- Clock trees, hold repair, routing, GDS and every layout sign-off check have
-  not been run, so the design is not signed off.
+- The engine has a first clock tree with hold repair (record 005). The top's
+  tree, routing, GDS and every layout sign-off check have not been run, so the
+  design is not signed off.
 - The engine outline is not frozen. It fills 41% of the free core, below the
   plan's 44% for the base revision, because the 85% cut limit sets its width.
 - Known verification gaps are listed in `doc/verification.rst`, among them
