@@ -109,13 +109,15 @@ $(STAMPS)/cts: $(RUN_DIR)/5_place.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Clock tree) $(SESSION) $(SCRIPTS)/cts.tcl
 
 $(STAMPS)/groute: $(RUN_DIR)/5_1_cts.odb FORCE
-	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/groute.tcl $(SCRIPTS)/picture.tcl
+	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/groute.tcl $(SCRIPTS)/delay_cells.tcl \
+	    $(SCRIPTS)/picture.tcl
 
 $(STAMPS)/route: $(RUN_DIR)/6_groute.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing) $(SESSION) $(SCRIPTS)/route.tcl
 
 $(STAMPS)/eco: $(RUN_DIR)/7_route.odb FORCE
-	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing|ECO) $(SESSION) $(SCRIPTS)/eco.tcl
+	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing|ECO) $(SESSION) $(SCRIPTS)/eco.tcl \
+	    $(SCRIPTS)/delay_cells.tcl
 
 $(STAMPS)/finish: $(RUN_DIR)/7_1_eco.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/finish.tcl
@@ -135,10 +137,17 @@ $(SYNTH_DIR)/1_synth.v: $(SYNTH_DIR)/stamps/synth
 $(RUN_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run_logged,floorplan,$(OPENROAD) $(SCRIPTS)/floorplan.tcl)
 
-# The top's grid also gives sign-off its bump feed points (signoff/ldec_top.bumps.toml, committed).
 $(RUN_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(call run_logged,pdn,$(OPENROAD) $(SCRIPTS)/pdn.tcl)
-	$(if $(filter ldec_top,$(LEVEL)),$(call run_logged,bumps,$(OPENROAD) $(SCRIPTS)/bumps.tcl))
+
+# The top's grid also gives sign-off its bump feed points (signoff/ldec_top.bumps.toml, committed), in a
+# stage of its own, which the GDS waits for.
+$(STAMPS)/bumps: $(RUN_DIR)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Power grid) $(SCRIPTS)/bumps.tcl
+
+$(RUN_DIR)/bumps.done: $(STAMPS)/bumps
+	$(call run_logged,bumps,$(OPENROAD) $(SCRIPTS)/bumps.tcl)
+	@touch $@
 
 $(RUN_DIR)/4_gplace.odb: $(STAMPS)/gplace
 	$(call run_logged,gplace,$(OPENROAD) $(SCRIPTS)/place.tcl)
@@ -176,7 +185,7 @@ KIT_LEFS   := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_
 KIT_GDS    := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 LEVEL_LEFS := $(if $(filter ldec_top,$(LEVEL)),$(ENGINE_DIR)/abstract/ldec_engine.lef)
 LEVEL_GDS  := $(if $(filter ldec_top,$(LEVEL)),$(ENGINE_DIR)/final.gds)
-$(RUN_DIR)/final.gds: $(STAMPS)/gds
+$(RUN_DIR)/final.gds: $(STAMPS)/gds $(if $(filter ldec_top,$(LEVEL)),$(RUN_DIR)/bumps.done)
 	$(call run_logged,gds,$(PYTHON_EXE) $(SCRIPTS)/stream.py --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    --def $(RUN_DIR)/final.def --top $(LEVEL) --lef $(KIT_LEFS) $(LEVEL_LEFS) \
 	    --gds $(KIT_GDS) $(LEVEL_GDS) --allow-empty 'fake.*' --out $@)

@@ -190,3 +190,14 @@ set cut_rotators {3 8 4 1}
 # The base engine fills about 40% of the core less the macros, and the final revision 43%.
 set plan_util_pct   {35 60}
 set plan_top_layer  M6
+
+# Abstract
+# The top's drop analysis draws a hardened block's current at the centre of each shape of its supply
+# pins. Given as whole M6 straps, an engine's 110 mA entered the top's grid on one line down its middle
+# and read 6.7% (VDD) and 9.1% (VSS) at the engine (top run 36). The abstract therefore gives each strap
+# as segments one M7 pitch of the top long, which spreads the current over the engine as its cells draw
+# it. The cuts lie 0.5 um past each multiple of 10.8 um from the engine's west edge, which falls between
+# the top's M7 strap pairs over all three engine columns (x = 6.048, 164.832 and 323.568 um), so that no
+# top via straddles a cut. The metal is the same; only the pin's description changes.
+set abstract_pin_segment_um        10.8
+set abstract_pin_segment_offset_um 0.5

@@ -116,13 +116,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # M7 straps land on the engines' M6 pins, and M8 and M9 carry power alone. The M9 straps, 40 um apart
 # for each rail, are the supply pins that the bumps feed. The cut pitches keep the upper vias apart by
 # the deck's spacing (V6 cuts 0.34 um apart across an M7 strap, since 34 nm breaks V6.S.1-2-3).
+# The M8 straps of the two rails stand 20 um apart, so that each rail's bumps, which alternate along
+# the M9 straps, lie over one of its own M8 straps. With 2.4 um between them, every VSS bump sat between
+# two VSS M8 straps, its current ran up to 10 um along M9, and VSS read twice the drop of VDD (3.2%
+# against 1.5% with the engine's current spread over its pins). The M5 straps repeat every 2.7 um, as
+# in the engine, so that every channel between engine columns (4 um clear of the grid's halo) holds
+# both rails: at 5.4 um a row segment in one channel had no VSS strap and read 2.8% (run 36).
 set pdn_pin_layers  M9
 set pdn_macro_halo  {1.0 1.0 1.0 1.0}
 set pdn_straps {
-    M5  0.120  0.072   5.4   0.300
+    M5  0.120  0.072   2.7   0.300
     M6  0.288  0.096   5.4   0.513
     M7  0.544  0.192  10.8   2.000
-    M8  1.600  2.400  40.0   4.000
+    M8  1.600 18.400  40.0   4.000
     M9  1.600  2.400  40.0   4.000
 }
 set pdn_connects {
@@ -180,6 +186,7 @@ set cts_sram_pins      {}
 set cts_cluster_size        12
 set cts_cluster_diameter_um 25
 set cts_buffer_distance_um  60
+set cts_rehang_branch_sinks 1
 set cts_setup_margin   0
 set cts_hold_margin    10
 set cts_buffer_max_pct 20
@@ -196,7 +203,9 @@ set route_adjustments {
     M6  0.25
     M7  0.25
 }
-set route_slew_margin        20
+# Repair on global-route wires at a 20% slew margin left 15 pins up to 353 ps after detailed routing
+# (limit 320, run 36), so the margin is 35%.
+set route_slew_margin        35
 set route_cap_margin         10
 set route_setup_repair       1
 set route_setup_margin       10
@@ -224,6 +233,17 @@ set eco_setup_margin  5
 set eco_rounds        6
 set eco_paths         400
 set eco_slvt_max_pct  30
+# The routed tree left the ingress registers up to 52 ps after the clk mean at SS (limit 50, 5% of the
+# period), and the output registers at the east end up to 52 ps late at FF, where out_ready into
+# out_last missed hold by 9.7 ps (run 36). Their leaf buffers move to faster flavours while they stand
+# over 3.5% of the period late. Hold endpoints left under 12 ps get delay cells at their own pins, and
+# repeaters still over the slew limit in their fastest flavour a larger size, both placed and routed
+# by the ECO. The delays are as for route_hold_cells.
+set eco_port_offset_pct 3.5
+set eco_resize          1
+set eco_hold_margin     12
+set eco_hold_window_um  4.0
+set eco_hold_cells      $route_hold_cells
 
 # Fill
 # Each threshold flavour needs fillers of its own implant.

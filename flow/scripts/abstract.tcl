@@ -66,9 +66,57 @@ proc write_with_banner {path comment title} {
     close $handle
 }
 
+# Supply pins as segments (see the level's settings under Abstract)
+proc split_supply_pins {block step offset} {
+    set dbu [$block getDbUnitsPerMicron]
+    set step   [expr {round($step * $dbu)}]
+    set offset [expr {round($offset * $dbu)}]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            foreach item $boxes {
+                lassign $item layer x0 y0 x1 y1
+                set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+                set low  [expr {$horizontal ? $x0 : $y0}]
+                set high [expr {$horizontal ? $x1 : $y1}]
+                set cuts {}
+                for {set cut [expr {$offset + $step * (($low - $offset) / $step + 1)}]} {$cut < $high} {incr cut $step} {
+                    lappend cuts $cut
+                }
+                set from $low
+                foreach to [concat $cuts $high] {
+                    if {$horizontal} {
+                        odb::dbBox_create $bpin $layer $from $y0 $to $y1
+                    } else {
+                        odb::dbBox_create $bpin $layer $x0 $from $x1 $to
+                    }
+                    set from $to
+                    incr count
+                }
+            }
+            $bpin setPlacementStatus $status
+        }
+    }
+    if {!$count} {
+        error "no supply pin shape to split"
+    }
+    puts "Supply pins: $count segments"
+}
+
 write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
 write_with_banner $out_dir/${level}_$corner.lib /* "Engine timing model, written by flow/scripts/abstract.tcl"
 if {$corner eq "ss"} {
+    if {[info exists abstract_pin_segment_um]} {
+        split_supply_pins [ord::get_db_block] $abstract_pin_segment_um $abstract_pin_segment_offset_um
+    }
     write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
     write_with_banner $out_dir/$level.lef # "Engine abstract, written by flow/scripts/abstract.tcl"
     write_verilog $out_dir/$level.v

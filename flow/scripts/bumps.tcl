@@ -10,30 +10,50 @@ read_db $run_dir/3_pdn.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Each rail has a bump every bump_pitch_um along its M9 straps, VSS half a pitch from VDD, so that the
-# pads of the two rails alternate. A bump feeds its strap over the pad's length, given as points
-# bump_step_um apart.
+# Each rail has a bump over each crossing of its own straps on the bump layer and the layer below, so that the pad's current goes
+# down through the M8 to M9 vias under it. The M8 straps of the two rails stand half a pitch apart,
+# so the two rails' pads alternate along the M9 straps, bump_pitch_um apart for each rail. A bump feeds
+# its strap over the pad's length, given as points bump_step_um apart. (Pads placed by a fixed offset
+# sat between two VSS M8 straps, and the current ran up to 10 um along M9 to reach them.)
 set lines {}
-foreach {net shift} [list VDD 0.0 VSS [expr {$bump_pitch_um / 2}]] {
-    set points {}
+set bump_row_layer [[[[ord::get_db_tech] findLayer $bump_layer] getLowerLayer] getLowerLayer]
+if {$bump_row_layer eq "NULL"} {
+    error "no routing layer below $bump_layer"
+}
+set bump_row_layer [$bump_row_layer getName]
+foreach net {VDD VSS} {
+    set rows {}
+    set columns {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $bump_layer} continue
-            if {[$box getDY] <= [$box getDX]} continue
-            set x   [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-            set low [expr {double([$box yMin]) / $dbu}]
-            set top [expr {double([$box yMax]) / $dbu}]
-            for {set y [expr {$low + $bump_pitch_um / 4 + $shift}]} {$y + $bump_pad_um / 2 <= $top} \
-                    {set y [expr {$y + $bump_pitch_um}]} {
-                for {set offset [expr {-$bump_pad_um / 2}]} {$offset <= $bump_pad_um / 2} \
-                        {set offset [expr {$offset + $bump_step_um}]} {
-                    lappend points [format {["%s", %.3f, %.3f]} $bump_layer $x [expr {$y + $offset}]]
-                }
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq $bump_layer && [$box getDY] > [$box getDX]} {
+                lappend columns [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+            } elseif {$layer eq $bump_row_layer && [$box getDX] > [$box getDY]} {
+                lappend rows [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+            }
+        }
+    }
+    set rows [lsort -real -unique $rows]
+    set points {}
+    foreach column [lsort -real -index 0 $columns] {
+        lassign $column x low top
+        set last ""
+        foreach y $rows {
+            if {$y - $bump_pad_um / 2 < $low || $y + $bump_pad_um / 2 > $top} continue
+            # A rail's pads keep the bump pitch; an extra strap nearer than that carries none.
+            if {$last ne "" && $y - $last < $bump_pitch_um - 0.5} continue
+            set last $y
+            for {set offset [expr {-$bump_pad_um / 2}]} {$offset <= $bump_pad_um / 2} \
+                    {set offset [expr {$offset + $bump_step_um}]} {
+                lappend points [format {["%s", %.3f, %.3f]} $bump_layer $x [expr {$y + $offset}]]
             }
         }
     }
     if {![llength $points]} {
-        error "no vertical $bump_layer strap of $net carries a bump"
+        error "no crossing of $net's $bump_layer and $bump_row_layer straps carries a bump"
     }
     lappend lines "sources.$net = \[\n    [join $points ",\n    "],\n\]"
 }

@@ -45,6 +45,78 @@ clock_tree_synthesis -root_buf $cts_buffer -buf_list $cts_buffer -sink_clusterin
     -apply_ndr $cts_apply_ndr -dont_use_dummy_load {*}$cts_args
 set_propagated_clock [all_clocks]
 
+# The net among nets whose driver stands nearest to x, y (Manhattan), with that distance; empty if none
+# has a driver.
+proc nearest_driven {nets x y} {
+    set best ""
+    set best_distance ""
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+# Registers on branch nets
+# The tree builder can leave a register on a net that also drives the next level's buffers. Such a
+# register sees the long branch wire's slew and is clocked a level early: hrdata[15] read 75.9 ps of
+# clock slew at TT (limit 60) and 55 ps before the hclk mean (run 36). Where cts_rehang_branch_sinks is
+# set, each such register moves to the nearest leaf net of its own tree. Macros stay where the builder
+# put them, since it balances them by their own insertion delay.
+if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
+    set handle [open $run_dir/reports/cts_rehung.txt w]
+    set moved 0
+    foreach port [$block getBTerms] {
+        set root [$port getNet]
+        if {$root eq "NULL" || [$root getSigType] ne "CLOCK"} continue
+        # Walk the tree's buffers, and sort its nets into branches (driving buffers) and leaves.
+        set branches {}
+        set leaf_nets {}
+        set nets [list $root]
+        while {[llength $nets]} {
+            set net  [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            set buffers 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set master [[$iterm getInst] getMaster]
+                if {![$master isBlock] && [string match BUF* [$master getName]]} {
+                    incr buffers
+                    set output [[$iterm getInst] findITerm Y]
+                    if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            }
+            if {$buffers} { lappend branches $net } elseif {$net ne $root} { lappend leaf_nets $net }
+        }
+        foreach net $branches {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match BUF* [$master getName]] || ![$master isSequential]} continue
+                lassign [$inst getLocation] x y
+                lassign [nearest_driven $leaf_nets $x $y] best best_distance
+                if {$best eq ""} {
+                    error "no leaf net of [$root getName]'s tree for [$inst getName]"
+                }
+                $iterm disconnect
+                $iterm connect $best
+                puts $handle [format "%-40s %-28s -> %-28s %7.1f um" [$inst getName] [$net getName] \
+                    [$best getName] [expr {double($best_distance) / $dbu}]]
+                incr moved
+            }
+        }
+    }
+    close $handle
+    puts "Clock tree: $moved registers moved from branch nets to leaves"
+}
+
 # Register tree leaves
 # Only buffers are followed from the root, so clock gates and everything behind them stay out.
 set leaves {}
@@ -83,17 +155,7 @@ dict for {inst pins} $sram_insts {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach net $leaves {
-        set output [$net getFirstOutput]
-        if {$output eq "NULL"} continue
-        lassign [[$output getInst] getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_driven $leaves $x $y] best best_distance
     if {$best eq ""} {
         error "no buffered leaf of the clk tree for [$inst getName]"
     }

@@ -1,14 +1,12 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Threshold-voltage swaps on the routed database
+# ECO on the routed database: clock-buffer and threshold swaps, and hold delay cells
 # -----------------------------------------------------------------------------
 
 source flow/scripts/session.tcl
 open_stage $run_dir/7_route.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
+set dbu   [$block getDbUnitsPerMicron]
 
 # The global router watches every cell swap and crashes on one unless it has been set up. An empty
 # incremental route sets it up and routes nothing.
@@ -28,6 +26,14 @@ if {$::env(ECO_STEP) eq "extract"} {
 foreach corner {ss ff} {
     read_spef -corner $corner $run_dir/eco_before.spef
 }
+
+# Port budgets count from the registers' mean clock arrival, which the SDC measures when it is read. It
+# is read once the routed parasitics are in, as sign-off reads it: read before them, it took another
+# reference register, and the ECO saw +10.9 ps where sign-off read -1.5 ps (top run 36).
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+
 proc timing_summary {} {
     return [dict create \
         wns_ss_ps [format %.1f [sta::worst_slack -max -corner ss]] \
@@ -38,11 +44,9 @@ proc timing_summary {} {
 set before [timing_summary]
 puts "Timing of the routed design before the ECO: $before"
 
-# Swaps
-# Repair by resizing or buffering needs the router again, and the resizer's estimates on a routed
-# database fail (RSZ-0074). A cell of another threshold flavour has the same layout and pins, so it
-# takes the place of a cell on a failing path without touching a wire. Each round moves every cell on
-# the worst paths one flavour faster, RVT to LVT to SLVT, while SLVT stays under its share.
+# Threshold flavours
+# A cell of another threshold flavour has the same layout and pins, so it takes another's place without
+# touching a wire. SLVT stays under its share of the cells.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set cells 0
 set slvt 0
@@ -51,6 +55,87 @@ foreach inst [$block getInsts] {
     incr cells
     if {[string match *_SL [[$inst getMaster] getName]]} { incr slvt }
 }
+proc swap_faster {inst} {
+    upvar #0 faster faster slvt slvt cells cells eco_slvt_max_pct limit
+    set name   [[$inst getMaster] getName]
+    set target [string map $faster $name]
+    set master [[ord::get_db] findMaster $target]
+    if {$target eq $name || $master eq "NULL"} { return 0 }
+    if {[string match *_SL $target]} {
+        if {100.0 * ($slvt + 1) / $cells > $limit} { return 0 }
+        incr slvt
+    }
+    $inst swapMaster $master
+    return 1
+}
+set report [open $run_dir/reports/eco_changes.txt w]
+
+# Clock balance at the port registers
+# The port budgets count from the registers' mean clock arrival, and a port register may stand at most
+# 50 ps from it at any corner. The top's tree is balanced on placement estimates, and the routed
+# branches at the ends of its spine came out up to 52 ps late (run 36). Where eco_port_offset_pct is set,
+# the leaf buffer of each port register that stands later than that share of its clock's period after
+# the mean moves one flavour faster, round by round. The port registers are those that an input port reaches and those that drive
+# an output port, scan ports aside (sign-off holds scan_en at 0 in mission mode).
+set clock_swaps 0
+if {[info exists eco_port_offset_pct]} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set data_in  [lmap port [all_inputs] {
+        set name [get_full_name $port]
+        expr {[string match scan_* $name] || $name in $clock_ports ? [continue] : $port}
+    }]
+    set data_out [lmap port [all_outputs] {
+        expr {[string match scan_* [get_full_name $port]] ? [continue] : $port}
+    }]
+    set port_insts {}
+    foreach path [find_timing_paths -from $data_in -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[catch { get_full_name [$pin instance] } name]} continue
+        dict set port_insts $name 1
+    }
+    foreach path [find_timing_paths -to $data_out -path_delay max -group_path_count 10000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path startpoint]
+        if {[catch { get_full_name [$pin instance] } name]} continue
+        dict set port_insts $name 1
+    }
+    puts "Clock balance: [dict size $port_insts] port registers"
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set swapped {}
+        foreach clock [all_clocks] {
+            lassign [::clock_arrival::measure $clock] name registers means
+            dict for {pin corners} $registers {
+                set inst_name [get_full_name [$pin instance]]
+                if {![dict exists $port_insts $inst_name]} continue
+                set late 0.0
+                dict for {corner latency} $corners {
+                    set late [expr {max($late, ($latency - [dict get $means $corner]) * 1e12)}]
+                }
+                if {$late <= $eco_port_offset_pct / 100.0 * [get_property $clock period]} continue
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set leaf [$driver getInst]
+                if {[dict exists $swapped [$leaf getName]]} continue
+                if {[swap_faster $leaf]} {
+                    dict set swapped [$leaf getName] 1
+                    puts $report [format "clock %-28s %-28s for %s, %.1f ps after the %s mean" [$leaf getName] \
+                        [[$leaf getMaster] getName] $inst_name $late $name]
+                }
+            }
+        }
+        incr clock_swaps [dict size $swapped]
+        puts [format "Clock round %d: %d leaf buffers swapped" $round [dict size $swapped]]
+        if {![dict size $swapped]} break
+    }
+}
+
+# Setup
+# Each round moves every cell on the worst paths one flavour faster, RVT to LVT to SLVT.
 set swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[sta::worst_slack -max -corner ss] >= $eco_setup_margin} break
@@ -61,16 +146,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         foreach point [get_property $end points] {
             set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
             if {$inst eq "NULL" || [dict exists $this_round [$inst getName]]} continue
-            set name [[$inst getMaster] getName]
-            set target [string map $faster $name]
-            set master [[ord::get_db] findMaster $target]
-            if {$target eq $name || $master eq "NULL"} continue
-            if {[string match *_SL $target]} {
-                if {100.0 * ($slvt + 1) / $cells > $eco_slvt_max_pct} continue
-                incr slvt
+            if {![is_standard_cell $inst]} continue
+            if {[swap_faster $inst]} {
+                dict set this_round [$inst getName] [[$inst getMaster] getName]
+                puts $report [format "setup %-28s %s" [$inst getName] [[$inst getMaster] getName]]
             }
-            $inst swapMaster $master
-            dict set this_round [$inst getName] $target
         }
     }
     incr swaps [dict size $this_round]
@@ -78,6 +158,172 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         [sta::worst_slack -max -corner ss]]
     if {![dict size $this_round]} break
 }
+
+# Slew
+# A pin over its slew limit gets a faster driver, round by round: the flavours share a layout, and
+# a faster one drives harder. The final engine's routing left two pins 4 ps over (run 35).
+proc slew_violators {} {
+    global run_dir
+    report_check_types -max_slew -violators -digits 1 > $run_dir/reports/eco_slew.rpt
+    set handle [open $run_dir/reports/eco_slew.rpt]
+    set pins {}
+    foreach line [split [read $handle] "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
+    }
+    close $handle
+    return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set this_round {}
+    foreach name [slew_violators] {
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $this_round [$inst getName]] || ![is_standard_cell $inst]} continue
+        if {[swap_faster $inst]} {
+            dict set this_round [$inst getName] 1
+            puts $report [format "slew  %-28s %-28s for %s" [$inst getName] [[$inst getMaster] getName] $name]
+        }
+    }
+    incr slew_swaps [dict size $this_round]
+    puts [format "Slew round %d: %d drivers swapped" $round [dict size $this_round]]
+    if {![dict size $this_round]} break
+}
+set slew_left [llength [slew_violators]]
+
+# Sizes
+# A driver that is already the fastest flavour and still too slow moves up one size of its kind (buffers
+# and inverters), where eco_resize is set. Its neighbours make room for it, as for the delay cells below.
+set buffer_sizes   {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set inverter_sizes {1 2 3 4 5 6 8 11 13}
+proc larger_master {name} {
+    global buffer_sizes inverter_sizes
+    if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $name -> kind size flavour]} { return "" }
+    set sizes [expr {$kind eq "BUF" ? $buffer_sizes : $inverter_sizes}]
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+    return "${kind}x[lindex $sizes [expr {$index + 1}]]_$flavour"
+}
+set resizes {}
+if {[info exists eco_resize] && $eco_resize} {
+    foreach name [slew_violators] {
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $resizes [$inst getName]] || ![is_standard_cell $inst]} continue
+        set target [larger_master [[$inst getMaster] getName]]
+        if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+        dict set resizes [$inst getName] $target
+        puts $report [format "size  %-28s %-28s for %s" [$inst getName] $target $name]
+    }
+}
+
+# Hold
+# Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
+# pin, as far as its setup slack allows down to eco_setup_margin. At global route the budget stops at
+# the hold margin; here the setup slack is the routed design's own, and out_ready into out_last (hold
+# -6.2 ps, setup +48.9 ps in run 38) got no cell under that rule.
+source flow/scripts/delay_cells.tcl
+set endpoints {}
+if {[info exists eco_hold_cells]} {
+    set endpoints [hold_endpoints $eco_hold_margin]
+    puts "Hold: [llength $endpoints] endpoints under $eco_hold_margin ps"
+}
+
+# Placement and routing of the changed cells
+# The decap and filler cells beside each changed cell make room for it, only the changed cells are
+# placed, and the nets whose pins moved or changed are routed again.
+set hold_cells 0
+if {[llength $endpoints] || [dict size $resizes]} {
+    global_route -start_incremental
+    proc make_room {block inst half_um} {
+        set dbu  [$block getDbUnitsPerMicron]
+        set box  [$inst getBBox]
+        set half [expr {round($half_um * $dbu)}]
+        set row  [$box getDY]
+        foreach other [$block getInsts] {
+            if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
+            set obox [$other getBBox]
+            if {[$obox xMax] < [$box xMin] - $half || [$obox xMin] > [$box xMax] + $half} continue
+            if {[$obox yMax] < [$box yMin] - $row || [$obox yMin] > [$box yMax] + $row} continue
+            odb::dbInst_destroy $other
+        }
+    }
+    # Room first: the spacers go before the other cells are locked, so that no handle outlives its cell.
+    set chains {}
+    foreach item $endpoints {
+        lassign $item name slack setup
+        lassign [delay_chain [expr {$eco_hold_margin - $slack}] [expr {$setup - $eco_setup_margin}] \
+            $eco_hold_cells] chain need
+        puts $report "hold  [delay_chain_line $name $slack $setup $chain $need]"
+        if {![llength $chain]} continue
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        make_room $block [$iterm getInst] $eco_hold_window_um
+        lappend chains $iterm $chain
+    }
+    dict for {name target} $resizes {
+        make_room $block [$block findInst $name] $eco_hold_window_um
+    }
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend placed $inst
+        }
+    }
+    set touched {}
+    dict for {name target} $resizes {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    set index 0
+    foreach {iterm chain} $chains {
+        lassign [insert_delay_chain $block $iterm $chain eco_hold $index] index nets
+        foreach net $nets { dict set touched [$net getName] $net }
+    }
+    set hold_cells $index
+    global_connect
+    legalize
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    set violations [check_placement -verbose -report_file_name $run_dir/reports/eco_violations.rpt]
+    if {$violations ne "" && $violations > 0} {
+        error "the ECO's placement left $violations violations, see $run_dir/reports/eco_violations.rpt"
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter $route_end_iteration -output_drc $run_dir/reports/eco_route_drc.rpt \
+        -verbose 1
+    set markers 0
+    if {[file exists $run_dir/reports/eco_route_drc.rpt]} {
+        set handle [open $run_dir/reports/eco_route_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+        close $handle
+    }
+    if {$markers > 0} {
+        error "the ECO's routing left $markers markers, see $run_dir/reports/eco_route_drc.rpt"
+    }
+}
+close $report
+
+set resizes_count [dict size $resizes]
+
+# The timing after the swaps; the delay cells' own wires are read by the final extraction.
 set after [timing_summary]
 puts "Timing of the routed design after the ECO: $after"
 
@@ -85,7 +331,12 @@ puts "Timing of the routed design after the ECO: $after"
 set handle [open $run_dir/reports/eco.summary w]
 dict for {name value} $before { puts $handle [format "%-20s %s" before_$name $value] }
 dict for {name value} $after { puts $handle [format "%-20s %s" after_$name $value] }
+puts $handle [format "%-20s %d" clock_swaps $clock_swaps]
 puts $handle [format "%-20s %d" cells_swapped $swaps]
+puts $handle [format "%-20s %d" slew_swaps $slew_swaps]
+puts $handle [format "%-20s %d" slew_pins_left $slew_left]
+puts $handle [format "%-20s %d" resized $resizes_count]
+puts $handle [format "%-20s %d" hold_cells $hold_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -56,47 +56,19 @@ estimate_parasitics -global_routing
 # first, as far as its setup slack at SS allows. Each cell is given with its delay at FF and SS in ps
 # (Liberty at a light load), and the SS delay counts 1.4 times for slew and derate.
 if {[info exists route_hold_cells]} {
-    # The endpoints are read while no route is open, since an open one or an edit leaves the paths stale.
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max $route_hold_margin -group_path_count 1000 \
-            -endpoint_path_count 1] {
-        set endpoint [get_property $path endpoint]
-        if {[get_property $endpoint is_port]} continue
-        lappend endpoints [list [get_full_name $endpoint] [get_property $path slack]]
-    }
-    set endpoints [lmap item $endpoints { linsert $item end [get_property [get_pins [lindex $item 0]] slack_max] }]
+    source flow/scripts/delay_cells.tcl
+    set endpoints [hold_endpoints $route_hold_margin]
 
     global_route -start_incremental
     set index 0
     set handle [open $run_dir/reports/groute_hold_cells.txt w]
     foreach item $endpoints {
         lassign $item name slack setup
-        set need   [expr {$route_hold_margin - $slack}]
-        set budget [expr {$setup - $route_hold_margin}]
-        set chain  {}
-        foreach {cell fast slow} $route_hold_cells {
-            while {$need > 0 && 1.4 * $slow <= $budget} {
-                lappend chain $cell
-                set need   [expr {$need - $fast}]
-                set budget [expr {$budget - 1.4 * $slow}]
-            }
-        }
+        lassign [delay_chain [expr {$route_hold_margin - $slack}] [expr {$setup - $route_hold_margin}] \
+            $route_hold_cells] chain need
         set iterm [sta::sta_to_db_pin [get_pins $name]]
-        lassign [[$iterm getInst] getLocation] x y
-        foreach cell $chain {
-            set upstream [$iterm getNet]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] hold_pin_$index]
-            set net    [odb::dbNet_create $block hold_pin_net_$index]
-            $iterm disconnect
-            [$buffer findITerm A] connect $upstream
-            [$buffer findITerm Y] connect $net
-            $iterm connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            incr index
-        }
-        puts $handle [format "%-50s hold %6.1f ps setup %6.1f ps  %s%s" $name $slack $setup \
-            [join [lmap cell $chain { lindex [split $cell _] 0 }] " "] [expr {$need > 0 ? "  (short by [format %.1f $need] ps)" : ""}]]
+        set index [lindex [insert_delay_chain $block $iterm $chain hold_pin $index] 0]
+        puts $handle [delay_chain_line $name $slack $setup $chain $need]
     }
     close $handle
     global_connect
