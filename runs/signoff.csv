@@ -12,3 +12,16 @@ ldec_engine,setup_slack_ns,0.005658
 ldec_engine,synth_cells,34511
 ldec_engine,timed_endpoints,19650
 ldec_engine,wire_length_um,418122
+ldec_engine_final,bench_row_cycles,3459
+ldec_engine_final,cell_area_um2,5354.34
+ldec_engine_final,core_area_um2,21462.7
+ldec_engine_final,die_area_um2,22100.5
+ldec_engine_final,excepted_endpoints,0
+ldec_engine_final,exceptions,2
+ldec_engine_final,hold_slack_ns,0.003804
+ldec_engine_final,period_ns,1
+ldec_engine_final,power_mw,77.873
+ldec_engine_final,setup_slack_ns,0.008136
+ldec_engine_final,synth_cells,35379
+ldec_engine_final,timed_endpoints,20082
+ldec_engine_final,wire_length_um,441725

@@ -117,6 +117,123 @@ if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
     puts "Clock tree: $moved registers moved from branch nets to leaves"
 }
 
+# Hardened blocks' clock pins
+# The tree builder hangs a hardened block's clock pin on a long branch net. At the top, one net drove
+# three engines' clock pins over 195 um with 150 ps of slew at SS, where the engine is signed off with
+# the drive of a BUFx4. Inside the engine the register and gated branches part at its pin and take that
+# slew differently, and flat timing read -5.3 ps in engines 0 and 1 where the engine alone reads +5.7
+# (run 36). Where cts_block_clock_buffers is set, each block's clock pin gets a buffer of its own at the
+# pin. The builder delays the register branch at its root (clkbuf_regs_0_clk's input) to meet the
+# blocks' insertion delay, so that branch then takes as many more buffers as keep the registers' mean
+# as near the blocks' clock arrival at SS as before.
+if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
+    proc block_clock_offset {pins} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure clk] clock registers means
+        set total 0.0
+        foreach iterm $pins {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set total [expr {$total + [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk ss]}]
+        }
+        return [expr {($total / [llength $pins] - [dict get $means ss]) * 1e12}]
+    }
+    proc buffer_before {block iterm master name} {
+        set parent [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net    [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        return $buffer
+    }
+    # Takes out the buffer that drives root's input A, whose output net feeds root alone.
+    proc take_out_before {root buffer} {
+        set input  [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    set block_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] eq "CLOCK"} { lappend block_pins $iterm }
+        }
+    }
+    set register_root [$block findInst clkbuf_regs_0_clk]
+    if {![llength $block_pins] || $register_root eq "NULL"} {
+        error "cts_block_clock_buffers is set, but the tree has no block clock pin or no clkbuf_regs_0_clk"
+    }
+    set buffer_master [[ord::get_db] findMaster $cts_buffer]
+    set offset_before [block_clock_offset $block_pins]
+    set index 0
+    foreach iterm $block_pins {
+        set box [$iterm getBBox]
+        set buffer [buffer_before $block $iterm $buffer_master clkbuf_block_$index]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        incr index
+    }
+    legalize
+    set offset [block_clock_offset $block_pins]
+    set offset_blocks $offset
+    # With sharp edges the blocks' own insertion delay falls, so the register branch usually gives up
+    # delay buffers; where the blocks come out later instead, it takes more.
+    set added 0
+    set removed {}
+    lassign [$register_root getLocation] root_x root_y
+    for {set step 0} {$step < 8} {incr step} {
+        set root_input [[$register_root findITerm A] getNet]
+        if {$offset < $offset_before} {
+            set driver [$root_input getFirstOutput]
+            if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+            set inst   [$driver getInst]
+            set master [$inst getMaster]
+            set name   [$inst getName]
+            lassign [$inst getLocation] x y
+            take_out_before $register_root $inst
+            set trial [block_clock_offset $block_pins]
+            if {abs($trial - $offset_before) >= abs($offset - $offset_before)} {
+                # Taking it out overshoots: it goes back.
+                set buffer [buffer_before $block [$register_root findITerm A] $master $name]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set offset [block_clock_offset $block_pins]
+                break
+            }
+            lappend removed $name
+        } else {
+            set buffer [buffer_before $block [$register_root findITerm A] $buffer_master delaybuf_block_$added]
+            $buffer setLocation $root_x $root_y
+            $buffer setPlacementStatus PLACED
+            legalize
+            set trial [block_clock_offset $block_pins]
+            if {abs($trial - $offset_before) >= abs($offset - $offset_before)} {
+                # One more overshoots: it comes out again.
+                take_out_before $register_root $buffer
+                set offset [block_clock_offset $block_pins]
+                break
+            }
+            incr added
+        }
+        set offset $trial
+    }
+    set handle [open $run_dir/reports/cts_block_clocks.txt w]
+    puts $handle [format "%-32s %d" block_clock_buffers $index]
+    puts $handle [format "%-32s %.1f" block_offset_ss_ps_before $offset_before]
+    puts $handle [format "%-32s %.1f" block_offset_ss_ps_with_buffers $offset_blocks]
+    puts $handle [format "%-32s %d" register_root_buffers_added $added]
+    puts $handle [format "%-32s %s" register_root_buffers_removed [join $removed " "]]
+    puts $handle [format "%-32s %.1f" block_offset_ss_ps_after $offset]
+    close $handle
+    puts "Clock tree: $index block clock buffers, $added buffers added and [llength $removed] removed at the register root, block offset at SS [format %.1f $offset_before] -> [format %.1f $offset] ps"
+}
+
 # Register tree leaves
 # Only buffers are followed from the root, so clock gates and everything behind them stay out.
 set leaves {}

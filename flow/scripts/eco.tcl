@@ -73,10 +73,13 @@ set report [open $run_dir/reports/eco_changes.txt w]
 # Clock balance at the port registers
 # The port budgets count from the registers' mean clock arrival, and a port register may stand at most
 # 50 ps from it at any corner. The top's tree is balanced on placement estimates, and the routed
-# branches at the ends of its spine came out up to 52 ps late (run 36). Where eco_port_offset_pct is set,
-# the leaf buffer of each port register that stands later than that share of its clock's period after
-# the mean moves one flavour faster, round by round. The port registers are those that an input port reaches and those that drive
-# an output port, scan ports aside (sign-off holds scan_en at 0 in mission mode).
+# branches at the ends of its spine came out up to 52 ps late (run 36). Where eco_port_offset_pct is
+# set, the leaf buffer of each port register that stands later than that share of its clock's period
+# after the mean moves one flavour faster, round by round, and once it is the fastest flavour, the
+# buffer above it. The ingress branch is wire-heavy, so it is late at FF as well, where a faster leaf
+# gains least (52.2 ps at FF with leaves alone, run 38). The port registers are those that an input
+# port reaches and those that drive an output port, scan ports aside (sign-off holds scan_en at 0 in
+# mission mode).
 set clock_swaps 0
 if {[info exists eco_port_offset_pct]} {
     set clock_ports {}
@@ -116,15 +119,22 @@ if {[info exists eco_port_offset_pct]} {
                     set late [expr {max($late, ($latency - [dict get $means $corner]) * 1e12)}]
                 }
                 if {$late <= $eco_port_offset_pct / 100.0 * [get_property $clock period]} continue
-                set net [[sta::sta_to_db_pin $pin] getNet]
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} continue
-                set leaf [$driver getInst]
-                if {[dict exists $swapped [$leaf getName]]} continue
-                if {[swap_faster $leaf]} {
-                    dict set swapped [$leaf getName] 1
-                    puts $report [format "clock %-28s %-28s for %s, %.1f ps after the %s mean" [$leaf getName] \
-                        [[$leaf getMaster] getName] $inst_name $late $name]
+                # The leaf buffer first; once it is the fastest flavour, the buffer that drives it, and so
+                # on up the tree.
+                set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+                while {$driver ne "NULL"} {
+                    set buffer [$driver getInst]
+                    if {![string match BUF* [[$buffer getMaster] getName]]} break
+                    if {[dict exists $swapped [$buffer getName]]} break
+                    if {[swap_faster $buffer]} {
+                        dict set swapped [$buffer getName] 1
+                        puts $report [format "clock %-28s %-28s for %s, %.1f ps after the %s mean" \
+                            [$buffer getName] [[$buffer getMaster] getName] $inst_name $late $name]
+                        break
+                    }
+                    set input [[$buffer findITerm A] getNet]
+                    if {$input eq "NULL"} break
+                    set driver [$input getFirstOutput]
                 }
             }
         }
