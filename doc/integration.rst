@@ -126,10 +126,21 @@ and ``in_ready`` and every ``out_*`` output come from registers.
 =======
 
 VDD and VSS form one domain. The top's grid runs to M9, and its feed points
-are bumps on the M9 straps at a 40 um pitch for each rail, 16 um pads, listed
-in ``signoff/ldec_top.bumps.toml``. The static drop limit of 3% is shared as
+are bumps on the M9 straps at a 40 um pitch for each rail, 16 um pads, each
+over a crossing of its own rail's M8 and M9 straps, listed in
+``signoff/ldec_top.bumps.toml``. The static drop limit of 3% is shared as
 0.5% in the engine and 2.5% at the top. The engine reads 0.46% (VDD) and
-0.39% (VSS). The top's figures and what is open are in the README.
+0.39% (VSS), the top 1.31% and 1.72% (sign-off of top run 43).
+
+The engine's LEF gives each M6 supply strap as segments 10.8 um long, cut
+between the top's M7 strap pairs; an integrator whose grid crosses the engine
+elsewhere gets the same metal, and a drop analysis that draws a block's
+current at the centres of its pin shapes then spreads it over the engine.
+
+The top's clock tree gives each engine's ``clk`` pin a buffer of its own
+beside the pin. The engine is signed off with the drive of a BUFx4 at ``clk``;
+a long shared clock net with 150 ps of slew at the pin cost 17 ps of setup
+inside the engines in flat timing (record 011).
 
 6 Pin Order and Outline
 =======================
@@ -154,6 +165,9 @@ configurations check against the base layout.
 8 Sign-off State
 ================
 
-The base engine is signed off. The base top and both levels of the final
-revision are not, and their misses are listed in ``signoff/pending`` and in
-the README with the runs that read them.
+The base engine (run 30) and the final engine (run 39) are signed off. The
+base top (run 43) passes every check of the command but DRC, where the command
+flags the SRAMs' LEF supply rails inside the engines at the top and not in the
+engine's own run; it is not signed off. The final top (run 46) also misses
+slew on long nets from its north-edge ports. The open items are listed in
+``signoff/pending`` and in the README with the runs that read them.

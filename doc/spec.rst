@@ -585,14 +585,23 @@ at its worst cells. The placement probe then reads 0.95 mV (VDD) and 1.14 mV
 10.2 Top Grid and the Sum
 -------------------------
 
-The top carries the whole die's 473 mW (sign-off of run 36, six engines at
+The top carries the whole die's 473 mW (sign-off of run 43, six engines at
 77.5 mW and the shared logic), 0.68 A at 0.70 V, from bumps at a 40 um pitch
-for each rail through the M9, M8 and M7 mesh to the engines' M6 pins. The
-engine's own drop is 0.46% (VDD) and 0.39% (VSS) in its sign-off run. At the
-top, the spine's cells read at most 1.2% (VSS), so the two add to about 1.7%
-there, within the 3%. Short row segments in the channels between engine
-columns read up to 2.8%, and sign-off of the top reads 6.72% and 9.08% at
-each engine instance's own node; both are open (``runs/``, record 009).
+for each rail through the M9, M8 and M7 mesh to the engines' M6 pins. The two
+rails' M8 straps stand 20 um apart, and each rail's bumps lie over crossings
+of its own M8 and M9 straps (8 bumps on each VDD strap, 7 on each VSS strap,
+``signoff/ldec_top.bumps.toml``). The top's M5 straps repeat every 2.7 um, so
+that each channel between engine columns holds both rails.
+
+The engine's abstract gives each M6 supply strap as segments one M7 pitch
+long, so that an analysis which draws a block's current at the centres of its
+pin shapes spreads it over the engine as the engine's cells draw it; the
+metal is the same.
+
+Sign-off of run 43 reads 1.31% (VDD, 9.2 mV) and 1.72% (VSS, 12.0 mV) at the
+top, both at the engines' supply nodes, within the top's 2.5%. The engine's
+own drop is 0.46% (VDD) and 0.39% (VSS) in its sign-off run, so the two add to
+at most 2.18%, within the 3% (record 011).
 
 Clock gates (``ldec_clock_gate`` around the ASAP7 ICG, test enable on
 ``scan_en``) stop the slices, permuters and write-back while an engine is idle.

@@ -187,6 +187,10 @@ set cts_cluster_size        12
 set cts_cluster_diameter_um 25
 set cts_buffer_distance_um  60
 set cts_rehang_branch_sinks 1
+# Each engine's clock pin gets a buffer of its own: on the builder's shared branch net it saw 150 ps of
+# slew at SS, and flat timing read -11.8 ps inside engine 4 (run 41). With the buffers a trial read
+# +11.5 ps inside the engines (record 011).
+set cts_block_clock_buffers 1
 set cts_setup_margin   0
 set cts_hold_margin    10
 set cts_buffer_max_pct 20
@@ -236,12 +240,18 @@ set eco_slvt_max_pct  30
 # The routed tree left the ingress registers up to 52 ps after the clk mean at SS (limit 50, 5% of the
 # period), and the output registers at the east end up to 52 ps late at FF, where out_ready into
 # out_last missed hold by 9.7 ps (run 36). Their leaf buffers move to faster flavours while they stand
-# over 3.5% of the period late. Hold endpoints left under 12 ps get delay cells at their own pins, and
+# over 3.5% of the period late. Hold endpoints left under 5 ps get delay cells at their own pins, and
 # repeaters still over the slew limit in their fastest flavour a larger size, both placed and routed
-# by the ECO. The delays are as for route_hold_cells.
+# by the ECO. The delays are as for route_hold_cells. In the final top the sizes leave 27 pins over
+# (623 ps at most, run 44) where 40 were over without them (714 ps, run 45): those nets are wires of
+# about 217 um from a port on the north edge down a channel behind one repeater, which a size cannot
+# make fast enough. The ECO's figures come within a few ps of
+# sign-off's once it reads the SDC after the parasitics; at a 12 ps margin, 10 endpoints already
+# between 7 and 12 ps took cells, and the router left three shorts beside them that four more routes
+# did not clear (run 43).
 set eco_port_offset_pct 3.5
 set eco_resize          1
-set eco_hold_margin     12
+set eco_hold_margin     5
 set eco_hold_window_um  4.0
 set eco_hold_cells      $route_hold_cells
 

@@ -439,6 +439,105 @@ last column gives the cause and the fix.
      -
      -
      - 010
+   * - 38
+     - top, engine pins as segments, M8 of the rails 20 um apart, bumps on their own M8, M5 every 2.7 um, ECO with hold cells and leaf swaps, 6 engines of run 30
+     - detailed route, ECO
+     - -9.7, then +5.2 (sign-off +9.2)
+     - -63.6, then 0
+     - 7.1 / -19.0, then 20.4 / 4.7 (sign-off +4.1 at FF)
+     - 0
+     - 0
+     - 10,557
+     - 1,577 um2
+     - 011
+   * - 39
+     - final engine, run 35's routed database through the ECO of commit a00e93c
+     - ECO
+     - -73.6, then +8.1 (sign-off +8.1)
+     - -1,853, then 0
+     - 21.7 / 3.7 (sign-off +3.8 at FF)
+     - 0
+     - 0
+     - 40,444
+     - 5,354 um2
+     - 011
+   * - 40
+     - final top as run 38, 6 engines of run 39
+     - detailed route, ECO
+     - +1.0, then +5.1 (sign-off +6.2)
+     - 0
+     - 28.5 / 13.3 (sign-off +12.8)
+     - 0
+     - 0
+     - 10,666
+     - 1,595 um2
+     - 011
+   * - 41
+     - top as run 38, the ECO's clock balance also swaps the buffer above a leaf
+     - detailed route, ECO
+     - -9.7, then +5.6 (sign-off +9.2)
+     - -63.6, then 0
+     - 7.1 / -19.0, then 20.4 / 4.7 (sign-off +3.5 at FF)
+     - 0
+     - 0
+     - 10,585
+     - 1,579 um2
+     - 011
+   * - 42
+     - trial: top as run 41 with a buffer at each engine's clock pin
+     - detailed route (ECO stopped)
+     - -14.6 before the ECO
+     -
+     - 12.3 / -2.2 before the ECO
+     - 0
+     - 0
+     -
+     -
+     - 011
+   * - 43
+     - top as run 41 with a buffer at each engine's clock pin, ECO hold margin 5 ps
+     - detailed route, ECO
+     - sign-off +13.6
+     - 0
+     - sign-off +7.3 at FF
+     - 0
+     - 0
+     - 10,464
+     - 1,568 um2
+     - 011
+   * - 44
+     - final top as run 43, ECO hold margin 12 ps, sizes in the ECO
+     - detailed route, ECO
+     - +2.3, then +5.1
+     - 0
+     - 51.2 / 5.5
+     - 0
+     - 0
+     -
+     -
+     - 011
+   * - 45
+     - final top as run 44 without sizes in the ECO
+     - detailed route, ECO
+     - +2.3, then +5.1
+     - 0
+     - 51.2 / 5.5
+     - 0
+     - 0
+     -
+     -
+     - 011
+   * - 46
+     - final top as run 43, 6 engines of run 39
+     - detailed route, ECO
+     - +2.3, then +5.1 (sign-off passes)
+     - 0
+     - 51.2 / 5.5 (sign-off passes)
+     - 0
+     - 0
+     -
+     -
+     - 011
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -459,3 +558,7 @@ that followed them, on a replaced machine with a newer OpenROAD (record 008 for
 the engine, 009 for the top, 010 for the final revision). Their utilization
 counts standard cells without taps, decap and fill. Run 30 is the engine that
 ends SIGNOFF PASS. Runs 32 and 33 were stopped after global route.
+Runs 38 to 46 come from commits a00e93c and ae338cc and the working changes
+committed with record 011. Run 39 ends SIGNOFF PASS and run 43 SIGNOFF OPEN
+(DRC tool row and record). Run 42 was stopped in its ECO and run 45 after its
+electrical check.

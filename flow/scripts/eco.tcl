@@ -204,11 +204,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "Slew round %d: %d drivers swapped" $round [dict size $this_round]]
     if {![dict size $this_round]} break
 }
-set slew_left [llength [slew_violators]]
 
 # Sizes
-# A driver that is already the fastest flavour and still too slow moves up one size of its kind (buffers
-# and inverters), where eco_resize is set. Its neighbours make room for it, as for the delay cells below.
+# A driver that is already the fastest flavour and still too slow moves up in size within its kind
+# (buffers and inverters), a size a round, where eco_resize is set. In the final top a repeater that
+# legalisation had left beside its driver, 217 um from its load, kept 564 ps after one step (run 40).
+# Its neighbours make room for it, as for the delay cells below.
 set buffer_sizes   {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 set inverter_sizes {1 2 3 4 5 6 8 11 13}
 proc larger_master {name} {
@@ -220,20 +221,33 @@ proc larger_master {name} {
     return "${kind}x[lindex $sizes [expr {$index + 1}]]_$flavour"
 }
 set resizes {}
+set first_masters {}
 if {[info exists eco_resize] && $eco_resize} {
-    foreach name [slew_violators] {
-        set pin [sta::sta_to_db_pin [get_pins $name]]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        set driver [[$pin getNet] getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {[dict exists $resizes [$inst getName]] || ![is_standard_cell $inst]} continue
-        set target [larger_master [[$inst getMaster] getName]]
-        if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
-        dict set resizes [$inst getName] $target
-        puts $report [format "size  %-28s %-28s for %s" [$inst getName] $target $name]
+    # The sizes are tried on the routed parasitics, a step a round, and placed and routed once below.
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        set this_round {}
+        foreach name [slew_violators] {
+            set pin [sta::sta_to_db_pin [get_pins $name]]
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[dict exists $this_round [$inst getName]] || ![is_standard_cell $inst]} continue
+            set target [larger_master [[$inst getMaster] getName]]
+            if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+            if {![dict exists $first_masters [$inst getName]]} {
+                dict set first_masters [$inst getName] [$inst getMaster]
+            }
+            $inst swapMaster [[ord::get_db] findMaster $target]
+            dict set this_round [$inst getName] $target
+            dict set resizes [$inst getName] $target
+            puts $report [format "size  %-28s %-28s for %s" [$inst getName] $target $name]
+        }
+        puts [format "Size round %d: %d drivers larger" $round [dict size $this_round]]
+        if {![dict size $this_round]} break
     }
 }
+set slew_left [llength [slew_violators]]
 
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
@@ -253,17 +267,17 @@ if {[info exists eco_hold_cells]} {
 set hold_cells 0
 if {[llength $endpoints] || [dict size $resizes]} {
     global_route -start_incremental
+    # Spacers within the window go.
     proc make_room {block inst half_um} {
         set dbu  [$block getDbUnitsPerMicron]
         set box  [$inst getBBox]
         set half [expr {round($half_um * $dbu)}]
         set row  [$box getDY]
         foreach other [$block getInsts] {
-            if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
             set obox [$other getBBox]
             if {[$obox xMax] < [$box xMin] - $half || [$obox xMin] > [$box xMax] + $half} continue
             if {[$obox yMax] < [$box yMin] - $row || [$obox yMin] > [$box yMax] + $row} continue
-            odb::dbInst_destroy $other
+            if {[[$other getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $other }
         }
     }
     # Room first: the spacers go before the other cells are locked, so that no handle outlives its cell.
@@ -291,6 +305,8 @@ if {[llength $endpoints] || [dict size $resizes]} {
     set touched {}
     dict for {name target} $resizes {
         set inst [$block findInst $name]
+        # The size is set again inside the incremental route, so that the router marks its nets.
+        $inst swapMaster [dict get $first_masters $name]
         $inst swapMaster [[ord::get_db] findMaster $target]
         $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
@@ -306,8 +322,17 @@ if {[llength $endpoints] || [dict size $resizes]} {
     }
     set hold_cells $index
     global_connect
+    set changed [concat [lmap {name target} $resizes { set name }] \
+        [lmap index_name [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] { set index_name }]]
     legalize
     foreach inst $placed { $inst setPlacementStatus PLACED }
+    foreach name $changed {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        puts $report [format "place %-28s %-28s at %.3f, %.3f um" $name [[$inst getMaster] getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    flush $report
     set violations [check_placement -verbose -report_file_name $run_dir/reports/eco_violations.rpt]
     if {$violations ne "" && $violations > 0} {
         error "the ECO's placement left $violations violations, see $run_dir/reports/eco_violations.rpt"
@@ -317,14 +342,49 @@ if {[llength $endpoints] || [dict size $resizes]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -droute_end_iter $route_end_iteration -output_drc $run_dir/reports/eco_route_drc.rpt \
-        -verbose 1
-    set markers 0
-    if {[file exists $run_dir/reports/eco_route_drc.rpt]} {
-        set handle [open $run_dir/reports/eco_route_drc.rpt]
-        set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-        close $handle
+    # The router can stop on a pin that it finds no access to (DRT-1231), on a net that the ECO did not
+    # touch (u_status_cross.hold_q[13]/SE, far from any new cell, in the variant run of record 011), and
+    # it can leave shorts between a new net and an old one that crosses the new cell. The nets that it
+    # names lose their wires, and the route runs again, up to four times.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -droute_end_iter $route_end_iteration \
+                -output_drc $run_dir/reports/eco_route_drc.rpt -verbose 1
+        } message]
+        set text [utl::teeStringEnd]
+        set nets {}
+        if {$failed} {
+            if {![regexp {DRT-1231} $message]} { error $message }
+            foreach {line name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+                set slash [string last / $name]
+                set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} { error "DRT-1231 names $name, which is no pin of the database" }
+                dict set nets [[[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet] getName] 1
+            }
+            set markers "DRT-1231"
+        } else {
+            set markers 0
+            if {[file exists $run_dir/reports/eco_route_drc.rpt]} {
+                set handle [open $run_dir/reports/eco_route_drc.rpt]
+                set drc [read $handle]
+                close $handle
+                set markers [regexp -all -line {^\s*violation type:} $drc]
+                foreach {line name} [regexp -all -inline {net:(\S+)} $drc] { dict set nets $name 1 }
+            }
+            if {!$markers} break
+        }
+        if {$attempt >= 4 || ![dict size $nets]} break
+        dict for {name value} $nets {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts $report "route attempt $attempt left $markers; [dict size $nets] nets lose their wires: [dict keys $nets]"
+        flush $report
     }
+    if {$markers eq "DRT-1231"} { error "the ECO's routing stopped at DRT-1231 after $attempt attempts" }
     if {$markers > 0} {
         error "the ECO's routing left $markers markers, see $run_dir/reports/eco_route_drc.rpt"
     }

@@ -22,20 +22,21 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**The design is not signed off.** The base engine ends SIGNOFF PASS
-(engine run 30, recorded in `runs/signoff.csv`). The base top ends SIGNOFF FAIL,
-and its misses stand in `signoff/pending` with their figures and causes: hold
-on one output path, setup by 1.5 ps on one ingress path, port register skew
-and one clock pin's slew, slew on 15 pins, static IR drop at the engine
-instances, and DRC markers on the SRAMs' LEF pins that the command judges
-differently at the two levels (see below). The final revision is built in the
-base outline at both levels, with its die, ports, pins and pin order equal to
-the base's (the `frozen` check passes); its engine misses only slew on 2 pins
-by 4 ps, and it is not signed off either.
+**The design is not signed off.** The base engine (run 30) and the final
+revision's engine (run 39) end SIGNOFF PASS and are recorded in
+`runs/signoff.csv`. The base top (run 43) passes 29 checks and ends SIGNOFF
+OPEN: its only open items are DRC, where the command flags the SRAMs' LEF
+supply rails inside the engines at the top although the engine's own run reads
+no such marker (a `tool:` row, see below), and the record, which only a passing
+run writes. The final revision's top (run 46) also misses slew on long nets
+from its north-edge ports. The project's own checks pass on these databases
+but the engine's utilization target, which misses the plan's band by 0.1
+point. No release is made.
 
-The figures below come from the sign-off runs of 2026-12-20 (engine run 30 at
-commit 5b4d517, top run 36 at commit 137f734, `runs/runs.rst`) and from
-the project's checks on the same databases.
+The figures below come from the sign-off runs of 2026-12-20: engine run 30 at
+commit 5b4d517, final engine run 39 and base top run 43 at commit 5d1f2a8
+(`runs/runs.rst`, record 011), and from the project's checks on the same
+databases.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -43,57 +44,53 @@ the project's checks on the same databases.
 | Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | top sign-off, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off, coverage |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
-| Engine setup and hold, SS and FF, both modes | no violation | setup +5.7 ps, hold +4.8 ps (36 of 36 items) | engine sign-off, slack |
-| Top setup and hold | no violation | setup -1.5 ps on 1 endpoint (func, SS); hold -9.7 ps at FF on 1 endpoint (out_ready to out_last) | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup -5.3 ps inside engines 0 and 1 (func, SS), hold -9.7 ps (out_ready, FF); no engine hold miss | `make flat-timing` |
+| Engine setup and hold, SS and FF, both modes | no violation | base +5.7 ps and +4.8 ps; final +8.1 ps and +3.8 ps | engine sign-off, slack |
+| Top setup and hold | no violation | setup +13.6 ps, hold +7.3 ps (run 43) | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +6.6 ps, hold +1.7 ps (FF), both modes | `make flat-timing` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | engine sign-off, goals |
 | Engine utilization | base near 44% | 46.1% (plan band 44 +- 2%, missed by 0.1 point) | `make targets` |
-| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,084 (6 x 40,466 + 10,288 top, counted by `make targets`) | runs 30 and 36 |
-| SLVT share | at most 32% | engine 11.7%, top 0.8% | `make targets` |
-| Port register skew | within 50 ps of the mean | engine 33.3 ps; top 51.6 ps at SS (39 ingress registers), 43.4 ps at FF | `make targets`; sign-off, clocks |
+| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,260 (6 x 40,466 + 10,464 top, counted by `make targets`) | runs 30 and 43 |
+| SLVT share | at most 32% | engine 11.7%, top 1.0% | `make targets` |
+| Port register skew | within 50 ps of the mean | engine 33.3 ps; top 35.7 ps (FF) | sign-off, clocks; `make targets` |
+| Clock-pin slew at TT | at most 60 ps | top 25.2 ps | top sign-off, clocks |
 | Top channels | at most 10 um | 6.05 um | floorplan |
 | Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | sign-off, routing; `make targets` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% VDD, 0.39% VSS; top 6.72% VDD, 9.08% VSS at the engine instances' own nodes, 1.2% in the spine, 2.8% on channel row segments | sign-off, ir |
-| Slew | Liberty limit (320 ps) | engine within it; top 353 ps on 15 pins | sign-off, electrical |
+| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% VDD, 0.39% VSS; top 1.31% VDD, 1.72% VSS; at most 2.18% in all | sign-off, ir |
+| Slew | Liberty limit (320 ps) | engine and base top within it; final top 27 pins over (623 ps) | sign-off, electrical |
 | DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass; DRC reads M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | `make scan-shift` |
 | Four-state reset | no unknown control output | pass at both levels | `make fourstate` |
 
 ## Closed and open
 
-Closed in this round: the engine at the specification's 48% outline, routed
-without a marker (record 008); the engine grid derived from each memory's
-current, with drop maps in `runs/pictures/`; slew on the APP write-data select
-nets (fanout limit of 24 at every repair); decap cells in the rows of both
-levels; the top's ingress and output ports registered at the port, which
-removed the -15.8 ps setup miss (record 009); the lockup latch, crossing and
-structure entries confirmed by a run; the second design review (DR2-1 to
-DR2-5); the final revision's patch, model, directed bench cases, flow and
-configurations; the final revision's benches and mutants in CI.
+Closed in this round (record 011):
+- Top static drop: sign-off draws a hardened block's current at the centre of
+  each of its supply pin shapes, so whole M6 straps put each engine's 110 mA on
+  one line (6.7% and 9.1% in run 36). The engine abstract gives each strap as
+  segments between the top's M7 straps; the two rails' M8 straps stand 20 um
+  apart and each rail's bumps lie over its own M8; the top's M5 straps repeat
+  every 2.7 um. Drop 1.31% and 1.72%.
+- Top timing and clock: the ECO reads the SDC after the routed parasitics as
+  sign-off does, swaps the leaf and branch buffers of late port registers to
+  faster flavours, and gives hold endpoints under 5 ps delay cells, placed and
+  routed. Registers on the tree's branch nets move to leaves (clock-pin slew
+  75.9 to 25.2 ps). Setup, hold, port skew, slew and clock checks pass.
+- Flat timing: each engine's clock pin gets a buffer of its own (150 ps of
+  slew at the pin had cost 17 ps inside the engines); flat timing passes.
+- The final engine: slew on 2 pins closed by the ECO; SIGNOFF PASS (run 39).
 
 Open (each with its figure in `signoff/pending`):
-- Top clock tree: the tree is balanced on wire estimates that the routed
-  clock nets do not follow (top registers within 10 ps of 480 ps at the tree,
-  722 to 870 ps routed). Port registers at both ends of the spine are early at
-  SS and late at FF, which leaves hold short on the out_ready path, one
-  ingress path 1.5 ps short of setup, and the port skew over 50 ps. A designed branch for the port registers is not
-  built.
-- Top static drop: sign-off reads 6.7% (VDD) and 9.1% (VSS) at the engine
-  instances' own nodes, while the spine's cells read at most 1.2% and short
-  row segments in the channels 2.8%. The cause at the engine nodes was not
-  traced.
-- Top DRC (a `tool:` row, see `signoff/pending`), slew on 15 pins and one clock
-  pin's slew at TT.
-- The final revision: its engine (run 35, record 010) passes every check but
-  slew on 2 pins (324 ps against 320 ps) and the record; its top (run 37)
-  passes the frozen layout and the clock checks, and misses setup by 1.6 ps,
-  hold by 4.2 ps on engine outputs into the spine, slew on 37 pins, and the
-  static drop and DRC as the base top does. `make views` collects both
-  revisions' views, with the engine pin order (pin, edge, layer, position from
-  the engine's abstract), and `doc/integration.rst` gives the integration
-  notes. No release is made.
+- Top DRC (a `tool:` row): 21,777 markers of M4.W.3, every one inside an SRAM
+  outline, on the LEF supply rails that the engine's own run does not flag;
+  tried again with signoff 1.6d. `make drc-macro-pins` stands in and has a bad
+  case. The top's record waits on it.
+- The final top: slew on 27 pins up to 623 ps, on nets of about 217 um from
+  north-edge ports down a channel behind one repeater, which legalisation left
+  beside its port. A repeater halfway down the channel is not yet placed.
 - Engine utilization 46.1%, 0.1 point over the plan's band, from 2,263 hold
   delay cells (record 008).
+- No clean-checkout `make signoff` was run this round, so release 1.0 is not
+  made; `make views` and `doc/integration.rst` are in place.
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
