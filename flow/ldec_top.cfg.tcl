@@ -254,6 +254,10 @@ set eco_resize          1
 set eco_hold_margin     5
 set eco_hold_window_um  4.0
 set eco_hold_cells      $route_hold_cells
+# A net still over the slew limit with its one load more than 120 um away gets a repeater halfway: in
+# the final top 21 channel nets took one, and 16 pins stayed over where 27 had been (run 47).
+set eco_split_um        120
+set eco_split_cell      BUFx6f_ASAP7_75t_L
 
 # Fill
 # Each threshold flavour needs fillers of its own implant.

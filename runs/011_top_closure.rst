@@ -52,10 +52,16 @@ the final engine: run 35's routed database through the ECO of commit a00e93c.
      - slew 623 ps on 27 pins, the rest as run 46
    * - 45
      - final top as run 44 without sizes in the ECO
-     - slew 714 ps on 40 pins (stopped after electrical)
+     - slew 714 ps on 40 pins (sign-off stopped in its DRC check)
    * - 46
      - final top as run 43 (sizes in the ECO)
      - slew 623 ps on 27 pins; setup, hold, clocks, drop, frozen pass
+       (sign-off stopped in its DRC check)
+   * - 47
+     - final top as run 46 with repeaters halfway down long nets
+     - SIGNOFF OPEN, 28 checks pass, open: DRC (tool row), slew 550 ps on 16
+       pins (the AHB address ports' own nets), record; setup +9.5 ps, hold
+       +10.2 ps
 
 2 Static Drop at the Top
 ========================
@@ -165,8 +171,16 @@ from its load in the spine (``place4019`` at 162.4, 308.1 um driving
 46 the top's repair places its repeaters differently, and more such nets miss:
 40 pins up to 714 ps with faster flavours alone (run 45), 27 pins up to 623 ps
 with sizes up to BUFx24 as well (runs 44 and 46). A size cannot make a 217 um
-wire fast enough; a repeater halfway down the channel can, and is not placed
-yet.
+wire fast enough. The ECO therefore gives a net still over the limit with one
+load more than 120 um from its driver a repeater (BUFx6f) halfway along the
+L-shaped path whose halfway point lies outside the engines: 21 nets in run
+47, all down the channels, routed without a marker. Slew then reads 550 ps on
+16 pins. The worst are the AHB address inputs: their ports stand on the north
+edge above engine 2 (``haddr[3]`` at 182.4 um), their input buffers in the
+spine 153 um below (``input12`` at 205.3, 172.5 um), and the wire between is
+driven by the port's own driver, which the SDC sets to a BUFx4. No row lies
+above the engines, so a buffer at those ports would have to stand in a
+channel 18 um away; that is not built.
 
 6 Flat Timing
 =============
@@ -197,5 +211,5 @@ SS and +1.7 ps at FF, in both modes.
 DRC stays a ``tool:`` row: the command of this machine (signoff 1.6d) reads
 21,777 M4.W.3 markers in runs 41 and 43, all inside SRAM outlines, as in run
 36, while the engine's own run reads none on the same SRAMs. No clean-checkout
-``make signoff`` was run. The repeater for the final top's channel nets is not
-built.
+``make signoff`` was run. The final top's AHB address ports above engine 2
+keep their long port nets.

@@ -249,6 +249,60 @@ if {[info exists eco_resize] && $eco_resize} {
 }
 set slew_left [llength [slew_violators]]
 
+# Long wires
+# Where eco_split_um is set, a pin still over the slew limit on a net with one load more than that far
+# from its driver (Manhattan) gets a repeater (eco_split_cell) halfway along the way that the route can
+# take: of the two L-shaped paths, the one whose halfway point lies outside every hardened block. In the
+# final top, nets from ports on the north edge ran 217 um down a channel behind one repeater that
+# legalisation had left beside the port (runs 44 and 46).
+set splits {}
+if {[info exists eco_split_um]} {
+    set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    proc outside_blocks {blocks x y} {
+        foreach box $blocks {
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 0 }
+        }
+        return 1
+    }
+    foreach name [slew_violators] {
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        if {[dict exists $splits [$net getName]] || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        set loads [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }]
+        if {$driver eq "NULL" || [llength $loads] != 1} continue
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$length < $eco_split_um * $dbu} continue
+        set half [expr {$length / 2}]
+        set point ""
+        # Vertical first, then horizontal first
+        foreach {first_dx first_dy} [list 0 [expr {$y1 - $y0}] [expr {$x1 - $x0}] 0] {
+            set run [expr {abs($first_dx) + abs($first_dy)}]
+            if {$half <= $run} {
+                set f [expr {double($half) / $run}]
+                set x [expr {round($x0 + $f * $first_dx)}]
+                set y [expr {round($y0 + $f * $first_dy)}]
+            } else {
+                set rest [expr {$half - $run}]
+                set x [expr {$first_dx == 0 ? $x0 + ($x1 > $x0 ? $rest : -$rest) : $x1}]
+                set y [expr {$first_dy == 0 ? $y0 + ($y1 > $y0 ? $rest : -$rest) : $y1}]
+            }
+            if {[outside_blocks $blocks $x $y]} {
+                set point [list $x $y]
+                break
+            }
+        }
+        if {$point eq ""} continue
+        dict set splits [$net getName] [list [lindex $loads 0] $point]
+        puts $report [format "split %-28s %.1f um at %.3f, %.3f um for %s" [$net getName] \
+            [expr {double($length) / $dbu}] [expr {double([lindex $point 0]) / $dbu}] \
+            [expr {double([lindex $point 1]) / $dbu}] $name]
+    }
+}
+
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
 # pin, as far as its setup slack allows down to eco_setup_margin. At global route the budget stops at
@@ -265,20 +319,24 @@ if {[info exists eco_hold_cells]} {
 # The decap and filler cells beside each changed cell make room for it, only the changed cells are
 # placed, and the nets whose pins moved or changed are routed again.
 set hold_cells 0
-if {[llength $endpoints] || [dict size $resizes]} {
+set split_cells 0
+if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
     global_route -start_incremental
-    # Spacers within the window go.
-    proc make_room {block inst half_um} {
+    # Spacers within half_um across and a row above and below the box go.
+    proc make_room_at {block x0 y0 x1 y1 half_um} {
         set dbu  [$block getDbUnitsPerMicron]
-        set box  [$inst getBBox]
         set half [expr {round($half_um * $dbu)}]
-        set row  [$box getDY]
+        set row  [[[lindex [$block getRows] 0] getBBox] dy]
         foreach other [$block getInsts] {
             set obox [$other getBBox]
-            if {[$obox xMax] < [$box xMin] - $half || [$obox xMin] > [$box xMax] + $half} continue
-            if {[$obox yMax] < [$box yMin] - $row || [$obox yMin] > [$box yMax] + $row} continue
+            if {[$obox xMax] < $x0 - $half || [$obox xMin] > $x1 + $half} continue
+            if {[$obox yMax] < $y0 - $row || [$obox yMin] > $y1 + $row} continue
             if {[[$other getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $other }
         }
+    }
+    proc make_room {block inst half_um} {
+        set box [$inst getBBox]
+        make_room_at $block [$box xMin] [$box yMin] [$box xMax] [$box yMax] $half_um
     }
     # Room first: the spacers go before the other cells are locked, so that no handle outlives its cell.
     set chains {}
@@ -294,6 +352,10 @@ if {[llength $endpoints] || [dict size $resizes]} {
     }
     dict for {name target} $resizes {
         make_room $block [$block findInst $name] $eco_hold_window_um
+    }
+    dict for {name item} $splits {
+        lassign [lindex $item 1] x y
+        make_room_at $block $x $y $x $y $eco_hold_window_um
     }
     set placed {}
     foreach inst [$block getInsts] {
@@ -321,9 +383,27 @@ if {[llength $endpoints] || [dict size $resizes]} {
         foreach net $nets { dict set touched [$net getName] $net }
     }
     set hold_cells $index
+    set index 0
+    dict for {name item} $splits {
+        lassign $item load point
+        set upstream [$block findNet $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_split_cell] eco_split_$index]
+        set net    [odb::dbNet_create $block eco_split_net_$index]
+        $load disconnect
+        $load connect $net
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}$point
+        $buffer setPlacementStatus PLACED
+        dict set touched $name $upstream
+        dict set touched [$net getName] $net
+        incr index
+    }
+    set split_cells $index
     global_connect
     set changed [concat [lmap {name target} $resizes { set name }] \
-        [lmap index_name [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] { set index_name }]]
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] \
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_split_*]]
     legalize
     foreach inst $placed { $inst setPlacementStatus PLACED }
     foreach name $changed {
@@ -407,6 +487,7 @@ puts $handle [format "%-20s %d" slew_swaps $slew_swaps]
 puts $handle [format "%-20s %d" slew_pins_left $slew_left]
 puts $handle [format "%-20s %d" resized $resizes_count]
 puts $handle [format "%-20s %d" hold_cells $hold_cells]
+puts $handle [format "%-20s %d" split_cells $split_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
