@@ -34,9 +34,9 @@ but the engine's utilization target, which misses the plan's band by 0.1
 point. No release is made.
 
 The figures below come from the sign-off runs of 2026-12-20: engine run 30 at
-commit 5b4d517, final engine run 39 and base top run 43 with the flow of commit 976ca2d
-(`runs/runs.rst`, record 011), and from the project's checks on the same
-databases.
+commit 5b4d517, and final engine run 39, base top run 43 and final top run 47,
+whose databases the flow of commit 45c7d1b rebuilds unchanged (`runs/runs.rst`,
+record 011), and from the project's checks on the same databases.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
