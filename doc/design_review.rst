@@ -244,7 +244,8 @@ reviewed in the same way. The faults are listed below.
      - The engine grid over the memories is derived from their current
        (Section 10.1 of the specification) and widened in the base. The top's
        drop is recorded beside the engine's and their sum held within 3%.
-     - Sign-off ``ir`` at both levels (record 008 for the engine grid).
+     - Sign-off ``ir`` at both levels (record 008 for the engine grid; record
+       011 for the top: 1.72% at the top, 2.18% with the engine's drop).
    * - DR2-4
      - With three engine columns the middle of the north edge lies over an
        engine, not over a channel, so ``clk`` cannot enter there.
