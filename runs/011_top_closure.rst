@@ -79,9 +79,10 @@ segments of one M7 pitch, read 1.50% and 3.19%.
 The engine abstract now gives each M6 strap as 14 segments, cut 0.5 um past
 each multiple of 10.8 um from the engine's west edge. Those cuts fall between
 the top's M7 strap pairs over all three engine columns, and the top's grid
-keeps a via at each of the 2,268 crossings of each rail over the engines (the
-same count as before). The metal is unchanged, and so is the engine's own
-drop (its sign-off feeds the pins as plain wires).
+keeps a via at each of the 2,268 crossings of each rail over the engines (14
+M7 straps over 27 pins in each of six engines, counted in run 38's grid).
+The metal is unchanged, and so is the engine's own drop (its sign-off feeds the
+pins as plain wires).
 
 The VSS figure stayed twice the VDD one. Its current ran up to 10 um along the
 M9 straps: the bumps were placed by a fixed offset, and every VSS pad sat
@@ -111,7 +112,7 @@ branch net to the nearest leaf net of its tree (one register in this design,
 
 Latencies of the routed tree, per register against the mean (run 36, SS):
 the ingress end of the spine (x below 80 um) read up to 52 ps late, the middle
-up to 40 ps early, the east end up to 31 ps late. The tree is balanced on
+up to 40 ps early, the output registers at the east end up to 31 ps late. The tree is balanced on
 placement estimates; the routed trunk wires to the ends are slower than
 estimated. At FF, where gates are fast and the wires weigh more, the same
 ends are late as well. The ECO now moves the leaf buffer of each port
