@@ -268,7 +268,26 @@ if {[info exists eco_split_um]} {
         set pin [sta::sta_to_db_pin [get_pins $name]]
         if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
         set net [$pin getNet]
-        if {[dict exists $splits [$net getName]] || [llength [$net getBTerms]]} continue
+        if {[dict exists $splits [$net getName]]} continue
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            # An input port drives the net through the SDC's driving cell: the repeater goes at the port,
+            # so that the port's own wire stays short (the final top's AHB address inputs, 153 um from
+            # their buffers in the spine, run 47).
+            if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} continue
+            set loads [$net getITerms]
+            if {[llength $loads] != 1} continue
+            set box [[lindex $ports 0] getBBox]
+            set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
+            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$length < $eco_split_um * $dbu || ![outside_blocks $blocks $x0 $y0]} continue
+            dict set splits [$net getName] [list [lindex $loads 0] [list $x0 $y0]]
+            puts $report [format "split %-28s %.1f um at its port, %.3f, %.3f um, for %s" [$net getName] \
+                [expr {double($length) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $name]
+            continue
+        }
         set driver [$net getFirstOutput]
         set loads [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }]
         if {$driver eq "NULL" || [llength $loads] != 1} continue
