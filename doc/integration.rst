@@ -168,6 +168,6 @@ configurations check against the base layout.
 The base engine (run 30) and the final engine (run 39) are signed off. The
 base top (run 43) passes every check of the command but DRC, where the command
 flags the SRAMs' LEF supply rails inside the engines at the top and not in the
-engine's own run; it is not signed off. The final top (run 47) also misses
-slew on the long nets of its AHB address ports. The open items are listed in
+engine's own run; it is not signed off. The final top (run 48) also misses
+slew on long nets from its north edge. The open items are listed in
 ``signoff/pending`` and in the README with the runs that read them.

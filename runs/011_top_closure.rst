@@ -62,6 +62,11 @@ the final engine: run 35's routed database through the ECO of commit a00e93c.
      - SIGNOFF OPEN, 28 checks pass, open: DRC (tool row), slew 550 ps on 16
        pins (the AHB address ports' own nets), record; setup +9.5 ps, hold
        +10.2 ps
+   * - 48
+     - final top as run 47 with a repeater at each long input port's pin
+     - SIGNOFF OPEN, 28 checks pass, open: DRC (tool row, 21,825 markers,
+       all inside SRAMs), slew 463 ps on 18 pins (section 5), record; setup
+       +9.2 ps, hold +13.5 ps
 
 2 Static Drop at the Top
 ========================
@@ -180,8 +185,14 @@ L-shaped path whose halfway point lies outside the engines: 21 nets in run
 edge above engine 2 (``haddr[3]`` at 182.4 um), their input buffers in the
 spine 153 um below (``input12`` at 205.3, 172.5 um), and the wire between is
 driven by the port's own driver, which the SDC sets to a BUFx4. No row lies
-above the engines, so a buffer at those ports would have to stand in a
-channel 18 um away; that is not built.
+above the engines, so in run 48 the ECO puts a repeater at each such input
+port, which legalisation moves to the top of the nearest channel about 20 um
+away (six ports). Slew then reads 463 ps at most, on 18 pins: the AHB address
+buffers fall from 550 to 445 ps, but the repeaters' own wires of about 170 um
+down the channel and along the spine keep them over the limit, and the
+remaining channel nets stay as they were (``wire4245``, 463 ps). A second
+repeater on each of these wires would need the ECO to run again on its own
+result; that is not done.
 
 6 Flat Timing
 =============
@@ -212,5 +223,5 @@ SS and +1.7 ps at FF, in both modes.
 DRC stays a ``tool:`` row: the command of this machine (signoff 1.6d) reads
 21,777 M4.W.3 markers in runs 41 and 43, all inside SRAM outlines, as in run
 36, while the engine's own run reads none on the same SRAMs. No clean-checkout
-``make signoff`` was run. The final top's AHB address ports above engine 2
-keep their long port nets.
+``make signoff`` was run. The final top keeps 18 long nets over the slew
+limit (run 48).

@@ -549,6 +549,17 @@ last column gives the cause and the fix.
      -
      -
      - 011
+   * - 48
+     - final top as run 47, ECO repeaters at six long input ports as well
+     - detailed route, ECO
+     - +2.3, then +5.1 (sign-off passes)
+     - 0
+     - 51.2 / 5.5 (sign-off passes)
+     - 0
+     - 0
+     -
+     -
+     - 011
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -569,7 +580,7 @@ that followed them, on a replaced machine with a newer OpenROAD (record 008 for
 the engine, 009 for the top, 010 for the final revision). Their utilization
 counts standard cells without taps, decap and fill. Run 30 is the engine that
 ends SIGNOFF PASS. Runs 32 and 33 were stopped after global route.
-Runs 38 to 47 come from commits a00e93c and ae338cc and the working changes
+Runs 38 to 48 come from commits a00e93c and ae338cc and the working changes
 committed with record 011. Run 39 ends SIGNOFF PASS and run 43 SIGNOFF OPEN
 (DRC tool row and record). Run 42 was stopped in its ECO, and the sign-off runs
 of runs 45 and 46 before their DRC check ended.

@@ -28,14 +28,14 @@ revision's engine (run 39) end SIGNOFF PASS and are recorded in
 OPEN: its only open items are DRC, where the command flags the SRAMs' LEF
 supply rails inside the engines at the top although the engine's own run reads
 no such marker (a `tool:` row, see below), and the record, which only a passing
-run writes. The final revision's top (run 47) also misses slew on the long
-nets of its AHB address ports. The project's own checks pass on these databases
+run writes. The final revision's top (run 48) also misses slew on long nets
+from its north edge. The project's own checks pass on these databases
 but the engine's utilization target, which misses the plan's band by 0.1
 point. No release is made.
 
 The figures below come from the sign-off runs of 2026-12-20: engine run 30 at
-commit 5b4d517, and final engine run 39, base top run 43 and final top run 47,
-whose databases the flow of commit 45c7d1b rebuilds unchanged (`runs/runs.rst`,
+commit 5b4d517, and final engine run 39, base top run 43 and final top run 48,
+whose databases the flow of commit 70f157d rebuilds unchanged (`runs/runs.rst`,
 record 011), and from the project's checks on the same databases.
 
 | Target | Specification | Measured | Source |
@@ -56,7 +56,7 @@ record 011), and from the project's checks on the same databases.
 | Top channels | at most 10 um | 6.05 um | floorplan |
 | Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | sign-off, routing; `make targets` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% VDD, 0.39% VSS; top 1.31% VDD, 1.72% VSS; at most 2.18% in all | sign-off, ir |
-| Slew | Liberty limit (320 ps) | engine and base top within it; final top 16 pins over (550 ps, run 47) | sign-off, electrical |
+| Slew | Liberty limit (320 ps) | engine and base top within it; final top 18 pins over (463 ps, run 48) | sign-off, electrical |
 | DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass; DRC reads M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | `make scan-shift` |
 | Four-state reset | no unknown control output | pass at both levels | `make fourstate` |
@@ -84,10 +84,10 @@ Open (each with its figure in `signoff/pending`):
   outline, on the LEF supply rails that the engine's own run does not flag;
   tried again with signoff 1.6d. `make drc-macro-pins` stands in and has a bad
   case. The top's record waits on it.
-- The final top: slew on 16 pins up to 550 ps. The ECO's repeaters halfway
-  down 21 long channel nets took it from 27 pins (623 ps); the rest are the AHB
-  address ports above engine 2, whose input buffers stand 153 um away in the
-  spine, with no row between.
+- The final top: slew on 18 pins up to 463 ps, on nets of 170 um and more
+  from the north edge down the channels. The ECO's repeaters (halfway down 21
+  channel nets, and at six input ports above engine 2) took the worst pin from
+  623 ps; a second repeater on the new wires is not placed.
 - Engine utilization 46.1%, 0.1 point over the plan's band, from 2,263 hold
   delay cells (record 008).
 - No clean-checkout `make signoff` was run this round, so release 1.0 is not
