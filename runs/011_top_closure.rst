@@ -10,9 +10,10 @@
 1 Runs
 ======
 
-Runs 38 to 46 take the top of both revisions through their flow again, with
-the engines of runs 30 (base) and 39 (final), from commit a00e93c on; runs 43
-to 46 use the settings and scripts committed with this record. Thread counts
+Runs 38 to 48 take the top of both revisions through their flow again, with
+the engines of runs 30 (base) and 39 (final), from commit a00e93c on. The flow
+of commit 70f157d rebuilds the databases of runs 39, 43 and 48 unchanged (its
+stages were run again and wrote the same content). Thread counts
 are those of the Makefile (8 for OpenROAD, 6 or 8 sign-off jobs). Run 39 is
 the final engine: run 35's routed database through the ECO of commit a00e93c.
 
