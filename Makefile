@@ -117,7 +117,7 @@ $(STAMPS)/route: $(RUN_DIR)/6_groute.odb FORCE
 
 $(STAMPS)/eco: $(RUN_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing|ECO) $(SESSION) $(SCRIPTS)/eco.tcl \
-	    $(SCRIPTS)/delay_cells.tcl
+	    $(SCRIPTS)/delay_cells.tcl $(SCRIPTS)/long_wires.tcl
 
 $(STAMPS)/finish: $(RUN_DIR)/7_1_eco.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/finish.tcl
@@ -169,10 +169,18 @@ $(RUN_DIR)/7_route.odb: $(STAMPS)/route
 	$(call run_logged,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
 	@cat $(RUN_DIR)/reports/route.summary
 
+# The ECO runs in two passes, each from its own extraction; the second works on the first's result and
+# passes it on unchanged where the level's eco_passes is 1.
 $(RUN_DIR)/7_1_eco.odb: $(STAMPS)/eco
-	$(call run_logged,eco_extract,ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	$(call run_logged,eco,ECO_STEP=swap $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	@rm -f $@ $(RUN_DIR)/7_1_eco_1.odb $(RUN_DIR)/7_1_eco_2.odb
+	$(call run_logged,eco_extract,ECO_PASS=1 ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run_logged,eco,ECO_PASS=1 ECO_STEP=swap $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	@cat $(RUN_DIR)/reports/eco.summary
+	$(call run_logged,eco_extract_2,ECO_PASS=2 ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run_logged,eco_2,ECO_PASS=2 ECO_STEP=swap $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	@if [ -f $(RUN_DIR)/reports/eco_2.summary ] && [ $(RUN_DIR)/reports/eco_2.summary -nt $(RUN_DIR)/7_1_eco_1.odb ]; then \
+	    cat $(RUN_DIR)/reports/eco_2.summary; fi
+	@cp $(RUN_DIR)/7_1_eco_2.odb $@
 
 $(RUN_DIR)/final.odb: $(STAMPS)/finish
 	$(call run_logged,finish,$(OPENROAD) $(SCRIPTS)/finish.tcl)
@@ -303,7 +311,7 @@ test-fourstate:
 
 # The scan shift check flushes every chain of the routed netlists, the top's with the engine's netlist
 # in each engine. Its tracer also shows that scan_in and the lockup latches drive only scan inputs.
-.PHONY: scan-shift test-scan-shift
+.PHONY: scan-shift test-scan-shift scan-shift-final
 scan-shift:
 	python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist build/ldec_engine/final.v
 	python3 checks/scan_shift/scan_shift.py --level ldec_top --netlist build/ldec_top/final.v \
@@ -312,14 +320,28 @@ scan-shift:
 test-scan-shift:
 	tests/cases/scan_shift/run_bad_cases.sh build/ldec_engine/final.v
 
+scan-shift-final:
+	python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist build/ldec_engine_final/final.v \
+	    --name ldec_engine_final
+	python3 checks/scan_shift/scan_shift.py --level ldec_top --netlist build/ldec_top_final/final.v \
+	    --engine build/ldec_engine_final/final.v --name ldec_top_final
+
 # Flat timing of the top with every engine's netlist and parasitics, from the levels' sign-off runs
 FLAT_INPUTS := --top-netlist $(SIGNOFF_OUT)/ldec_top/layout/final.v \
                --engine-netlist $(SIGNOFF_OUT)/ldec_engine/layout/final.v \
                --top-spef '$(SIGNOFF_OUT)/ldec_top/parasitics/{corner}.spef' \
                --engine-spef '$(SIGNOFF_OUT)/ldec_engine/parasitics/{corner}.spef'
-.PHONY: flat-timing test-flat-timing
+.PHONY: flat-timing test-flat-timing flat-timing-final
 flat-timing:
 	python3 checks/flat_timing.py $(FLAT_INPUTS)
+
+# The final top's sign-off run keeps no netlist in its layout folder, so the flow's own is read, which
+# the flow writes from the database that the run reads.
+flat-timing-final:
+	python3 checks/flat_timing.py --top-netlist build/ldec_top_final/final.v \
+	    --engine-netlist $(SIGNOFF_OUT)/ldec_engine_final/layout/final.v \
+	    --top-spef '$(SIGNOFF_OUT)/ldec_top_final/parasitics/{corner}.spef' \
+	    --engine-spef '$(SIGNOFF_OUT)/ldec_engine_final/parasitics/{corner}.spef' --out build/flat_timing/final
 
 test-flat-timing:
 	! python3 checks/flat_timing.py $(FLAT_INPUTS) --modes func --corners SS \
@@ -331,10 +353,14 @@ test-flat-timing:
 
 # Targets that sign-off does not measure: utilization, SLVT share, port register skew, pin sides, layers
 TARGETS = timeout 1800 openroad -no_init -no_splash -threads 4 -exit checks/targets.tcl
-.PHONY: targets test-targets
+.PHONY: targets test-targets targets-final
 targets:
 	LEVEL=ldec_engine ODB=build/ldec_engine/final.odb $(TARGETS)
 	LEVEL=ldec_top ODB=build/ldec_top/final.odb $(TARGETS)
+
+targets-final:
+	LEVEL=ldec_engine REVISION=final ODB=build/ldec_engine_final/final.odb OUT=build/targets/ldec_engine_final $(TARGETS)
+	LEVEL=ldec_top REVISION=final ODB=build/ldec_top_final/final.odb OUT=build/targets/ldec_top_final $(TARGETS)
 
 test-targets:
 	! LEVEL=ldec_engine ODB=build/ldec_engine/final.odb OUT=build/targets/bad_case \
@@ -354,28 +380,57 @@ test-drc-macro-pins:
 	! $(DRC_PINS) --violations tests/cases/drc_macro_pins/outside.txt
 
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins
+              drc-macro-pins test-drc-macro-pins scan-shift-final flat-timing-final targets-final
 
 # =============================================================================
 # Full build, sign-off and hand-off
 # =============================================================================
 
 # Every level from a clean checkout to GDS, then the sign-off command on each and the project's own
-# checks. Each step runs even when one before it fails, and the target fails if any did.
-.PHONY: layout signoff views
-layout:
+# checks. The two revisions build side by side, and each configuration's sign-off starts as soon as its
+# layout (and, for a top, its engine's sign-off, which the top's levels check reads) is done. Each step
+# runs even when one before it fails, and the target fails if any did.
+.PHONY: layout signoff views layout-engine layout-top layout-engine-final layout-top-final \
+        signoff-ldec_engine signoff-ldec_top signoff-ldec_engine_final signoff-ldec_top_final signoff-all
+layout-engine:
 	$(MAKE) LEVEL=ldec_engine gds
 	$(MAKE) LEVEL=ldec_engine abstract
+layout-top: layout-engine
 	$(MAKE) LEVEL=ldec_top gds
+layout-engine-final:
 	$(MAKE) REVISION=final LEVEL=ldec_engine gds
 	$(MAKE) REVISION=final LEVEL=ldec_engine abstract
+layout-top-final: layout-engine-final
 	$(MAKE) REVISION=final LEVEL=ldec_top gds
+layout:
+	$(MAKE) -j 2 --output-sync=line layout-top layout-top-final
 
-SIGNOFF_FULL_JOBS ?= 8
-signoff: layout
+# A configuration's verdict goes to build/signoff_status, so that the others still run after a miss.
+# The final revision's runs read the base layouts that their frozen tables start from.
+SIGNOFF_FULL_JOBS ?= 6
+SIGNOFF_STATUS    := build/signoff_status
+define signoff_config
+	@mkdir -p $(SIGNOFF_STATUS)
+	@rm -f $(SIGNOFF_STATUS)/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_FULL_JOBS) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
+	echo $$? > $(SIGNOFF_STATUS)/$(1); tail -5 $(SIGNOFF_STATUS)/$(1).log
+endef
+signoff-ldec_engine: layout-engine
+	$(call signoff_config,ldec_engine)
+signoff-ldec_top: layout-top signoff-ldec_engine
+	$(call signoff_config,ldec_top)
+signoff-ldec_engine_final: layout-engine-final layout-engine
+	$(call signoff_config,ldec_engine_final)
+signoff-ldec_top_final: layout-top-final layout-top signoff-ldec_engine_final
+	$(call signoff_config,ldec_top_final)
+signoff-all: signoff-ldec_engine signoff-ldec_top signoff-ldec_engine_final signoff-ldec_top_final
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
 	@failed=""; \
+	$(MAKE) -k -j 4 --output-sync=line signoff-all || failed=" layout"; \
 	for config in ldec_engine ldec_top ldec_engine_final ldec_top_final; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_FULL_JOBS) || failed="$$failed $$config"; \
+	    [ "$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null)" = 0 ] || failed="$$failed $$config"; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

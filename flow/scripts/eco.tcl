@@ -4,7 +4,23 @@
 # -----------------------------------------------------------------------------
 
 source flow/scripts/session.tcl
-open_stage $run_dir/7_route.odb
+
+# Passes
+# The first pass works on the routed database; where eco_passes is over 1, each further pass works on
+# the one before it and takes up only slew and long wires, since the first pass's routing reroutes
+# nets beside the new cells, and some of them come out longer (in the final top, hrdata[27]'s wire
+# grew from 22 to 30 fF and its slew from 283 to 394 ps, run 48). A pass beyond eco_passes passes the
+# database on as it is.
+set pass    [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes  [expr {[info exists eco_passes] ? $eco_passes : 1}]
+set eco_in  [expr {$pass == 1 ? "$run_dir/7_route.odb" : "$run_dir/7_1_eco_[expr {$pass - 1}].odb"}]
+set eco_out $run_dir/7_1_eco_$pass.odb
+set suffix  [expr {$pass == 1 ? "" : "_$pass"}]
+if {$pass > $passes} {
+    if {$::env(ECO_STEP) ne "extract"} { file copy -force $eco_in $eco_out }
+    exit
+}
+open_stage $eco_in
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -20,11 +36,11 @@ global_route -end_incremental
 if {$::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $run_dir/eco_before.spef
+    write_spef $run_dir/eco_before$suffix.spef
     exit
 }
 foreach corner {ss ff} {
-    read_spef -corner $corner $run_dir/eco_before.spef
+    read_spef -corner $corner $run_dir/eco_before$suffix.spef
 }
 
 # Port budgets count from the registers' mean clock arrival, which the SDC measures when it is read. It
@@ -68,7 +84,7 @@ proc swap_faster {inst} {
     $inst swapMaster $master
     return 1
 }
-set report [open $run_dir/reports/eco_changes.txt w]
+set report [open $run_dir/reports/eco_changes$suffix.txt w]
 
 # Clock balance at the port registers
 # The port budgets count from the registers' mean clock arrival, and a port register may stand at most
@@ -81,7 +97,7 @@ set report [open $run_dir/reports/eco_changes.txt w]
 # port reaches and those that drive an output port, scan ports aside (sign-off holds scan_en at 0 in
 # mission mode).
 set clock_swaps 0
-if {[info exists eco_port_offset_pct]} {
+if {[info exists eco_port_offset_pct] && $pass == 1} {
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -147,7 +163,7 @@ if {[info exists eco_port_offset_pct]} {
 # Setup
 # Each round moves every cell on the worst paths one flavour faster, RVT to LVT to SLVT.
 set swaps 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
+for {set round 1} {$round <= $eco_rounds && $pass == 1} {incr round} {
     if {[sta::worst_slack -max -corner ss] >= $eco_setup_margin} break
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count $eco_paths \
         -endpoint_path_count 1 -slack_max $eco_setup_margin]
@@ -173,9 +189,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # A pin over its slew limit gets a faster driver, round by round: the flavours share a layout, and
 # a faster one drives harder. The final engine's routing left two pins 4 ps over (run 35).
 proc slew_violators {} {
-    global run_dir
-    report_check_types -max_slew -violators -digits 1 > $run_dir/reports/eco_slew.rpt
-    set handle [open $run_dir/reports/eco_slew.rpt]
+    global run_dir suffix
+    report_check_types -max_slew -violators -digits 1 > $run_dir/reports/eco_slew$suffix.rpt
+    set handle [open $run_dir/reports/eco_slew$suffix.rpt]
     set pins {}
     foreach line [split [read $handle] "\n"] {
         if {[string match "*(VIOLATED)*" $line]} { lappend pins [lindex $line 0] }
@@ -205,6 +221,43 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {![dict size $this_round]} break
 }
 
+# Long wires
+# Where eco_split_um is set, a net whose far loads (more than that from the driver, Manhattan) lie
+# together and see more than eco_split_slew_ps of slew gets repeaters (eco_split_cell) at most that far
+# apart, along a path whose repeater points lie in rows (long_wires.tcl); the nearer loads stay on the
+# driver. From an input port the first repeater stands where the path first reaches a row, so that
+# the port's own wire stays short. The threshold lies under the limit, since the ECO's own routing
+# lengthens nets beside its new cells: in the final top one repeater halfway down each channel net over
+# the limit left 16 pins over (run 47), one more at each long input port 18 (run 48), and hrdata[27],
+# at 283 ps before the ECO, read 394 ps after it. The clock's own port wire counts too: in the final top
+# it runs 243 um from its pin on the north edge to the root buffer in the spine, and read 350 ps once
+# the repeaters in the channel beside it had lengthened its route (trial of record 012).
+set splits {}
+if {[info exists eco_split_um]} {
+    source flow/scripts/long_wires.tcl
+    set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+    set corridors [long_wire_corridors $blocks 40.0 $dbu]
+    set core [$block getCoreArea]
+    set step [expr {round($eco_split_um * $dbu)}]
+    foreach net [$block getNets] {
+        # A clock net only from its port to the root buffer: a repeater there delays every sink alike.
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} continue
+        set worst [long_wire_far_slew $net $step]
+        if {$worst <= $eco_split_slew_ps} continue
+        set plan [long_wire_plan $block $core $blocks $corridors $net $step reason]
+        if {![llength $plan]} {
+            puts $report [format "keep  %-28s %.1f ps: %s" [$net getName] $worst $reason]
+            continue
+        }
+        dict set splits [$net getName] $plan
+        puts $report [format "split %-28s %.1f ps, %d repeaters at %s um" [$net getName] $worst \
+            [llength [lindex $plan 1]] [join [lmap point [lindex $plan 1] {
+                format "%.1f, %.1f" {*}[lmap v $point { expr {double($v) / $dbu} }] }] "; "]]
+    }
+    puts "Long wires: [dict size $splits] nets take repeaters"
+}
+
 # Sizes
 # A driver that is already the fastest flavour and still too slow moves up in size within its kind
 # (buffers and inverters), a size a round, where eco_resize is set. In the final top a repeater that
@@ -229,6 +282,7 @@ if {[info exists eco_resize] && $eco_resize} {
         foreach name [slew_violators] {
             set pin [sta::sta_to_db_pin [get_pins $name]]
             if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+            if {[dict exists $splits [[$pin getNet] getName]]} continue
             set driver [[$pin getNet] getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
@@ -247,80 +301,10 @@ if {[info exists eco_resize] && $eco_resize} {
         if {![dict size $this_round]} break
     }
 }
-set slew_left [llength [slew_violators]]
-
-# Long wires
-# Where eco_split_um is set, a pin still over the slew limit on a net with one load more than that far
-# from its driver (Manhattan) gets a repeater (eco_split_cell) halfway along the way that the route can
-# take: of the two L-shaped paths, the one whose halfway point lies outside every hardened block. In the
-# final top, nets from ports on the north edge ran 217 um down a channel behind one repeater that
-# legalisation had left beside the port (runs 44 and 46).
-set splits {}
-if {[info exists eco_split_um]} {
-    set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
-    proc outside_blocks {blocks x y} {
-        foreach box $blocks {
-            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { return 0 }
-        }
-        return 1
-    }
-    foreach name [slew_violators] {
-        set pin [sta::sta_to_db_pin [get_pins $name]]
-        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-        set net [$pin getNet]
-        if {[dict exists $splits [$net getName]]} continue
-        set ports [$net getBTerms]
-        if {[llength $ports]} {
-            # An input port drives the net through the SDC's driving cell: the repeater goes at the port,
-            # so that the port's own wire stays short (the final top's AHB address inputs, 153 um from
-            # their buffers in the spine, run 47).
-            if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "INPUT"} continue
-            set loads [$net getITerms]
-            if {[llength $loads] != 1} continue
-            set box [[lindex $ports 0] getBBox]
-            set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-            lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
-            set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            if {$length < $eco_split_um * $dbu || ![outside_blocks $blocks $x0 $y0]} continue
-            dict set splits [$net getName] [list [lindex $loads 0] [list $x0 $y0]]
-            puts $report [format "split %-28s %.1f um at its port, %.3f, %.3f um, for %s" [$net getName] \
-                [expr {double($length) / $dbu}] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] $name]
-            continue
-        }
-        set driver [$net getFirstOutput]
-        set loads [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }]
-        if {$driver eq "NULL" || [llength $loads] != 1} continue
-        lassign [[$driver getInst] getLocation] x0 y0
-        lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
-        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if {$length < $eco_split_um * $dbu} continue
-        set half [expr {$length / 2}]
-        set point ""
-        # Vertical first, then horizontal first
-        foreach {first_dx first_dy} [list 0 [expr {$y1 - $y0}] [expr {$x1 - $x0}] 0] {
-            set run [expr {abs($first_dx) + abs($first_dy)}]
-            if {$half <= $run} {
-                set f [expr {double($half) / $run}]
-                set x [expr {round($x0 + $f * $first_dx)}]
-                set y [expr {round($y0 + $f * $first_dy)}]
-            } else {
-                set rest [expr {$half - $run}]
-                set x [expr {$first_dx == 0 ? $x0 + ($x1 > $x0 ? $rest : -$rest) : $x1}]
-                set y [expr {$first_dy == 0 ? $y0 + ($y1 > $y0 ? $rest : -$rest) : $y1}]
-            }
-            if {[outside_blocks $blocks $x $y]} {
-                set point [list $x $y]
-                break
-            }
-        }
-        if {$point eq ""} continue
-        dict set splits [$net getName] [list [lindex $loads 0] $point]
-        puts $report [format "split %-28s %.1f um at %.3f, %.3f um for %s" [$net getName] \
-            [expr {double($length) / $dbu}] [expr {double([lindex $point 0]) / $dbu}] \
-            [expr {double([lindex $point 1]) / $dbu}] $name]
-    }
-}
+set slew_left [llength [lmap name [slew_violators] {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    expr {$pin ne "NULL" && [$pin getNet] ne "NULL" && [dict exists $splits [[$pin getNet] getName]] ? [continue] : $name}
+}]]
 
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
@@ -329,7 +313,7 @@ if {[info exists eco_split_um]} {
 # -6.2 ps, setup +48.9 ps in run 38) got no cell under that rule.
 source flow/scripts/delay_cells.tcl
 set endpoints {}
-if {[info exists eco_hold_cells]} {
+if {[info exists eco_hold_cells] && $pass == 1} {
     set endpoints [hold_endpoints $eco_hold_margin]
     puts "Hold: [llength $endpoints] endpoints under $eco_hold_margin ps"
 }
@@ -372,9 +356,11 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
     dict for {name target} $resizes {
         make_room $block [$block findInst $name] $eco_hold_window_um
     }
-    dict for {name item} $splits {
-        lassign [lindex $item 1] x y
-        make_room_at $block $x $y $x $y $eco_hold_window_um
+    dict for {name plan} $splits {
+        foreach point [lindex $plan 1] {
+            lassign $point x y
+            make_room_at $block $x $y $x $y $eco_hold_window_um
+        }
     }
     set placed {}
     foreach inst [$block getInsts] {
@@ -403,26 +389,17 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
     }
     set hold_cells $index
     set index 0
-    dict for {name item} $splits {
-        lassign $item load point
-        set upstream [$block findNet $name]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_split_cell] eco_split_$index]
-        set net    [odb::dbNet_create $block eco_split_net_$index]
-        $load disconnect
-        $load connect $net
-        [$buffer findITerm A] connect $upstream
-        [$buffer findITerm Y] connect $net
-        $buffer setLocation {*}$point
-        $buffer setPlacementStatus PLACED
-        dict set touched $name $upstream
-        dict set touched [$net getName] $net
-        incr index
+    set master [[ord::get_db] findMaster $eco_split_cell]
+    dict for {name plan} $splits {
+        lassign [long_wire_insert $block [$block findNet $name] $plan $master eco${suffix}_split $index] \
+            index nets
+        foreach net $nets { dict set touched [$net getName] $net }
     }
     set split_cells $index
     global_connect
     set changed [concat [lmap {name target} $resizes { set name }] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] \
-        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_split_*]]
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_split_*]]
     legalize
     foreach inst $placed { $inst setPlacementStatus PLACED }
     foreach name $changed {
@@ -432,9 +409,9 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     flush $report
-    set violations [check_placement -verbose -report_file_name $run_dir/reports/eco_violations.rpt]
+    set violations [check_placement -verbose -report_file_name $run_dir/reports/eco_violations$suffix.rpt]
     if {$violations ne "" && $violations > 0} {
-        error "the ECO's placement left $violations violations, see $run_dir/reports/eco_violations.rpt"
+        error "the ECO's placement left $violations violations, see $run_dir/reports/eco_violations$suffix.rpt"
     }
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -449,7 +426,7 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
         utl::teeStringBegin
         set failed [catch {
             detailed_route -droute_end_iter $route_end_iteration \
-                -output_drc $run_dir/reports/eco_route_drc.rpt -verbose 1
+                -output_drc $run_dir/reports/eco_route_drc$suffix.rpt -verbose 1
         } message]
         set text [utl::teeStringEnd]
         set nets {}
@@ -464,8 +441,8 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
             set markers "DRT-1231"
         } else {
             set markers 0
-            if {[file exists $run_dir/reports/eco_route_drc.rpt]} {
-                set handle [open $run_dir/reports/eco_route_drc.rpt]
+            if {[file exists $run_dir/reports/eco_route_drc$suffix.rpt]} {
+                set handle [open $run_dir/reports/eco_route_drc$suffix.rpt]
                 set drc [read $handle]
                 close $handle
                 set markers [regexp -all -line {^\s*violation type:} $drc]
@@ -485,7 +462,7 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
     }
     if {$markers eq "DRT-1231"} { error "the ECO's routing stopped at DRT-1231 after $attempt attempts" }
     if {$markers > 0} {
-        error "the ECO's routing left $markers markers, see $run_dir/reports/eco_route_drc.rpt"
+        error "the ECO's routing left $markers markers, see $run_dir/reports/eco_route_drc$suffix.rpt"
     }
 }
 close $report
@@ -497,7 +474,7 @@ set after [timing_summary]
 puts "Timing of the routed design after the ECO: $after"
 
 # Results
-set handle [open $run_dir/reports/eco.summary w]
+set handle [open $run_dir/reports/eco$suffix.summary w]
 dict for {name value} $before { puts $handle [format "%-20s %s" before_$name $value] }
 dict for {name value} $after { puts $handle [format "%-20s %s" after_$name $value] }
 puts $handle [format "%-20s %d" clock_swaps $clock_swaps]
@@ -510,6 +487,6 @@ puts $handle [format "%-20s %d" split_cells $split_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $run_dir/reports/eco.setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/eco.hold.rpt
-write_db $run_dir/7_1_eco.odb
+    > $run_dir/reports/eco$suffix.setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/eco$suffix.hold.rpt
+write_db $eco_out
