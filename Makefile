@@ -245,6 +245,8 @@ figures:
 	convert build/engine_final.png -colors 8 PNG8:runs/pictures/engine_final.png
 	ODB=build/ldec_top/final.odb OUTPUT=build/top_final.png WIDTH=1200 OVERSAMPLE=4 $(FIGURE) > /dev/null 2>&1
 	convert build/top_final.png -resize 1200x -colors 64 PNG8:runs/pictures/top_final.png
+	ODB=build/ldec_top_final/final.odb OUTPUT=build/top_final_revision.png WIDTH=1200 OVERSAMPLE=4 $(FIGURE) > /dev/null 2>&1
+	convert build/top_final_revision.png -resize 1200x -colors 64 PNG8:runs/pictures/top_final_revision.png
 
 # Static drop maps from the sign-off runs' IR voltages, against each level's share of the limit
 DROP_MAP = python3 flow/scripts/drop_map.py
@@ -313,18 +315,22 @@ test-fourstate:
 # in each engine. Its tracer also shows that scan_in and the lockup latches drive only scan inputs.
 .PHONY: scan-shift test-scan-shift scan-shift-final
 scan-shift:
-	python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist build/ldec_engine/final.v
+	@status=0; \
+	python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist build/ldec_engine/final.v || status=1; \
 	python3 checks/scan_shift/scan_shift.py --level ldec_top --netlist build/ldec_top/final.v \
-	    --engine build/ldec_engine/final.v
+	    --engine build/ldec_engine/final.v || status=1; \
+	exit $$status
 
 test-scan-shift:
 	tests/cases/scan_shift/run_bad_cases.sh build/ldec_engine/final.v
 
 scan-shift-final:
+	@status=0; \
 	python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist build/ldec_engine_final/final.v \
-	    --name ldec_engine_final
+	    --name ldec_engine_final || status=1; \
 	python3 checks/scan_shift/scan_shift.py --level ldec_top --netlist build/ldec_top_final/final.v \
-	    --engine build/ldec_engine_final/final.v --name ldec_top_final
+	    --engine build/ldec_engine_final/final.v --name ldec_top_final || status=1; \
+	exit $$status
 
 # Flat timing of the top with every engine's netlist and parasitics, from the levels' sign-off runs
 FLAT_INPUTS := --top-netlist $(SIGNOFF_OUT)/ldec_top/layout/final.v \
@@ -354,13 +360,20 @@ test-flat-timing:
 # Targets that sign-off does not measure: utilization, SLVT share, port register skew, pin sides, layers
 TARGETS = timeout 1800 openroad -no_init -no_splash -threads 4 -exit checks/targets.tcl
 .PHONY: targets test-targets targets-final
+# Each level runs even when the one before it fails.
 targets:
-	LEVEL=ldec_engine ODB=build/ldec_engine/final.odb $(TARGETS)
-	LEVEL=ldec_top ODB=build/ldec_top/final.odb $(TARGETS)
+	@status=0; \
+	LEVEL=ldec_engine ODB=build/ldec_engine/final.odb $(TARGETS) || status=1; \
+	LEVEL=ldec_top ODB=build/ldec_top/final.odb $(TARGETS) || status=1; \
+	exit $$status
 
 targets-final:
-	LEVEL=ldec_engine REVISION=final ODB=build/ldec_engine_final/final.odb OUT=build/targets/ldec_engine_final $(TARGETS)
-	LEVEL=ldec_top REVISION=final ODB=build/ldec_top_final/final.odb OUT=build/targets/ldec_top_final $(TARGETS)
+	@status=0; \
+	LEVEL=ldec_engine REVISION=final ODB=build/ldec_engine_final/final.odb OUT=build/targets/ldec_engine_final \
+	    $(TARGETS) || status=1; \
+	LEVEL=ldec_top REVISION=final ODB=build/ldec_top_final/final.odb OUT=build/targets/ldec_top_final \
+	    $(TARGETS) || status=1; \
+	exit $$status
 
 test-targets:
 	! LEVEL=ldec_engine ODB=build/ldec_engine/final.odb OUT=build/targets/bad_case \
@@ -372,15 +385,20 @@ test-targets:
 # its own, while the engine's run counts the same shapes with the stock blocks' classes. This holds
 # every marker of that rule to the SRAM outlines.
 DRC_PINS = python3 checks/drc_macro_pins.py --top-def build/ldec_top/final.def --engine-def build/ldec_engine/final.def
-.PHONY: drc-macro-pins test-drc-macro-pins
+.PHONY: drc-macro-pins test-drc-macro-pins drc-macro-pins-final
 drc-macro-pins:
 	$(DRC_PINS) --violations $(SIGNOFF_OUT)/ldec_top/drc/violations.txt
 
 test-drc-macro-pins:
 	! $(DRC_PINS) --violations tests/cases/drc_macro_pins/outside.txt
 
+drc-macro-pins-final:
+	python3 checks/drc_macro_pins.py --top-def build/ldec_top_final/final.def \
+	    --engine-def build/ldec_engine_final/final.def --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins scan-shift-final flat-timing-final targets-final
+              drc-macro-pins test-drc-macro-pins scan-shift-final flat-timing-final targets-final \
+              drc-macro-pins-final
 
 # =============================================================================
 # Full build, sign-off and hand-off
@@ -405,15 +423,17 @@ layout-top-final: layout-engine-final
 layout:
 	$(MAKE) -j 2 --output-sync=line layout-top layout-top-final
 
-# A configuration's verdict goes to build/signoff_status, so that the others still run after a miss.
-# The final revision's runs read the base layouts that their frozen tables start from.
+# A configuration's verdict (PASS, OPEN or FAIL, from the command's last line; none if it printed no
+# verdict) goes to build/signoff_status, so that the others still run after a miss. Only PASS counts as
+# signed off. The final revision's runs read the base layouts that their frozen tables start from.
 SIGNOFF_FULL_JOBS ?= 6
 SIGNOFF_STATUS    := build/signoff_status
 define signoff_config
 	@mkdir -p $(SIGNOFF_STATUS)
 	@rm -f $(SIGNOFF_STATUS)/$(1)
 	signoff run signoff/$(1).toml -j $(SIGNOFF_FULL_JOBS) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
-	echo $$? > $(SIGNOFF_STATUS)/$(1); tail -5 $(SIGNOFF_STATUS)/$(1).log
+	verdict=$$(sed -n 's/^SIGNOFF \(PASS\|OPEN\|FAIL\) $(1)\b.*/\1/p' $(SIGNOFF_STATUS)/$(1).log | tail -1); \
+	echo "$${verdict:-none}" > $(SIGNOFF_STATUS)/$(1); tail -5 $(SIGNOFF_STATUS)/$(1).log
 endef
 signoff-ldec_engine: layout-engine
 	$(call signoff_config,ldec_engine)
@@ -430,7 +450,8 @@ signoff:
 	@failed=""; \
 	$(MAKE) -k -j 4 --output-sync=line signoff-all || failed=" layout"; \
 	for config in ldec_engine ldec_top ldec_engine_final ldec_top_final; do \
-	    [ "$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null)" = 0 ] || failed="$$failed $$config"; \
+	    verdict=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo none); \
+	    [ "$$verdict" = PASS ] || failed="$$failed $$config($$verdict)"; \
 	done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

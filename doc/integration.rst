@@ -48,7 +48,8 @@ The clocks and resets are listed below. Each enters on the north edge.
    * - ``clk``
      - 1.0 GHz (``func``), 100 MHz (``shift``)
      - Over the channel west of the die's middle, down to the spine and along
-       it to each engine's clock pin at the middle of its port edge
+       it to each engine's clock pin at the middle of its port edge; in the
+       final revision two repeaters stand on the port's wire in that channel
    * - ``hclk``
      - 400 MHz (``func``), 100 MHz (``shift``), asynchronous to ``clk``
      - Beside ``clk``, to the AHB registers and crossings at the spine's

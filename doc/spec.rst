@@ -514,11 +514,17 @@ and with 6 each row holds three.
 The die follows the engine outline. With 6 engines it is
 3 x 152.7 + 4 x 6.05 = 482.3 um wide and 2 x 144.7 + 24 + 2 x 6.2 = 325.9 um
 tall. The channels between engine columns hold rows 4 um wide, so that nets
-from the north edge to the spine get repeaters on their way.
+from the north edge to the spine get repeaters on their way. In the final
+revision's top, the routed design's ECO spaces repeaters at most 120 um apart
+along every long net whose far loads see more than 250 ps of slew, on a path
+through the channels and the spine whose repeater points lie in rows
+(record 012).
 
 ``clk`` enters at the north edge over the channel nearest its centre, runs down
 that channel to the spine, and then along it to each engine's clock pin at the
-middle of its port edge. Each engine column's scan chain ends stand on the
+middle of its port edge. In the final revision the port's own wire, 243 um to
+the root buffer in the spine, carries two repeaters in that channel, which
+delay every sink alike. Each engine column's scan chain ends stand on the
 north edge above that column.
 
 10 Power

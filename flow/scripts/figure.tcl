@@ -8,7 +8,8 @@ set output $::env(OUTPUT)
 set width  [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}]
 read_db $odb
 
-# Cells, macros and signal wiring with names, no supply wiring
+# Cells, macros, pins and signal wiring (routed segments and vias), names of the macros, no supply
+# wiring. Without the routing shape types the wires stay hidden, and the top's data flow with them.
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -16,6 +17,8 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Shape Types/Pins" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Shape Types/Pin Names" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Signal" visible true
