@@ -304,12 +304,15 @@ ci: model-test model-test-final
 # =============================================================================
 
 # Each check has a bad case that it must reject.
-.PHONY: fourstate test-fourstate
+.PHONY: fourstate test-fourstate fourstate-final
 fourstate:
 	checks/fourstate/run.sh
 
 test-fourstate:
 	checks/fourstate/run.sh --bad
+
+fourstate-final: final-src
+	checks/fourstate/run.sh --final
 
 # The scan shift check flushes every chain of the routed netlists, the top's with the engine's netlist
 # in each engine. Its tracer also shows that scan_in and the lockup latches drive only scan inputs.
@@ -397,8 +400,8 @@ drc-macro-pins-final:
 	    --engine-def build/ldec_engine_final/final.def --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt
 
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins scan-shift-final flat-timing-final targets-final \
-              drc-macro-pins-final
+              drc-macro-pins test-drc-macro-pins fourstate-final scan-shift-final flat-timing-final \
+              targets-final drc-macro-pins-final
 
 # =============================================================================
 # Full build, sign-off and hand-off

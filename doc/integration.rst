@@ -49,7 +49,8 @@ The clocks and resets are listed below. Each enters on the north edge.
      - 1.0 GHz (``func``), 100 MHz (``shift``)
      - Over the channel west of the die's middle, down to the spine and along
        it to each engine's clock pin at the middle of its port edge; in the
-       final revision two repeaters stand on the port's wire in that channel
+       final revision two repeaters stand in that channel on the port's wire
+       to the engines' root buffer
    * - ``hclk``
      - 400 MHz (``func``), 100 MHz (``shift``), asynchronous to ``clk``
      - Beside ``clk``, to the AHB registers and crossings at the spine's
@@ -166,9 +167,15 @@ configurations check against the base layout.
 8 Sign-off State
 ================
 
-The base engine (run 30) and the final engine (run 39) are signed off. The
-base top (run 43) passes every check of the command but DRC, where the command
-flags the SRAMs' LEF supply rails inside the engines at the top and not in the
-engine's own run; it is not signed off. The final top (run 48) also misses
-slew on long nets from its north edge. The open items are listed in
-``signoff/pending`` and in the README with the runs that read them.
+Release 1.0 is one ``make signoff`` from a clean checkout of commit c87fe51
+(runs 55 to 58). The engines of both revisions are signed off (SIGNOFF PASS,
+runs 55 and 57). Both tops pass every check of the command but DRC, where the
+command flags the SRAMs' LEF supply rails inside the engines at the top and
+not in the engine's own run, and end SIGNOFF OPEN (runs 56 and 58); they are
+not signed off. The project's own checks pass on both revisions (flat timing,
+scan shift, DRC markers held to the SRAMs, targets) but the base engine's
+utilization target. Slew at the engines' inputs has no limit in the engine's
+views: in the base top 27 engine input pins read more than 320 ps at SS
+(570 ps at engine 5's ``scan_in[3]``; none in the final top), which flat
+timing covers but no slew check sees. The open items are listed in ``signoff/pending`` and in the README
+with the runs that read them.

@@ -522,9 +522,10 @@ through the channels and the spine whose repeater points lie in rows
 
 ``clk`` enters at the north edge over the channel nearest its centre, runs down
 that channel to the spine, and then along it to each engine's clock pin at the
-middle of its port edge. In the final revision the port's own wire, 243 um to
-the root buffer in the spine, carries two repeaters in that channel, which
-delay every sink alike. Each engine column's scan chain ends stand on the
+middle of its port edge. The registers' branch of the tree starts beside the
+pin, and the engines' branch at a root buffer in the spine. In the final
+revision the port's wire to that root buffer, 243 um, carries two repeaters in
+the channel (record 012). Each engine column's scan chain ends stand on the
 north edge above that column.
 
 10 Power

@@ -560,6 +560,116 @@ last column gives the cause and the fix.
      -
      -
      - 011
+   * - 49
+     - final top from run 48's routed database, repeaters along row-legal paths on nets over the limit, two ECO passes
+     - ECO, finish
+     - +5.9
+     - 0
+     - 48.3 / 15.2
+     - 0
+     - 0
+     - 10,468
+     -
+     - 012
+   * - 50
+     - final top as run 49, repeaters on every long net over 250 ps
+     - ECO, finish
+     - +4.9
+     - 0
+     - 48.3 / 12.9
+     - 0
+     - 0
+     - 10,605
+     -
+     - 012
+   * - 51
+     - final top as run 50, the clock's port wire as well
+     - ECO, finish
+     - +12.4
+     - 0
+     - 48.3 / 15.5
+     - 0
+     - 0
+     - 10,606
+     -
+     - 012
+   * - 52
+     - base top from run 43's routed database, repeaters on long nets over 250 ps
+     - stopped in the ECO's routing (DRT-1231, then 2,230 markers)
+     -
+     -
+     -
+     -
+     - 2,230
+     -
+     -
+     - 012
+   * - 53
+     - base top as run 52 at 320 ps (20 nets into engine pins)
+     - stopped in the ECO's routing (DRT-1231, then 919 markers)
+     -
+     -
+     -
+     -
+     - 919
+     -
+     -
+     - 012
+   * - 54
+     - first release run, commit d83b251, all four configurations
+     - sign-off
+     - as runs 55 to 58
+     - 0
+     - as runs 55 to 58
+     - 0
+     - 0
+     -
+     -
+     - 012
+   * - 55
+     - release 1.0: base engine (layout of run 30)
+     - sign-off, SIGNOFF PASS
+     - +5.7
+     - 0
+     - 40.0 / 4.8
+     - 0
+     - 0
+     - 40,466
+     - 5,335 um2, 46.1%
+     - 012
+   * - 56
+     - release 1.0: base top (layout of run 43)
+     - sign-off, SIGNOFF OPEN (DRC tool row, record)
+     - +13.6
+     - 0
+     - 12.3 / 7.3
+     - 0
+     - 0
+     - 10,464
+     - 1,568 um2
+     - 012
+   * - 57
+     - release 1.0: final engine (layout of run 39)
+     - sign-off, SIGNOFF PASS
+     - +8.1
+     - 0
+     - 21.9 / 3.8
+     - 0
+     - 0
+     - 40,479
+     - 5,354 um2, 46.3%
+     - 012
+   * - 58
+     - release 1.0: final top (layout of run 51)
+     - sign-off, SIGNOFF OPEN (DRC tool row, record)
+     - +16.2
+     - 0
+     - 48.3 / 12.6
+     - 0
+     - 0
+     - 10,611
+     - 1,593 um2
+     - 012
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -584,3 +694,9 @@ Runs 38 to 48 come from commits a00e93c and ae338cc and the working changes
 committed with record 011. Run 39 ends SIGNOFF PASS and run 43 SIGNOFF OPEN
 (DRC tool row and record). Run 42 was stopped in its ECO, and the sign-off runs
 of runs 45 and 46 before their DRC check ended.
+Runs 49 to 53 are trials of the top's ECO from the routed databases of runs 48
+and 43, with the flow's own figures, at commit d83b251 and the working changes
+before it; run 51's flow is that of commit d83b251. Runs 54 to 58 are sign-off
+runs of ``make signoff`` from clean clones of commits d83b251 (run 54) and
+c87fe51 (runs 55 to 58, release 1.0); their figures are sign-off's (hold at SS
+and FF of mode func), and their layouts equal runs 30, 43, 39 and 51.

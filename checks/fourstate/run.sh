@@ -4,8 +4,9 @@
 # Four-state reset check of the top and the engine
 # -----------------------------------------------------------------------------
 # Usage, from the repository root:
-#   checks/fourstate/run.sh         the RTL must pass
-#   checks/fourstate/run.sh --bad   the case in tests/cases/fourstate must fail
+#   checks/fourstate/run.sh          the RTL must pass
+#   checks/fourstate/run.sh --final  the final revision's RTL (build/final, make final-src) must pass
+#   checks/fourstate/run.sh --bad    the case in tests/cases/fourstate must fail
 
 set -euo pipefail
 cd "$(dirname "$0")/../.."
@@ -16,9 +17,10 @@ fail() {
 }
 
 case "${1:-}" in
-    "")    mode=rtl ;;
-    --bad) mode=bad ;;
-    *)     echo "usage: checks/fourstate/run.sh [--bad]" >&2; exit 2 ;;
+    "")      mode=rtl ;;
+    --final) mode=final ;;
+    --bad)   mode=bad ;;
+    *)       echo "usage: checks/fourstate/run.sh [--final|--bad]" >&2; exit 2 ;;
 esac
 
 for tool in yosys iverilog vvp python3 patch timeout; do
@@ -37,11 +39,20 @@ mkdir -p "$out"
 # Sources
 # =============================================================================
 
-# The bad case is a copy of rtl/ with the patch applied
+# The bad case is a copy of rtl/ with the patch applied. The final revision's design files name the
+# patched copy under build/final, and its SRAM models are taken from there too.
 root=.
+models_root=.
+suffix=""
+if [[ $mode == final ]]; then
+    [[ -d build/final/rtl ]] || fail "build/final/rtl is missing (make final-src)"
+    models_root=build/final
+    suffix=_final
+fi
 bad_case=tests/cases/fourstate/out_valid_no_reset.patch
 if [[ $mode == bad ]]; then
     root=$out/tree
+    models_root=$root
     mkdir -p "$root"
     cp -r rtl "$root/rtl"
     patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d "$root" < "$bad_case" \
@@ -52,7 +63,7 @@ design_files() {
     python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$1"
 }
 
-models="$root/rtl/models/fakeram7_64x256.sv $root/rtl/models/fakeregfile_128x64.sv"
+models="$models_root/rtl/models/fakeram7_64x256.sv $models_root/rtl/models/fakeregfile_128x64.sv"
 for model in $models; do
     [[ -f "$model" ]] || fail "$model is missing"
 done
@@ -69,7 +80,7 @@ echo "module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); en
 write_netlist() {
     local top=$1 boxes=$2
     local sources=()
-    for file in $(design_files "designs/$top.json"); do
+    for file in $(design_files "designs/$top$suffix.json"); do
         [[ -f "$root/$file" ]] || fail "$root/$file is missing"
         sources+=("$root/$file")
     done

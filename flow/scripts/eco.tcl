@@ -240,7 +240,9 @@ if {[info exists eco_split_um]} {
     set core [$block getCoreArea]
     set step [expr {round($eco_split_um * $dbu)}]
     foreach net [$block getNets] {
-        # A clock net only from its port to the root buffer: a repeater there delays every sink alike.
+        # A clock net only where its port drives it, before the tree's own buffers. In the final top the
+        # port's net feeds the registers' branch beside the pin and the engines' root buffer 243 um away;
+        # the repeaters stand on the way to the latter, and both branches' arrival moves (record 012).
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
         if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} continue
         set worst [long_wire_far_slew $net $step]

@@ -9,9 +9,7 @@ crossings) and 6 copies of the hardened engine `ldec_engine`, each with 32
 check-node slices, two 256-bit circulant permuters and 8 SRAM macros. The
 target is 1.0 GHz at the ASAP7 SS corner.
 
-![Routed engine](runs/pictures/engine_final.png)
-
-The picture shows the routed engine (152.7 x 144.7 um, drawn by `make figures`):
+The routed engine is drawn in `runs/pictures/engine_final.png` (152.7 x 144.7 um, drawn by `make figures`):
 three SRAMs stand on each of the west and east edges with their pins facing the
 32 lanes in the centre, the two sign memories stand at the south, and every
 port lies on the north edge, which faces the top's spine. The top
@@ -22,76 +20,88 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**The design is not signed off.** The base engine (run 30) and the final
-revision's engine (run 39) end SIGNOFF PASS and are recorded in
-`runs/signoff.csv`. The base top (run 43) passes 29 checks and ends SIGNOFF
-OPEN: its only open items are DRC, where the command flags the SRAMs' LEF
-supply rails inside the engines at the top although the engine's own run reads
-no such marker (a `tool:` row, see below), and the record, which only a passing
-run writes. The final revision's top (run 48) also misses slew on long nets
-from its north edge. The project's own checks pass on these databases
-but the engine's utilization target, which misses the plan's band by 0.1
-point. No release is made.
+**Release 1.0** is the run of `make signoff` from a clean checkout of commit
+c87fe51 (runs 55 to 58, record 012), with signoff 1.6d. **The design is
+not signed off as a whole.** The engines of both revisions end SIGNOFF PASS
+(runs 55 and 57) and are recorded in `runs/signoff.csv`. Both tops pass every
+check of the command but DRC and end SIGNOFF OPEN (base run 56: 29 checks pass;
+final run 58: 29 pass): the command flags the SRAMs' LEF supply rails inside
+the engines at the top although the engine's own run reads no such marker (a
+`tool:` row, see below), and the record, which only a passing run writes,
+waits on that row. The project's own checks pass on both revisions but the
+base engine's utilization target, which misses the plan's band by 0.1 point.
 
-The figures below come from the sign-off runs of 2026-12-20: engine run 30 at
-commit 5b4d517, and final engine run 39, base top run 43 and final top run 48,
-whose databases the flow of commit 70f157d rebuilds unchanged (`runs/runs.rst`,
-record 011), and from the project's checks on the same databases.
+![Final top](runs/pictures/top_final_revision.png)
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | engine sign-off, bench |
-| Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | top sign-off, bench |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off, coverage |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
-| Engine setup and hold, SS and FF, both modes | no violation | base +5.7 ps and +4.8 ps; final +8.1 ps and +3.8 ps | engine sign-off, slack |
-| Top setup and hold | no violation | setup +13.6 ps, hold +7.3 ps (run 43) | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup +6.6 ps, hold +1.7 ps (FF), both modes | `make flat-timing` |
-| Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | engine sign-off, goals |
-| Engine utilization | base near 44% | 46.1% (plan band 44 +- 2%, missed by 0.1 point) | `make targets` |
-| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,260 (6 x 40,466 + 10,464 top, counted by `make targets`) | runs 30 and 43 |
-| SLVT share | at most 32% | engine 11.7%, top 1.0% | `make targets` |
-| Port register skew | within 50 ps of the mean | engine 33.3 ps; top 35.7 ps (FF) | sign-off, clocks; `make targets` |
-| Clock-pin slew at TT | at most 60 ps | top 25.2 ps | top sign-off, clocks |
-| Top channels | at most 10 um | 6.05 um | floorplan |
-| Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | sign-off, routing; `make targets` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% VDD, 0.39% VSS; top 1.31% VDD, 1.72% VSS; at most 2.18% in all | sign-off, ir |
-| Slew | Liberty limit (320 ps) | engine and base top within it; final top 18 pins over (463 ps, run 48) | sign-off, electrical |
-| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass; DRC reads M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | sign-off, drc, lvs, routing |
-| Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | `make scan-shift` |
-| Four-state reset | no unknown control output | pass at both levels | `make fourstate` |
+The picture shows the final revision's top from the release run (482.3 x
+325.9 um, `make figures`): the six engines, the spine with its cells and
+wiring between the two rows, the ingress pins on the west edge and the output
+pins on the east, and the AHB, clock, reset and scan pins on the north edge,
+whose nets run down the two channels between the engine columns.
+
+Every figure below comes from the release run (sign-off and the project's
+checks on its databases). Its layouts are those of runs 30 and 43 (base) and
+39 and 51 (final), rebuilt unchanged.
+
+| Target | Specification | Base | Final | Source |
+|---|---|---|---|---|
+| Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | 3,459 cycles | engine sign-off, bench |
+| Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | 3.108 Gb/s | top sign-off, bench |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, coverage |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
+| Engine setup and hold, SS and FF, both modes | no violation | +5.7 ps, +4.8 ps | +8.1 ps, +3.8 ps | engine sign-off, slack |
+| Top setup and hold | no violation | +13.6 ps, +7.3 ps | +16.2 ps, +12.6 ps | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +6.6 ps, hold +1.7 ps (FF) | setup +12.3 ps, hold +5.0 ps (FF) | `make flat-timing flat-timing-final` |
+| Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
+| Engine utilization | base near 44%, final 48% | 46.1% (plan band 44 +- 2%, missed by 0.1 point) | 46.3% (band 48 +- 2%) | `make targets targets-final` |
+| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,260 (6 x 40,466 + 10,464) | 253,485 (6 x 40,479 + 10,611) | sign-off, placement |
+| SLVT share | at most 32% | engine 11.7%, top 1.0% | engine 9.7%, top 1.7% | `make targets targets-final` |
+| Port register skew | within 50 ps of the mean | engine 33.3 ps; top 35.7 ps (FF) | engine 31.3 ps; top 35.3 ps (FF) | sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | engine 24.5 ps, top 25.2 ps | engine 37.2 ps, top 36.0 ps | sign-off, clocks |
+| Top channels | at most 10 um | 6.05 um | 6.05 um | floorplan |
+| Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | as specified | sign-off, routing; `make targets` |
+| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% / 0.39%; top 1.31% / 1.72% (VDD / VSS); 2.18% in all | engine 0.27% / 0.42%; top 1.32% / 1.72%; 2.14% in all | sign-off, ir |
+| Slew at SS | Liberty limit (320 ps) | engine 301.8 ps, top 317.1 ps at most | engine 293.2 ps, top 313.5 ps at most | sign-off, electrical |
+| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,777 M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | engine: all pass; top: as the base, 21,821 markers | sign-off, drc, lvs, routing |
+| Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
+| Four-state reset | no unknown control output | pass at both levels | pass at both levels (run after the release, at the commit that added it) | `make fourstate fourstate-final` |
 
 ## Closed and open
 
-Closed in this round (record 011):
-- Top static drop: sign-off draws a hardened block's current at the centre of
-  each of its supply pin shapes, so whole M6 straps put each engine's 110 mA on
-  one line (6.7% and 9.1% in run 36). The engine abstract gives each strap as
-  segments between the top's M7 straps; the two rails' M8 straps stand 20 um
-  apart and each rail's bumps lie over its own M8; the top's M5 straps repeat
-  every 2.7 um. Drop 1.31% and 1.72%.
-- Top timing and clock: the ECO reads the SDC after the routed parasitics as
-  sign-off does, swaps the leaf and branch buffers of late port registers to
-  faster flavours, and gives hold endpoints under 5 ps delay cells, placed and
-  routed. Registers on the tree's branch nets move to leaves (clock-pin slew
-  75.9 to 25.2 ps). Setup, hold, port skew, slew and clock checks pass.
-- Flat timing: each engine's clock pin gets a buffer of its own (150 ps of
-  slew at the pin had cost 17 ps inside the engines); flat timing passes.
-- The final engine: slew on 2 pins closed by the ECO; SIGNOFF PASS (run 39).
+Closed in this round (record 012):
+- The final top's slew: run 48 left 18 pins up to 463 ps on nets from the
+  north edge down the channels. The routed design's ECO now spaces repeaters
+  at most 120 um apart along every long net whose far loads see more than
+  250 ps, on a path through the channels and the spine whose repeater points
+  lie in rows (`flow/scripts/long_wires.tcl`), the clock's 243 um port wire
+  among them, and runs a second pass from its own extraction. The final top's
+  slew passes (313.5 ps at most).
+- `make signoff` builds the two revisions side by side and starts each
+  configuration's sign-off when its layout is done (about 80 minutes from a
+  clean checkout); the project's checks run on the final revision too
+  (flat timing, targets, scan shift).
+- The four-state reset check runs on the final revision's RTL as well
+  (`make fourstate-final`, part of `make signoff` from the commit after the
+  release): it passes at both levels.
+- The layout pictures show the routing, pins and cells, so that the top's data
+  flow can be read from them; the worst setup and hold path of each mode and
+  corner of the release run are in `runs/paths/`.
 
 Open (each with its figure in `signoff/pending`):
-- Top DRC (a `tool:` row): 21,777 markers of M4.W.3, every one inside an SRAM
-  outline, on the LEF supply rails that the engine's own run does not flag;
-  tried again with signoff 1.6d. `make drc-macro-pins` stands in and has a bad
-  case. The top's record waits on it.
-- The final top: slew on 18 pins up to 463 ps, on nets of 170 um and more
-  from the north edge down the channels. The ECO's repeaters (halfway down 21
-  channel nets, and at six input ports above engine 2) took the worst pin from
-  623 ps; a second repeater on the new wires is not placed.
-- Engine utilization 46.1%, 0.1 point over the plan's band, from 2,263 hold
-  delay cells (record 008).
-- No clean-checkout `make signoff` was run this round, so release 1.0 is not
-  made; `make views` and `doc/integration.rst` are in place.
+- Top DRC at both revisions (a `tool:` row): 21,777 and 21,821 markers of
+  M4.W.3, every one inside an SRAM outline, on the LEF supply rails that the
+  engine's own run does not flag; tried again in the release run with signoff
+  1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
+  wait on it.
+- Engine utilization 46.1% in the base, 0.1 point over the plan's band, from
+  2,263 hold delay cells (record 008).
+- Weakness found by a probe (record 012): in the base top, 27 engine input
+  pins read more than 320 ps at SS (570 ps at engine 5's `scan_in[3]`); in the
+  final top none does. No check sees them, since the engine's Liberty view
+  gives its input pins no slew limit; flat timing, which times the engines
+  from their netlists with these slews, passes. Repeaters on them stopped the
+  ECO's routing (DRT-1231, then 919 markers), so the base keeps run 43's
+  layout.
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
@@ -132,10 +142,16 @@ check with its bad case. `.ci/run` installs what it needs and calls it; a
 clean clone passed in 9 minutes at commit 120eb37.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
-GDS (`REVISION=final` selects the final revision in every flow target), runs
-`signoff run` on the four configurations, and then the project's checks
-(`make fourstate scan-shift flat-timing targets drc-macro-pins` and their
-bad cases). `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
+GDS, the two revisions side by side (`REVISION=final` selects the final
+revision in every flow target), runs `signoff run` on each of the four
+configurations as soon as its layout is done (a top after its engine's run),
+and then the project's checks (`make fourstate scan-shift flat-timing targets
+drc-macro-pins` with their bad cases on the base, and `make scan-shift-final
+flat-timing-final targets-final drc-macro-pins-final`, and `make
+fourstate-final` since the release, on the final revision). It
+fails unless every configuration ends SIGNOFF PASS and every check passes; the
+verdicts are in `build/signoff_status/`. It took 80 minutes for the release.
+`make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
 its inputs changes.
