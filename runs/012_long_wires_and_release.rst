@@ -184,7 +184,9 @@ on the base RTL, and the targets pass but the base engine's utilization
 (46.1% against 44 +- 2%); the final engine reads 46.3% against 48 +- 2%. Every
 bad case was rejected. The worst setup and hold path of each mode and corner
 of the four runs are in ``runs/paths/`` (written by ``runs/path_excerpts.py``),
-and ``make figures`` in the release clone drew ``runs/pictures/engine_final.png``,
+``make views`` in the release clone then collected the hand-off views of both
+revisions under ``build/handoff`` without rebuilding a stage, and
+``make figures`` drew ``runs/pictures/engine_final.png``,
 ``top_final.png`` and ``top_final_revision.png``, now with the routed wires,
 pins and cells shown.
 
