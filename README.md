@@ -94,7 +94,11 @@ Open (each with its figure in `signoff/pending`):
   1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
   wait on it.
 - Engine utilization 46.1% in the base, 0.1 point over the plan's band, from
-  2,263 hold delay cells (record 008).
+  2,263 hold delay cells placed for a 15 ps hold margin that covered the top's
+  share of hold (record 008). Since the engine clock buffers of record 011,
+  flat timing reads +5.8 ps at FF inside the engines against the engine's own
+  +4.8 ps, so a smaller margin is the next attempt; it needs both levels
+  implemented and signed off again.
 - Weakness found by a probe (record 012): in the base top, 27 engine input
   pins read more than 320 ps at SS (570 ps at engine 5's `scan_in[3]`); in the
   final top none does. No check sees them, since the engine's Liberty view
