@@ -174,7 +174,8 @@ command flags the SRAMs' LEF supply rails inside the engines at the top and
 not in the engine's own run, and end SIGNOFF OPEN (runs 56 and 58); they are
 not signed off. The project's own checks pass on both revisions (flat timing,
 scan shift, DRC markers held to the SRAMs, targets) but the base engine's
-utilization target. Slew at the engines' inputs has no limit in the engine's
+utilization target, which the base engine meets since the release with a
+smaller hold margin (runs 59 and 60: engine SIGNOFF PASS, top as before). Slew at the engines' inputs has no limit in the engine's
 views: in the base top 27 engine input pins read more than 320 ps at SS
 (570 ps at engine 5's ``scan_in[3]``; none in the final top), which flat
 timing covers but no slew check sees. The open items are listed in ``signoff/pending`` and in the README

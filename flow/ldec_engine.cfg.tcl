@@ -133,8 +133,12 @@ set route_adjustments {
 set route_slew_margin        20
 set route_cap_margin         10
 # Flat timing of the top read hold 15 ps worse inside an engine than the engine alone (routed margin at FF
-# 3.6 ps with 10 ps here).
-set route_hold_margin        15
+# 3.6 ps with 10 ps here), so the margin was 15 ps. Since each engine's clock pin has a buffer of its own
+# at the top (record 011), flat timing reads +5.8 ps at FF inside the engines against the engine's own
+# +4.8 ps, and the base takes 10 ps again: 348 fewer delay cells at this stage, utilization 45.8% against
+# 46.1% and the plan's 44 +- 2%, with the same routed hold at FF (+4.8 ps, record 012). The final
+# revision keeps 15 ps (46.3% against its 48 +- 2%).
+set route_hold_margin [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final" ? 15 : 10}]
 # In the final revision repair at global route stopped at +2.3 ps, and routing left an SRAM input 8 ps
 # short of hold (run 33), so there each endpoint that repair leaves gets delay cells at its own pin.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {

@@ -205,7 +205,49 @@ reset check took a ``--final`` mode
 flag logic that the base's lack). It is part of ``make signoff`` from then on,
 and was not part of the release run.
 
-6 Not Checked
+6 The Base Engine's Utilization
+===============================
+
+After the release the base engine's hold margin at global route went from
+15 ps back to 10 ps (runs 59 and 60, committed with this section). The 15 ps had
+covered the 15 ps that flat timing read worse inside an engine than the engine
+alone (record 008); since each engine's clock pin has a buffer of its own
+(record 011), flat timing reads +5.8 ps at FF inside the engines against the
+engine's own +4.8 ps. Of the engine's 2,876 delay cells (HB), the clock-tree
+stage's repair placed 2,251 and global route 558; at 10 ps global route
+placed 210. Run 59 was first built as a trial configuration and then by the
+base configuration, with the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 59
+     - base engine, hold margin 10 ps at global route
+     - SIGNOFF PASS, 28 checks, recorded in ``runs/signoff.csv``: setup
+       +5.5 ps, hold +4.8 ps (FF), drop 0.46% / 0.39%, 40,118 cells,
+       5,299.7 um2, 77.5 mW; utilization 45.8% (``make targets``, plan
+       44 +- 2%)
+   * - 60
+     - base top with run 59's engines (views in ``views/`` written again)
+     - SIGNOFF OPEN, 29 checks pass; open: DRC (22,086 M4.W.3 markers, all
+       inside SRAMs, the ``tool:`` row) and the record: setup +28.0 ps, hold
+       +4.1 ps (FF), drop 1.31% / 1.71%, port skew 32.1 ps, clock-pin slew
+       23.6 ps (TT), slew 285.2 ps at most, 10,287 cells, 472.4 mW
+
+On runs 59 and 60 flat timing passes (setup +6.2 ps at SS, hold +4.1 ps at
+FF, where the release read +6.6 ps and +1.7 ps), the targets pass at both
+levels, scan shift passes, and the DRC markers all lie inside the SRAMs.
+The flow's own final hold figure of run 60 read -12.0 ps at FF on input-port
+paths, where the ECO read +5.3 ps and sign-off +4.1 ps: the finish stage
+reads the SDC before the parasitics, so that its port budgets count from
+another mean clock arrival (release run 56: flow -0.4 ps, sign-off +7.3 ps).
+The final revision keeps 15 ps. These runs were not part of a clean-checkout
+``make signoff``; the next release run takes them up.
+
+7 Not Checked
 =============
 
 The slew at engine

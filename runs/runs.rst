@@ -670,6 +670,28 @@ last column gives the cause and the fix.
      - 10,611
      - 1,593 um2
      - 012
+   * - 59
+     - base engine, hold margin 10 ps at global route
+     - detailed route, ECO, sign-off (SIGNOFF PASS)
+     - +5.5
+     - 0
+     - 29.9 / 4.8
+     - 0
+     - 0
+     - 40,118
+     - 5,300 um2, 45.8%
+     - 012
+   * - 60
+     - base top with run 59's engines
+     - detailed route, ECO, sign-off (SIGNOFF OPEN, DRC tool row, record)
+     - +28.0
+     - 0
+     - 30.2 / 4.1
+     - 0
+     - 0
+     - 10,287
+     - 1,543 um2
+     - 012
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -700,3 +722,5 @@ before it; run 51's flow is that of commit d83b251. Runs 54 to 58 are sign-off
 runs of ``make signoff`` from clean clones of commits d83b251 (run 54) and
 c87fe51 (runs 55 to 58, release 1.0); their figures are sign-off's (hold at SS
 and FF of mode func), and their layouts equal runs 30, 43, 39 and 51.
+Runs 59 and 60 come from the commit after the release that sets the base
+engine's hold margin at global route to 10 ps; their figures are sign-off's.

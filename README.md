@@ -28,8 +28,18 @@ check of the command but DRC and end SIGNOFF OPEN (base run 56: 29 checks pass;
 final run 58: 29 pass): the command flags the SRAMs' LEF supply rails inside
 the engines at the top although the engine's own run reads no such marker (a
 `tool:` row, see below), and the record, which only a passing run writes,
-waits on that row. The project's own checks pass on both revisions but the
-base engine's utilization target, which misses the plan's band by 0.1 point.
+waits on that row. In the release the project's own checks pass on both
+revisions but the base engine's utilization target, which misses the plan's
+band by 0.1 point.
+
+**Since release 1.0** the base engine takes a 10 ps hold margin at global
+route instead of 15 ps (runs 59 and 60, record 012, not yet part of a
+clean-checkout `make signoff`): its utilization reads 45.8%, within the plan's
+44 +- 2%, so every project target passes. The base engine ends SIGNOFF PASS
+(setup +5.5 ps, hold +4.8 ps, 40,118 cells, recorded), the base top SIGNOFF
+OPEN with the same DRC tool row (setup +28.0 ps, hold +4.1 ps, 10,287 cells,
+drop 1.31% / 1.71%), and flat timing passes (setup +6.2 ps, hold +4.1 ps at
+FF). The table below stays that of the release.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
@@ -53,7 +63,7 @@ checks on its databases). Its layouts are those of runs 30 and 43 (base) and
 | Top setup and hold | no violation | +13.6 ps, +7.3 ps | +16.2 ps, +12.6 ps | top sign-off, slack |
 | Flat timing across the hierarchy | no violation | setup +6.6 ps, hold +1.7 ps (FF) | setup +12.3 ps, hold +5.0 ps (FF) | `make flat-timing flat-timing-final` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
-| Engine utilization | base near 44%, final 48% | 46.1% (plan band 44 +- 2%, missed by 0.1 point) | 46.3% (band 48 +- 2%) | `make targets targets-final` |
+| Engine utilization | base near 44%, final 48% | 46.1% (plan band 44 +- 2%, missed by 0.1 point); 45.8% since the release (run 59) | 46.3% (band 48 +- 2%) | `make targets targets-final` |
 | Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,260 (6 x 40,466 + 10,464) | 253,485 (6 x 40,479 + 10,611) | sign-off, placement |
 | SLVT share | at most 32% | engine 11.7%, top 1.0% | engine 9.7%, top 1.7% | `make targets targets-final` |
 | Port register skew | within 50 ps of the mean | engine 33.3 ps; top 35.7 ps (FF) | engine 31.3 ps; top 35.3 ps (FF) | sign-off, clocks |
@@ -80,6 +90,11 @@ Closed in this round (record 012):
   configuration's sign-off when its layout is done (about 80 minutes from a
   clean checkout); the project's checks run on the final revision too
   (flat timing, targets, scan shift).
+- Base engine utilization, after the release: the hold margin at global route
+  goes back to 10 ps, since the engine clock buffers of record 011 took away
+  the top's share of hold that the 15 ps covered. 45.8% (was 46.1%), SIGNOFF
+  PASS at the engine (run 59), and the base top and flat timing pass as before
+  (run 60). The next clean-checkout `make signoff` takes it up.
 - The four-state reset check runs on the final revision's RTL as well
   (`make fourstate-final`, part of `make signoff` from the commit after the
   release): it passes at both levels.
@@ -93,12 +108,6 @@ Open (each with its figure in `signoff/pending`):
   engine's own run does not flag; tried again in the release run with signoff
   1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
   wait on it.
-- Engine utilization 46.1% in the base, 0.1 point over the plan's band, from
-  2,263 hold delay cells placed for a 15 ps hold margin that covered the top's
-  share of hold (record 008). Since the engine clock buffers of record 011,
-  flat timing reads +5.8 ps at FF inside the engines against the engine's own
-  +4.8 ps, so a smaller margin is the next attempt; it needs both levels
-  implemented and signed off again.
 - Weakness found by a probe (record 012): in the base top, 27 engine input
   pins read more than 320 ps at SS (570 ps at engine 5's `scan_in[3]`); in the
   final top none does. No check sees them, since the engine's Liberty view
