@@ -176,7 +176,7 @@ not signed off. The project's own checks pass on both revisions (flat timing,
 scan shift, DRC markers held to the SRAMs, targets) but the base engine's
 utilization target, which the base engine meets since the release with a
 smaller hold margin (runs 59 and 60: engine SIGNOFF PASS, top as before). Slew at the engines' inputs has no limit in the engine's
-views: in the base top 27 engine input pins read more than 320 ps at SS
-(570 ps at engine 5's ``scan_in[3]``; none in the final top), which flat
-timing covers but no slew check sees. The open items are listed in ``signoff/pending`` and in the README
+views: in the base top 27 engine input pins read more than 320 ps at SS in
+the release (570 ps at engine 5's ``scan_in[3]``) and 26 in run 60 (450 ps);
+none in the final top. Flat timing covers them; no slew check sees them. The open items are listed in ``signoff/pending`` and in the README
 with the runs that read them.

@@ -244,6 +244,8 @@ The flow's own final hold figure of run 60 read -12.0 ps at FF on input-port
 paths, where the ECO read +5.3 ps and sign-off +4.1 ps: the finish stage
 reads the SDC before the parasitics, so that its port budgets count from
 another mean clock arrival (release run 56: flow -0.4 ps, sign-off +7.3 ps).
+A probe of run 60 with the flow's parasitics reads 26 engine input pins over
+320 ps (450 ps at engine 5's ``scan_in[2]``), where the release read 27 (570 ps).
 The final revision keeps 15 ps. These runs were not part of a clean-checkout
 ``make signoff``; the next release run takes them up.
 

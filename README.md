@@ -109,12 +109,12 @@ Open (each with its figure in `signoff/pending`):
   1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
   wait on it.
 - Weakness found by a probe (record 012): in the base top, 27 engine input
-  pins read more than 320 ps at SS (570 ps at engine 5's `scan_in[3]`); in the
+  pins read more than 320 ps at SS in the release (570 ps at engine 5's
+  `scan_in[3]`) and 26 in run 60 (450 ps at engine 5's `scan_in[2]`); in the
   final top none does. No check sees them, since the engine's Liberty view
   gives its input pins no slew limit; flat timing, which times the engines
   from their netlists with these slews, passes. Repeaters on them stopped the
-  ECO's routing (DRT-1231, then 919 markers), so the base keeps run 43's
-  layout.
+  ECO's routing (DRT-1231, then 919 markers), so the base top takes none.
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
