@@ -26,6 +26,12 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Design rule
+# The specification's slew limit holds at every pin: the engines' input pins and the ports carry
+# none in their views, and the routed base top read 450 ps at an engine's scan input and 415 ps at
+# hrdata[11] (run 60).
+set_max_transition 320 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival clk]

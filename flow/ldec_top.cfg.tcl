@@ -254,19 +254,21 @@ set eco_resize          1
 set eco_hold_margin     5
 set eco_hold_window_um  4.0
 set eco_hold_cells      $route_hold_cells
-# In the final top a net whose far loads stand together more than 120 um away and see more than 250 ps
-# of slew gets repeaters at most 120 um apart along a path through the channels and the spine. One
-# repeater halfway on each net over the limit left 16 pins over (run 47), and one more at each long
-# input port 18 (run 48), where the repeaters' own wires of 170 um down a channel and the nets beside
-# the new cells, rerouted longer (hrdata[27] from 283 to 394 ps), missed; hence the threshold under
-# the limit. The base top takes none: its slew passes without them (run 43), and when its 20 nets of
-# more than 320 ps took repeaters (engine inputs, which the engine's views give no slew limit), the
-# router could not reach one pin (DRT-1231) and its retry left 919 markers (trial of record 012). A
-# second pass takes up what the first leaves, from its own extraction.
-if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-    set eco_split_um      120
-    set eco_split_slew_ps 250
-}
+# A net whose far loads stand together more than 120 um from its driver, or whose output port stands
+# that far, and that sees more than 250 ps of slew gets repeaters at most 120 um apart along a path
+# through the channels and the spine, the last within 40 um of a port. In the final top one repeater
+# halfway on each net over the limit left 16 pins over (run 47), and one more at each long input port
+# 18 (run 48), where the repeaters' own wires of 170 um down a channel and the nets beside the new
+# cells, rerouted longer (hrdata[27] from 283 to 394 ps), missed; hence the threshold under the limit.
+# The SDC's slew limit now holds at the ports and the engines' input pins, which their views left
+# without one: the base top read 450 ps at engine 5's scan_in[2] and 415 ps at hrdata[11], and the
+# final top 711 ps at hrdata[2], whose output buffer stood in the spine 153 um from its pin (run 60 and
+# release run 58, read again with the limit). Both revisions take the repeaters now; the base's trial of
+# record 012 (20 engine-input nets, DRT-1231, then 919 markers after the retry) runs again here with
+# the port nets and the limit in the SDC. A second pass takes up what the first leaves, from its own
+# extraction.
+set eco_split_um      120
+set eco_split_slew_ps 250
 set eco_split_cell      BUFx6f_ASAP7_75t_L
 set eco_passes          2
 

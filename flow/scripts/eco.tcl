@@ -199,13 +199,26 @@ proc slew_violators {} {
     close $handle
     return $pins
 }
+# The net of a violating pin, or of a port: the SDC's slew limit holds at the ports and the engines'
+# input pins too, which their views leave without one.
+proc violator_net {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set pin [sta::sta_to_db_pin $pin]
+        return [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+        set bterm [sta::sta_to_db_port $port]
+        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    return "NULL"
+}
 set slew_swaps 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set this_round {}
     foreach name [slew_violators] {
-        set pin [sta::sta_to_db_pin [get_pins $name]]
-        if {$pin eq "NULL"} continue
-        set net [$pin getNet]
+        set net [violator_net $name]
         if {$net eq "NULL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -275,22 +288,37 @@ proc larger_master {name} {
     if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
     return "${kind}x[lindex $sizes [expr {$index + 1}]]_$flavour"
 }
+# A net whose driver is already the largest buffer and whose loads still see too much slew is a long
+# wire among many loads: in the final top one BUFx24 drove the scan enable of 66 registers over 65 um
+# of the spine, 35 ps at its pin and 410 ps at the far registers after the ECO's reroutes (trial of
+# record 013). A copy of the buffer, fed from the same net, takes the half of the loads farther from
+# it along the longer side of their box, and stands at their centre.
 set resizes {}
 set first_masters {}
+set clones {}
 if {[info exists eco_resize] && $eco_resize} {
     # The sizes are tried on the routed parasitics, a step a round, and placed and routed once below.
     for {set round 1} {$round <= $eco_rounds} {incr round} {
         set this_round {}
         foreach name [slew_violators] {
-            set pin [sta::sta_to_db_pin [get_pins $name]]
-            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-            if {[dict exists $splits [[$pin getNet] getName]]} continue
-            set driver [[$pin getNet] getFirstOutput]
+            set net [violator_net $name]
+            if {$net eq "NULL"} continue
+            if {[dict exists $splits [$net getName]]} continue
+            set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             if {[dict exists $this_round [$inst getName]] || ![is_standard_cell $inst]} continue
             set target [larger_master [[$inst getMaster] getName]]
-            if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+            if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} {
+                # The largest buffer, and still over: a copy of it takes half of the net's loads.
+                set input [[$inst findITerm A] getNet]
+                if {[string match BUF* [[$inst getMaster] getName]] && [$net getSigType] eq "SIGNAL"
+                        && $input ne "NULL" && [$input getSigType] eq "SIGNAL"
+                        && [llength [$net getITerms]] > 4 && ![dict exists $clones [$net getName]]} {
+                    dict set clones [$net getName] [$inst getName]
+                }
+                continue
+            }
             if {![dict exists $first_masters [$inst getName]]} {
                 dict set first_masters [$inst getName] [$inst getMaster]
             }
@@ -304,9 +332,42 @@ if {[info exists eco_resize] && $eco_resize} {
     }
 }
 set slew_left [llength [lmap name [slew_violators] {
-    set pin [sta::sta_to_db_pin [get_pins $name]]
-    expr {$pin ne "NULL" && [$pin getNet] ne "NULL" && [dict exists $splits [[$pin getNet] getName]] ? [continue] : $name}
+    set net [violator_net $name]
+    expr {$net ne "NULL" && ([dict exists $splits [$net getName]] || [dict exists $clones [$net getName]]) ? [continue] : $name}
 }]]
+# The loads that move to each copy, and its place.
+proc clone_plan {net inst} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -integer [lmap load $loads { lindex $load 1 }]]
+    set ys [lsort -integer [lmap load $loads { lindex $load 2 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set box [$inst getBBox]
+    set at [expr {$axis == 1 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set mean_low  [expr {[tcl::mathop::+ {*}[lmap load $low  { lindex $load $axis }]] / double([llength $low])}]
+    set mean_high [expr {[tcl::mathop::+ {*}[lmap load $high { lindex $load $axis }]] / double([llength $high])}]
+    set moved [expr {abs($mean_high - $at) >= abs($mean_low - $at) ? $high : $low}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 1 }]] / double([llength $moved]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 2 }]] / double([llength $moved]))}]
+    return [list [lmap load $moved { lindex $load 0 }] $x $y]
+}
+set clone_plans {}
+dict for {name driver} $clones {
+    set plan [clone_plan [$block findNet $name] [$block findInst $driver]]
+    dict set clone_plans $name $plan
+    lassign $plan moved x y
+    puts $report [format "clone %-28s %-28s %d of %d loads to a copy at %.1f, %.1f um" $driver $name \
+        [llength $moved] [expr {[llength [[$block findNet $name] getITerms]] - 1}] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
@@ -325,7 +386,8 @@ if {[info exists eco_hold_cells] && $pass == 1} {
 # placed, and the nets whose pins moved or changed are routed again.
 set hold_cells 0
 set split_cells 0
-if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
+set clone_cells 0
+if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict size $clone_plans]} {
     global_route -start_incremental
     # Spacers within half_um across and a row above and below the box go.
     proc make_room_at {block x0 y0 x1 y1 half_um} {
@@ -338,6 +400,13 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
             if {[$obox yMax] < $y0 - $row || [$obox yMin] > $y1 + $row} continue
             if {[[$other getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $other }
         }
+    }
+    # A hardened block's pin: its centre. Delay cells for it stand there, not at the block's origin,
+    # where the final top's cells for engine 1's ld_llr pins went, 113 um from their pins (trial of
+    # record 013).
+    proc pin_point {iterm} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     proc make_room {block inst half_um} {
         set box [$inst getBBox]
@@ -352,7 +421,12 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
         puts $report "hold  [delay_chain_line $name $slack $setup $chain $need]"
         if {![llength $chain]} continue
         set iterm [sta::sta_to_db_pin [get_pins $name]]
-        make_room $block [$iterm getInst] $eco_hold_window_um
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [pin_point $iterm] x y
+            make_room_at $block $x $y $x $y $eco_hold_window_um
+        } else {
+            make_room $block [$iterm getInst] $eco_hold_window_um
+        }
         lappend chains $iterm $chain
     }
     dict for {name target} $resizes {
@@ -363,6 +437,10 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
             lassign $point x y
             make_room_at $block $x $y $x $y $eco_hold_window_um
         }
+    }
+    dict for {name plan} $clone_plans {
+        lassign $plan moved x y
+        make_room_at $block $x $y $x $y $eco_hold_window_um
     }
     set placed {}
     foreach inst [$block getInsts] {
@@ -386,8 +464,13 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
     }
     set index 0
     foreach {iterm chain} $chains {
+        set first $index
         lassign [insert_delay_chain $block $iterm $chain eco_hold $index] index nets
         foreach net $nets { dict set touched [$net getName] $net }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [pin_point $iterm] x y
+            for {set i $first} {$i < $index} {incr i} { [$block findInst eco_hold_$i] setLocation $x $y }
+        }
     }
     set hold_cells $index
     set index 0
@@ -398,10 +481,31 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits]} {
         foreach net $nets { dict set touched [$net getName] $net }
     }
     set split_cells $index
+    set index 0
+    dict for {name plan} $clone_plans {
+        lassign $plan moved x y
+        set net    [$block findNet $name]
+        set driver [$block findInst [dict get $clones $name]]
+        set input  [[$driver findITerm A] getNet]
+        set copy   [odb::dbInst_create $block [$driver getMaster] eco${suffix}_clone_$index]
+        set output [odb::dbNet_create $block eco${suffix}_clone_net_$index]
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $output
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach touched_net [list $net $output $input] { dict set touched [$touched_net getName] $touched_net }
+        incr index
+    }
+    set clone_cells $index
     global_connect
     set changed [concat [lmap {name target} $resizes { set name }] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] \
-        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_split_*]]
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_split_*] \
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_clone_*]]
     legalize
     foreach inst $placed { $inst setPlacementStatus PLACED }
     foreach name $changed {
@@ -486,6 +590,7 @@ puts $handle [format "%-20s %d" slew_pins_left $slew_left]
 puts $handle [format "%-20s %d" resized $resizes_count]
 puts $handle [format "%-20s %d" hold_cells $hold_cells]
 puts $handle [format "%-20s %d" split_cells $split_cells]
+puts $handle [format "%-20s %d" clone_cells $clone_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \

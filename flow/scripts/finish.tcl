@@ -41,6 +41,11 @@ write_spef $run_dir/final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $run_dir/final.spef
 }
+# The port budgets count from the registers' mean clock arrival, which the SDC measures when it is
+# read; read again on the extracted parasitics, as sign-off and the ECO read it. Read before them, the
+# base top's final hold read -12.0 ps at FF on input-port paths where sign-off read +4.1 ps (run 60).
+read_flow_sdc
+set_propagated_clock [all_clocks]
 require_constrained
 write_figures final
 write_timing final

@@ -112,14 +112,34 @@ proc long_wire_centre {box} {
 
 # The plan for one net: the driver is an output pin or an input port; the loads more than step away
 # from it must lie together (a box of at most step / 2 around them), and they move to the last
-# repeater, while the nearer loads stay. Returns {far_loads points} or an empty list with the reason
-# in the caller's variable.
+# repeater, while the nearer loads stay. A net that drives an output port takes its repeaters on the
+# way to the port, the last within step / 3 of it, where every other load stands within step of the
+# driver; the driver and those loads move to a new net at the head of the chain, and the last
+# repeater drives the port's own net. Returns {far_loads points mode} (mode "loads" or "port") or an
+# empty list with the reason in the caller's variable.
 proc long_wire_plan {block core blocks corridors net step reason_var} {
     upvar $reason_var reason
     set ports [$net getBTerms]
     set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength $ports]} {
+        if {[llength $ports] != 1 || [[lindex $ports 0] getIoType] ne "OUTPUT"} {
+            set reason "drives a port and more"; return {}
+        }
+        lassign [long_wire_centre [$driver getBBox]] x0 y0
+        lassign [long_wire_centre [[lindex $ports 0] getBBox]] x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) <= $step} { set reason "port within the step"; return {} }
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            lassign [long_wire_centre [$iterm getBBox]] x y
+            if {abs($x - $x0) + abs($y - $y0) > $step} { set reason "loads far from the driver beside the port"; return {} }
+        }
+        set points [long_wire_points $core $blocks $corridors $x1 $y1 $x0 $y0 $step 1]
+        if {![llength $points]} { set reason "no path with its repeaters in rows"; return {} }
+        set reversed {}
+        foreach point $points { set reversed [linsert $reversed 0 $point] }
+        return [list {} $reversed port]
+    }
     if {$driver ne "NULL"} {
-        if {[llength $ports]} { set reason "drives a port"; return {} }
         lassign [long_wire_centre [$driver getBBox]] x0 y0
         set from_port 0
     } else {
@@ -150,20 +170,28 @@ proc long_wire_plan {block core blocks corridors net step reason_var} {
     set y1 [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
     set points [long_wire_points $core $blocks $corridors $x0 $y0 $x1 $y1 $step $from_port]
     if {![llength $points]} { set reason "no path with its repeaters in rows"; return {} }
-    return [list $far $points]
+    return [list $far $points loads]
 }
 
 # The worst slew (ps, from the timer) at the loads more than step from the net's driver, or 0.
 proc long_wire_far_slew {net step} {
     set driver [$net getFirstOutput]
+    set worst 0
     if {$driver ne "NULL"} {
         lassign [long_wire_centre [$driver getBBox]] x0 y0
+        # An output port farther than step counts with the far loads.
+        foreach bterm [$net getBTerms] {
+            lassign [long_wire_centre [$bterm getBBox]] x y
+            if {abs($x - $x0) + abs($y - $y0) <= $step} continue
+            set port [get_ports -quiet [$bterm getName]]
+            if {![llength $port]} continue
+            set worst [expr {max($worst, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+        }
     } elseif {[llength [$net getBTerms]] == 1} {
         lassign [long_wire_centre [[lindex [$net getBTerms] 0] getBBox]] x0 y0
     } else {
         return 0
     }
-    set worst 0
     foreach iterm [$net getITerms] {
         if {$iterm eq $driver} continue
         lassign [long_wire_centre [$iterm getBBox]] x y
@@ -176,19 +204,34 @@ proc long_wire_far_slew {net step} {
 }
 
 # Inserts the planned repeaters (master) as a chain from the net's driver to its far loads, named
-# prefix_<index>, with nets prefix_net_<index>. Returns {next_index touched_nets}.
+# prefix_<index>, with nets prefix_net_<index>; towards a port, the driver and its loads move to
+# prefix_head_<index> and the last repeater drives the port's net. Returns {next_index touched_nets}.
 proc long_wire_insert {block net plan master prefix index} {
-    lassign $plan far points
+    lassign $plan far points mode
     set touched [list $net]
     set upstream $net
+    if {$mode eq "port"} {
+        set upstream [odb::dbNet_create $block ${prefix}_head_$index]
+        lappend touched $upstream
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+    }
+    set count 0
     foreach point $points {
+        incr count
         set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-        set output [odb::dbNet_create $block ${prefix}_net_$index]
+        if {$mode eq "port" && $count == [llength $points]} {
+            set output $net
+        } else {
+            set output [odb::dbNet_create $block ${prefix}_net_$index]
+            lappend touched $output
+        }
         [$buffer findITerm A] connect $upstream
         [$buffer findITerm Y] connect $output
         $buffer setLocation {*}$point
         $buffer setPlacementStatus PLACED
-        lappend touched $output
         set upstream $output
         incr index
     }
