@@ -7,7 +7,7 @@ source flow/scripts/session.tcl
 
 # Passes
 # The first pass works on the routed database; where eco_passes is over 1, each further pass works on
-# the one before it and takes up only slew and long wires, since the first pass's routing reroutes
+# the one before it and takes up only slew, long wires and hold, since the first pass's routing reroutes
 # nets beside the new cells, and some of them come out longer (in the final top, hrdata[27]'s wire
 # grew from 22 to 30 fF and its slew from 283 to 394 ps, run 48). A pass beyond eco_passes passes the
 # database on as it is.
@@ -373,10 +373,13 @@ dict for {name driver} $clones {
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
 # pin, as far as its setup slack allows down to eco_setup_margin. At global route the budget stops at
 # the hold margin; here the setup slack is the routed design's own, and out_ready into out_last (hold
-# -6.2 ps, setup +48.9 ps in run 38) got no cell under that rule.
+# -6.2 ps, setup +48.9 ps in run 38) got no cell under that rule. Every pass repairs hold from its own
+# extraction, since repeaters on the clock's port wire move the engines' branch earlier than the
+# registers' branch: in the final top of release 1.1 the first pass's split of clk left engines 2 and 3
+# into the collector at -60.4 ps at FF, where the routed design read +50.2 ps.
 source flow/scripts/delay_cells.tcl
 set endpoints {}
-if {[info exists eco_hold_cells] && $pass == 1} {
+if {[info exists eco_hold_cells]} {
     set endpoints [hold_endpoints $eco_hold_margin]
     puts "Hold: [llength $endpoints] endpoints under $eco_hold_margin ps"
 }
@@ -465,11 +468,11 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
     set index 0
     foreach {iterm chain} $chains {
         set first $index
-        lassign [insert_delay_chain $block $iterm $chain eco_hold $index] index nets
+        lassign [insert_delay_chain $block $iterm $chain eco${suffix}_hold $index] index nets
         foreach net $nets { dict set touched [$net getName] $net }
         if {[[[$iterm getInst] getMaster] isBlock]} {
             lassign [pin_point $iterm] x y
-            for {set i $first} {$i < $index} {incr i} { [$block findInst eco_hold_$i] setLocation $x $y }
+            for {set i $first} {$i < $index} {incr i} { [$block findInst eco${suffix}_hold_$i] setLocation $x $y }
         }
     }
     set hold_cells $index
@@ -503,7 +506,7 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
     set clone_cells $index
     global_connect
     set changed [concat [lmap {name target} $resizes { set name }] \
-        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco_hold_*] \
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_hold_*] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_split_*] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_clone_*]]
     legalize
