@@ -199,7 +199,7 @@ The faults are listed in the order they were found.
        a run of counter reads); the four-state check.
 
 3 Second Review: Outline and Final Revision
-==========================================
+===========================================
 
 The plan's changes after the first routed runs (the engine outline at 48%, the
 IR split, the clock entry and the final revision's implementation) were

@@ -167,16 +167,16 @@ configurations check against the base layout.
 8 Sign-off State
 ================
 
-Release 1.0 is one ``make signoff`` from a clean checkout of commit c87fe51
-(runs 55 to 58). The engines of both revisions are signed off (SIGNOFF PASS,
-runs 55 and 57). Both tops pass every check of the command but DRC, where the
+Release 1.1 is one ``make signoff`` from a clean checkout of commit 387cacb
+(runs 73 to 76). The engines of both revisions are signed off (SIGNOFF PASS,
+runs 73 and 75). Both tops pass every check of the command but DRC, where the
 command flags the SRAMs' LEF supply rails inside the engines at the top and
-not in the engine's own run, and end SIGNOFF OPEN (runs 56 and 58); they are
+not in the engine's own run, and end SIGNOFF OPEN (runs 74 and 76); they are
 not signed off. The project's own checks pass on both revisions (flat timing,
-scan shift, DRC markers held to the SRAMs, targets) but the base engine's
-utilization target, which the base engine meets since the release with a
-smaller hold margin (runs 59 and 60: engine SIGNOFF PASS, top as before). Slew at the engines' inputs has no limit in the engine's
-views: in the base top 27 engine input pins read more than 320 ps at SS in
-the release (570 ps at engine 5's ``scan_in[3]``) and 26 in run 60 (450 ps);
-none in the final top. Flat timing covers them; no slew check sees them. The open items are listed in ``signoff/pending`` and in the README
-with the runs that read them.
+scan shift, four-state reset, DRC markers held to the SRAMs, targets). The
+top's SDC holds every pin to the 320 ps slew limit, the engines' input pins
+and the ports included, which the engine's views leave without one. An
+integrator who places the engine elsewhere must hold its input pins to that
+limit in the same way, since the engine's own sign-off does not judge the
+slew at its ports. The open items are listed in ``signoff/pending`` and in
+the README with the runs that read them.

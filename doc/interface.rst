@@ -3,9 +3,9 @@
 .. Ports, protocols and registers of both levels
 .. ----------------------------------------------------------------------------
 
-==============================
+===============================
 Mirpur-LDEC Interface Datasheet
-==============================
+===============================
 
 1 Overview
 ==========

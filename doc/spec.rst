@@ -153,7 +153,7 @@ A layer is processed in two scans of its 24 circulants, one circulant per
 cycle. Scan 1 reads the APP word of the circulant's block column, rotates it by
 both shifts, and forms Q = sat31(L - R_old) for each edge in each of the 32
 check rows. Each check row keeps a running state T, starting at min0 = min1 = 31,
-idx = 0 and sgn = 0. An edge with magnitude m = |Q| replaces min0 (moving the
+idx = 0 and sgn = 0. An edge with magnitude m = ``|Q|`` replaces min0 (moving the
 old min0 to min1 and setting idx) when m < min0, or replaces min1 when
 min0 <= m < min1. The two edges of a weight-2 slot are taken in edge order
 within one cycle. The sign of Q is stored for each edge.
@@ -514,11 +514,13 @@ and with 6 each row holds three.
 The die follows the engine outline. With 6 engines it is
 3 x 152.7 + 4 x 6.05 = 482.3 um wide and 2 x 144.7 + 24 + 2 x 6.2 = 325.9 um
 tall. The channels between engine columns hold rows 4 um wide, so that nets
-from the north edge to the spine get repeaters on their way. In the final
-revision's top, the routed design's ECO spaces repeaters at most 120 um apart
-along every long net whose far loads see more than 250 ps of slew, on a path
-through the channels and the spine whose repeater points lie in rows
-(record 012).
+from the north edge to the spine get repeaters on their way. In both
+revisions' tops, the routed design's ECO spaces repeaters at most 120 um apart
+along every long net whose far loads, or whose output port, see more than
+250 ps of slew, on a path through the channels and the spine whose repeater
+points lie in rows (records 012 and 013). The top's SDC holds every pin to the
+320 ps slew limit, the engines' input pins and the ports included, which the
+engine's views and the port budgets leave without one.
 
 ``clk`` enters at the north edge over the channel nearest its centre, runs down
 that channel to the spine, and then along it to each engine's clock pin at the
@@ -712,7 +714,7 @@ The final sign-off configurations hold ports, pins, pin order and outline to
 the base revision's final layout.
 
 13 RTL Freeze and Status
-=======================
+========================
 
 The RTL of both levels is frozen at commit 4f2a478. From then on an RTL change
 needs a reason from a report, a review or a failing test. The last changes

@@ -3,9 +3,9 @@
 .. Engine at the 48% outline, its grid and its clock hook-up
 .. ----------------------------------------------------------------------------
 
-=========================================
+==========================================
 008 Engine Outline, Grid and Clock Hook-up
-=========================================
+==========================================
 
 1 Runs
 ======

@@ -3,9 +3,9 @@
 .. Top at the new engine outline: port registers, repeaters, clock and hold
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 009 Top Port Registers, Repeaters and Clock
-==========================================
+===========================================
 
 1 Runs
 ======

@@ -692,6 +692,182 @@ last column gives the cause and the fix.
      - 10,287
      - 1,543 um2
      - 012
+   * - 61
+     - release run of fc74567: base engine
+     - sign-off (SIGNOFF PASS)
+     - +5.5
+     - 0
+     - not kept / 4.8
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 62
+     - release run of fc74567: base top
+     - cut off in sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 013
+   * - 63
+     - release run of fc74567: final engine
+     - sign-off (SIGNOFF PASS)
+     - +8.1
+     - 0
+     - not kept / 3.8
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 64
+     - release run of fc74567: final top
+     - cut off in sign-off
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 013
+   * - 65
+     - base top, slew limit in the SDC, port repeaters
+     - detailed route, ECO
+     - +12.8
+     - not kept
+     - not kept / 8.7
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 66
+     - final top, as run 65
+     - detailed route, ECO (36 pins over the slew limit)
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 67
+     - base top as run 65, fanout limit 24
+     - detailed route, ECO, finish
+     - -3.7
+     - not kept
+     - not kept / 1.0
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 68
+     - final top as run 66, fanout limit 24
+     - detailed route, ECO, finish
+     - +13.8
+     - 0
+     - not kept / 4.5
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 013
+   * - 69
+     - release run of 57c4d32: engines, base top
+     - engines sign-off (SIGNOFF PASS, as runs 61 and 63); base top stopped in its ECO
+     - +5.5 / +8.1 (engines)
+     - 0
+     - 29.9 / 4.8, 21.9 / 3.8 (engines)
+     - 0
+     - 0
+     - 40,118 / 40,479 (engines)
+     - 5,300 / 5,354 um2
+     - 013
+   * - 70
+     - release run of 57c4d32: final top
+     - ECO first pass, stopped
+     - +6.7
+     - 0
+     - -51.8 / -60.4 (closing estimate)
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - 013
+   * - 71
+     - base top from run 69's route, hold in every ECO pass (4 threads)
+     - ECO, finish
+     - +12.8
+     - 0
+     - 37.7 / 8.7
+     - 0
+     - 0
+     - 10,835
+     - 1,623 um2
+     - 013
+   * - 72
+     - final top from run 70's route, as run 71
+     - ECO, finish
+     - +12.0
+     - 0
+     - 47.2 / 13.4
+     - 0
+     - 0
+     - 10,468
+     - 1,579 um2
+     - 013
+   * - 73
+     - release 1.1: base engine
+     - sign-off (SIGNOFF PASS)
+     - +5.5
+     - 0
+     - 29.9 / 4.8
+     - 0
+     - 0
+     - 40,118
+     - 5,300 um2, 45.8%
+     - 013
+   * - 74
+     - release 1.1: base top
+     - sign-off, SIGNOFF OPEN (DRC tool row, record)
+     - +13.1
+     - 0
+     - 37.7 / 9.2
+     - 0
+     - 0
+     - 10,840
+     - 1,623 um2
+     - 013
+   * - 75
+     - release 1.1: final engine
+     - sign-off (SIGNOFF PASS)
+     - +8.1
+     - 0
+     - 21.9 / 3.8
+     - 0
+     - 0
+     - 40,479
+     - 5,354 um2, 46.3%
+     - 013
+   * - 76
+     - release 1.1: final top
+     - sign-off, SIGNOFF OPEN (DRC tool row, record)
+     - +12.6
+     - 0
+     - 46.6 / 13.4
+     - 0
+     - 0
+     - 10,473
+     - 1,579 um2
+     - 013
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -724,3 +900,12 @@ c87fe51 (runs 55 to 58, release 1.0); their figures are sign-off's (hold at SS
 and FF of mode func), and their layouts equal runs 30, 43, 39 and 51.
 Runs 59 and 60 come from the commit after the release that sets the base
 engine's hold margin at global route to 10 ps; their figures are sign-off's.
+Runs 61 to 64 are a release run of commit fc74567 whose tops were cut off in
+sign-off when the machine was replaced; its databases and reports went with
+the machine, and the figures marked "not kept" were not read before then.
+Runs 65 to 68 are trials of the tops with the working changes committed as
+57c4d32, with the flow's own figures from before the machine was replaced.
+Runs 69 and 70 are a release run of commit 57c4d32 stopped in the tops' ECO,
+runs 71 and 72 trials of commit 387cacb's ECO on their routed tops with the
+flow's figures, and runs 73 to 76 release 1.1, one ``make signoff`` from a
+clean clone of commit 387cacb, with sign-off's figures.

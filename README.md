@@ -20,38 +20,27 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.0** is the run of `make signoff` from a clean checkout of commit
-c87fe51 (runs 55 to 58, record 012), with signoff 1.6d. **The design is
-not signed off as a whole.** The engines of both revisions end SIGNOFF PASS
-(runs 55 and 57) and are recorded in `runs/signoff.csv`. Both tops pass every
-check of the command but DRC and end SIGNOFF OPEN (base run 56: 29 checks pass;
-final run 58: 29 pass): the command flags the SRAMs' LEF supply rails inside
-the engines at the top although the engine's own run reads no such marker (a
-`tool:` row, see below), and the record, which only a passing run writes,
-waits on that row. In the release the project's own checks pass on both
-revisions but the base engine's utilization target, which misses the plan's
-band by 0.1 point.
-
-**Since release 1.0** the base engine takes a 10 ps hold margin at global
-route instead of 15 ps (runs 59 and 60, record 012, not yet part of a
-clean-checkout `make signoff`): its utilization reads 45.8%, within the plan's
-44 +- 2%, so every project target passes. The base engine ends SIGNOFF PASS
-(setup +5.5 ps, hold +4.8 ps, 40,118 cells, recorded), the base top SIGNOFF
-OPEN with the same DRC tool row (setup +28.0 ps, hold +4.1 ps, 10,287 cells,
-drop 1.31% / 1.71%), and flat timing passes (setup +6.2 ps, hold +4.1 ps at
-FF). The table below stays that of the release.
+**Release 1.1** is the run of `make signoff` from a clean checkout of commit
+387cacb (runs 73 to 76, record 013), with signoff 1.6d; later commits change
+documents and records only. **The design is not signed off as a whole.** The
+engines of both revisions end SIGNOFF PASS (runs 73 and 75) and are recorded
+in `runs/signoff.csv`. Both tops pass every check of the command but DRC and
+end SIGNOFF OPEN (base run 74 and final run 76: 29 checks pass each): the
+command flags the SRAMs' LEF supply rails inside the engines at the top
+although the engine's own run reads no such marker (a `tool:` row, see
+below), and the record, which only a passing run writes, waits on that row.
+The project's own checks pass on both revisions.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
-The picture shows the final revision's top from the release run (482.3 x
-325.9 um, `make figures`): the six engines, the spine with its cells and
-wiring between the two rows, the ingress pins on the west edge and the output
-pins on the east, and the AHB, clock, reset and scan pins on the north edge,
-whose nets run down the two channels between the engine columns.
+The picture shows the final revision's top from the layout of release 1.1
+(482.3 x 325.9 um, `make figures`): the six engines, the spine with its cells
+and wiring between the two rows, the ingress pins on the west edge and the
+output pins on the east, and the AHB, clock, reset and scan pins on the north
+edge, whose nets run down the two channels between the engine columns.
 
-Every figure below comes from the release run (sign-off and the project's
-checks on its databases). Its layouts are those of runs 30 and 43 (base) and
-39 and 51 (final), rebuilt unchanged.
+Every figure below comes from release 1.1 (sign-off and the project's checks
+on its databases).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -59,62 +48,58 @@ checks on its databases). Its layouts are those of runs 30 and 43 (base) and
 | Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | 3.108 Gb/s | top sign-off, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, coverage |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
-| Engine setup and hold, SS and FF, both modes | no violation | +5.7 ps, +4.8 ps | +8.1 ps, +3.8 ps | engine sign-off, slack |
-| Top setup and hold | no violation | +13.6 ps, +7.3 ps | +16.2 ps, +12.6 ps | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup +6.6 ps, hold +1.7 ps (FF) | setup +12.3 ps, hold +5.0 ps (FF) | `make flat-timing flat-timing-final` |
+| Engine setup and hold, SS and FF, both modes | no violation | +5.5 ps, +4.8 ps | +8.1 ps, +3.8 ps | engine sign-off, slack |
+| Top setup and hold | no violation | +13.1 ps, +9.2 ps | +12.6 ps, +13.4 ps | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +6.2 ps, hold +5.8 ps (FF) | setup +12.3 ps, hold +5.0 ps (FF) | `make flat-timing flat-timing-final` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
-| Engine utilization | base near 44%, final 48% | 46.1% (plan band 44 +- 2%, missed by 0.1 point); 45.8% since the release (run 59) | 46.3% (band 48 +- 2%) | `make targets targets-final` |
-| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 253,260 (6 x 40,466 + 10,464) | 253,485 (6 x 40,479 + 10,611) | sign-off, placement |
-| SLVT share | at most 32% | engine 11.7%, top 1.0% | engine 9.7%, top 1.7% | `make targets targets-final` |
-| Port register skew | within 50 ps of the mean | engine 33.3 ps; top 35.7 ps (FF) | engine 31.3 ps; top 35.3 ps (FF) | sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps | engine 24.5 ps, top 25.2 ps | engine 37.2 ps, top 36.0 ps | sign-off, clocks |
+| Engine utilization | base near 44%, final 48% | 45.8% (plan band 44 +- 2%) | 46.3% (band 48 +- 2%) | `make targets targets-final` |
+| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 251,548 (6 x 40,118 + 10,840) | 253,347 (6 x 40,479 + 10,473) | sign-off, placement |
+| SLVT share | at most 32% | engine 11.8%, top 1.8% | engine 9.7%, top 1.8% | `make targets targets-final` |
+| Port register skew | within 50 ps of the mean | engine 32.2 ps; top 45.8 ps (FF) | engine 31.3 ps; top 30.1 ps (SS) | sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | engine 24.2 ps, top 29.0 ps | engine 37.2 ps, top 30.3 ps | sign-off, clocks |
 | Top channels | at most 10 um | 6.05 um | 6.05 um | floorplan |
 | Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | as specified | sign-off, routing; `make targets` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% / 0.39%; top 1.31% / 1.72% (VDD / VSS); 2.18% in all | engine 0.27% / 0.42%; top 1.32% / 1.72%; 2.14% in all | sign-off, ir |
-| Slew at SS | Liberty limit (320 ps) | engine 301.8 ps, top 317.1 ps at most | engine 293.2 ps, top 313.5 ps at most | sign-off, electrical |
-| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,777 M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | engine: all pass; top: as the base, 21,821 markers | sign-off, drc, lvs, routing |
+| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.46% / 0.39%; top 1.31% / 1.71% (VDD / VSS); 2.17% in all | engine 0.27% / 0.42%; top 1.32% / 1.72%; 2.14% in all | sign-off, ir |
+| Slew at SS | 320 ps, at the top's ports and engine pins too (SDC) | engine 294.8 ps, top 265.5 ps at most | engine 293.2 ps, top 303.4 ps at most | sign-off, electrical |
+| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,595 M4.W.3 markers, every one inside an SRAM (`make drc-macro-pins`) | engine: all pass; top: as the base, 21,561 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
-| Four-state reset | no unknown control output | pass at both levels | pass at both levels (run after the release, at the commit that added it) | `make fourstate fourstate-final` |
+| Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
 ## Closed and open
 
-Closed in this round (record 012):
-- The final top's slew: run 48 left 18 pins up to 463 ps on nets from the
-  north edge down the channels. The routed design's ECO now spaces repeaters
-  at most 120 um apart along every long net whose far loads see more than
-  250 ps, on a path through the channels and the spine whose repeater points
-  lie in rows (`flow/scripts/long_wires.tcl`), the clock's 243 um port wire
-  among them, and runs a second pass from its own extraction. The final top's
-  slew passes (313.5 ps at most).
-- `make signoff` builds the two revisions side by side and starts each
-  configuration's sign-off when its layout is done (about 80 minutes from a
-  clean checkout); the project's checks run on the final revision too
-  (flat timing, targets, scan shift).
-- Base engine utilization, after the release: the hold margin at global route
-  goes back to 10 ps, since the engine clock buffers of record 011 took away
-  the top's share of hold that the 15 ps covered. 45.8% (was 46.1%), SIGNOFF
-  PASS at the engine (run 59), and the base top and flat timing pass as before
-  (run 60). The next clean-checkout `make signoff` takes it up.
-- The four-state reset check runs on the final revision's RTL as well
-  (`make fourstate-final`, part of `make signoff` from the commit after the
-  release): it passes at both levels.
-- The layout pictures show the routing, pins and cells, so that the top's data
-  flow can be read from them; the worst setup and hold path of each mode and
-  corner of the release run are in `runs/paths/`.
+Closed in this round (record 013):
+- Slew at every pin. Both modes' SDC hold the whole top to the
+  specification's 320 ps, so sign-off now judges the engines' input pins and
+  the ports, which the engine's Liberty view and the port budgets left
+  without a limit (the base top of release 1.0 read 570 ps at engine 5's
+  `scan_in[3]`, unseen). The routed design's ECO gives repeaters to nets that
+  run far to an output port as well, in both revisions, clones a largest
+  buffer whose far loads still see too much slew, places hold cells for an
+  engine pin at that pin, and repairs hold in each pass from that pass's own
+  extraction. Both tops pass slew (265.5 ps and 303.4 ps at most).
+- The flow's finish stage reads the SDC after the parasitics, as sign-off
+  does, so that its figures match sign-off's (base top: flow +12.8 ps setup
+  and +8.7 ps hold at FF, sign-off +13.1 ps and +9.2 ps).
+- Release 1.1 from a clean checkout carries the base engine's 10 ps hold
+  margin at global route: its utilization is within the plan's band (see the
+  table), and every project check passes on both revisions.
 
 Open (each with its figure in `signoff/pending`):
-- Top DRC at both revisions (a `tool:` row): 21,777 and 21,821 markers of
+- Top DRC at both revisions (a `tool:` row): 21,595 and 21,561 markers of
   M4.W.3, every one inside an SRAM outline, on the LEF supply rails that the
-  engine's own run does not flag; tried again in the release run with signoff
+  engine's own run does not flag; tried again in release 1.1 with signoff
   1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
   wait on it.
-- Weakness found by a probe (record 012): in the base top, 27 engine input
-  pins read more than 320 ps at SS in the release (570 ps at engine 5's
-  `scan_in[3]`) and 26 in run 60 (450 ps at engine 5's `scan_in[2]`); in the
-  final top none does. No check sees them, since the engine's Liberty view
-  gives its input pins no slew limit; flat timing, which times the engines
-  from their netlists with these slews, passes. Repeaters on them stopped the
-  ECO's routing (DRT-1231, then 919 markers), so the base top takes none.
+- Weakness found by a probe (record 013): the engine's own SDC sets no slew
+  limit at its ports, so the engine's sign-off does not judge them. With one
+  added, the final engine's `scan_out[0]` read 335.7 ps at the port load that
+  its SDC assumes (release 1.0 database). The top's SDC judges the engines'
+  output pins at their real loads, and both tops pass.
+- Weakness of the flow (record 013): the ECO's first pass ends with figures
+  in which the nets that it changed carry no extracted parasitics. In run 70
+  the final top's first pass read hold -60.4 ps at FF where the next
+  extraction read +13.7 ps (run 72). The second pass's figures and the finish
+  stage's are extracted.
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
@@ -160,10 +145,10 @@ revision in every flow target), runs `signoff run` on each of the four
 configurations as soon as its layout is done (a top after its engine's run),
 and then the project's checks (`make fourstate scan-shift flat-timing targets
 drc-macro-pins` with their bad cases on the base, and `make scan-shift-final
-flat-timing-final targets-final drc-macro-pins-final`, and `make
-fourstate-final` since the release, on the final revision). It
+flat-timing-final targets-final drc-macro-pins-final fourstate-final` on the
+final revision). It
 fails unless every configuration ends SIGNOFF PASS and every check passes; the
-verdicts are in `build/signoff_status/`. It took 80 minutes for the release.
+verdicts are in `build/signoff_status/`. Release 1.1 took about 110 minutes.
 `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
