@@ -169,17 +169,19 @@ $(RUN_DIR)/7_route.odb: $(STAMPS)/route
 	$(call run_logged,route,$(OPENROAD) $(SCRIPTS)/route.tcl)
 	@cat $(RUN_DIR)/reports/route.summary
 
-# The ECO runs in two passes, each from its own extraction; the second works on the first's result and
-# passes it on unchanged where the level's eco_passes is 1.
+# The ECO runs in two passes. Each pass decides on extracted parasitics, those of the routed database
+# for the first and those of the pass before for the next, and its close step extracts its own result
+# before its figures are printed. The second passes the first's result on unchanged where the level's
+# eco_passes is 1.
 $(RUN_DIR)/7_1_eco.odb: $(STAMPS)/eco
-	@rm -f $@ $(RUN_DIR)/7_1_eco_1.odb $(RUN_DIR)/7_1_eco_2.odb
+	@rm -f $@ $(RUN_DIR)/7_1_eco_1.odb $(RUN_DIR)/7_1_eco_2.odb $(RUN_DIR)/reports/eco.summary $(RUN_DIR)/reports/eco_2.summary
 	$(call run_logged,eco_extract,ECO_PASS=1 ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run_logged,eco,ECO_PASS=1 ECO_STEP=swap $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	$(call run_logged,eco_close,ECO_PASS=1 ECO_STEP=close $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	@cat $(RUN_DIR)/reports/eco.summary
-	$(call run_logged,eco_extract_2,ECO_PASS=2 ECO_STEP=extract $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	$(call run_logged,eco_2,ECO_PASS=2 ECO_STEP=swap $(OPENROAD) $(SCRIPTS)/eco.tcl)
-	@if [ -f $(RUN_DIR)/reports/eco_2.summary ] && [ $(RUN_DIR)/reports/eco_2.summary -nt $(RUN_DIR)/7_1_eco_1.odb ]; then \
-	    cat $(RUN_DIR)/reports/eco_2.summary; fi
+	$(call run_logged,eco_close_2,ECO_PASS=2 ECO_STEP=close $(OPENROAD) $(SCRIPTS)/eco.tcl)
+	@if [ -f $(RUN_DIR)/reports/eco_2.summary ]; then cat $(RUN_DIR)/reports/eco_2.summary; fi
 	@cp $(RUN_DIR)/7_1_eco_2.odb $@
 
 $(RUN_DIR)/final.odb: $(STAMPS)/finish
@@ -399,9 +401,29 @@ drc-macro-pins-final:
 	python3 checks/drc_macro_pins.py --top-def build/ldec_top_final/final.def \
 	    --engine-def build/ldec_engine_final/final.def --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt
 
+# Each engine output's extracted net at the top against the load budget of the engine's SDC, since
+# sign-off judges each level alone
+ENGINE_LOADS = timeout 900 openroad -no_init -no_splash -threads 4 -exit checks/engine_loads.tcl
+.PHONY: engine-loads test-engine-loads engine-loads-final
+engine-loads:
+	ODB=build/ldec_top/final.odb SPEF=$(SIGNOFF_OUT)/ldec_top/parasitics/SS.spef \
+	    BUDGET_SDC=constraints/ldec_engine.func.sdc ENGINE_LIB=views/ldec_engine_ss.lib \
+	    OUT=build/engine_loads/ldec_top $(ENGINE_LOADS)
+
+engine-loads-final:
+	ODB=build/ldec_top_final/final.odb SPEF=$(SIGNOFF_OUT)/ldec_top_final/parasitics/SS.spef \
+	    BUDGET_SDC=constraints/ldec_engine.func.sdc ENGINE_LIB=build/ldec_engine_final/abstract/ldec_engine_ss.lib \
+	    OUT=build/engine_loads/ldec_top_final $(ENGINE_LOADS)
+
+test-engine-loads:
+	! ODB=build/ldec_top/final.odb SPEF=$(SIGNOFF_OUT)/ldec_top/parasitics/SS.spef \
+	    BUDGET_SDC=tests/cases/engine_loads/tight.sdc ENGINE_LIB=views/ldec_engine_ss.lib \
+	    OUT=build/engine_loads/bad_case $(ENGINE_LOADS)
+	grep -q "over its budget" build/engine_loads/bad_case/report.txt
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
               drc-macro-pins test-drc-macro-pins fourstate-final scan-shift-final flat-timing-final \
-              targets-final drc-macro-pins-final
+              targets-final drc-macro-pins-final engine-loads test-engine-loads engine-loads-final
 
 # =============================================================================
 # Full build, sign-off and hand-off

@@ -19,9 +19,25 @@ set_timing_derate -late  1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
 
-# Drive and load
+# Drive
+# The clock pin is driven at the top by a BUFx12 of its tree, stronger than sign-off accepts for a port's
+# stand-in, so it takes the inputs' BUFx4.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+
+# Output loads
+# Each is a budget for the top: the worst extracted net of the six copies in the base and final tops of
+# runs 71 and 72, plus a quarter for the nets that the next top run changes, rounded up to 5 fF.
+set_load 50 [get_ports {ul_tag[*]}]
+set_load 45 [get_ports {scan_out[*]}]
+set_load 35 [get_ports {ul_data[*]}]
+set_load 30 [get_ports ul_last]
+set_load 25 [get_ports {ld_credit ul_req}]
+set_load 20 [get_ports {st_busy ul_valid}]
+set_load 15 [get_ports {ul_side[*]}]
+set_load 10 [get_ports ul_pass]
+
+# Design rule
+set_max_transition 320 [current_design]
 
 # Port budgets
 # The tester's budget is half of the shift period on either side.

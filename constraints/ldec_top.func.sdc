@@ -28,8 +28,8 @@ set_load 10 [all_outputs]
 
 # Design rule
 # The specification's slew limit holds at every pin: the engines' input pins and the ports carry
-# none in their views, and the routed base top read 450 ps at an engine's scan input and 415 ps at
-# hrdata[11] (run 60).
+# none in their views, and the routed base top read 450 ps at an engine's scan input and 414.6 ps at
+# an hrdata port (run 60).
 set_max_transition 320 [current_design]
 
 # Port budgets

@@ -262,7 +262,87 @@ reviewed in the same way. The faults are listed below.
        build on it.
      - Engine detailed route at 152.7 um (record 008).
 
-4 Found Sound
+4 Third Review: Engine Ports, Spare Cells and DRC Rows
+======================================================
+
+The plan's section on later releases (engine port limits, spare cells, power
+recovery) and the work built on it after release 1.1 were reviewed by reading
+the plan and the scripts. The figures in the failing cases are estimates from
+the kit's cell sizes and the scripts, not runs. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR3-1
+     - Spare flip-flops break the scan stitch or the scan-shift check. Added
+       before the stitch, they join the chains, each with a tied clock as a
+       domain of its own and a lockup latch. Added after it, they fail the
+       scan-shift check, which rejects a scan flip-flop on no chain. A spare
+       flip-flop kept from optimization also stopped the clock tree builder in
+       an earlier design.
+     - high
+     - Spares carry one name prefix. The stitch skips them, and the scan-shift
+       check passes over them only when their data and scan inputs are tied,
+       with a bad case of its own. Only the combinational spares are kept from
+       optimization.
+     - ``make scan-shift``, ``make scan-shift-final`` and
+       ``make test-scan-shift``.
+   * - DR3-2
+     - A spare budget of 1% fits neither the utilization bands nor the spread.
+       The base engine reads 45.8% against 44 +- 2%, and 1% of its cells in
+       clusters takes it to about 46.2%. At the top, 1% is about 8 clusters,
+       while a 24 x 482 um spine needs at least 16 to keep every point within
+       20 um.
+     - high
+     - Utilization is judged on the logic without the spares, whose area is
+       reported on a line of its own, and the count follows a 20 um grid
+       (about 20 clusters in the engine, about 16 along the spine and one at
+       each channel end).
+     - ``make targets`` and ``make targets-final``, with the bad cases of
+       ``make test-targets``.
+   * - DR3-3
+     - The engine's port load and driver cannot simply copy the top. Each
+       engine's clock pin is driven at the top by a clock buffer stronger than
+       sign-off accepts for a port's stand-in, and in one ``make signoff`` the
+       engines are signed off before the tops are rebuilt, so measured loads
+       come from the previous top, whose port nets the release changes.
+     - high
+     - Loads are budgets (the worst measured net plus a margin), the clock pin
+       keeps a stand-in driver within the limit with its reason, the port
+       entries of the engine configurations are ordered so that the budgets
+       bind, and a short check at the top compares each engine output's
+       extracted net with its budget.
+     - Engine sign-off ``electrical`` and ``sdc``; ``make engine-loads``,
+       ``make engine-loads-final`` and ``make test-engine-loads``.
+   * - DR3-4
+     - A DRC seed loop that runs until every window is drawn does not end. The
+       command draws windows weighted by their signal wiring with a small
+       floor, so the engine's windows over the SRAM columns are drawn with
+       about 1% chance each, and covering all 240 would take hundreds of runs.
+     - high
+     - A fixed number of further seeds for each level, chosen from the time
+       one run takes. The record lists the windows that the runs drew and
+       those never drawn, as unchecked.
+     - The further ``--only drc`` runs of a release, read by
+       ``checks/drc_coverage.py``.
+   * - DR3-5
+     - Tie cells for the revision field fail the four-state check. The
+       revision is an RTL constant that synthesis folds into the read
+       multiplexer, so a tie cell for each bit would have to be instantiated
+       in the RTL, and the four-state check reads only the SRAM and clock-gate
+       models and stops on an unknown module.
+     - high
+     - The revision field is left as it is. A later metal-only change uses
+       the spares.
+     - None. The item is dropped.
+
+5 Found Sound
 =============
 
 The layer pipeline and its 54 cycles, the use of every memory port in every

@@ -124,6 +124,14 @@ period.
 Every ingress input and ``out_ready`` is captured in a register at the port,
 and ``in_ready`` and every ``out_*`` output come from registers.
 
+The engine's own constraints hold every engine pin to the 320 ps slew limit
+in both modes, drive every input with a BUFx4 and give each output a load
+budget, from 10 fF (``ul_pass``) to 50 fF (``ul_tag``), listed in Section 11.1
+of the specification. An integrator who places the engine must keep each
+output's extracted net within its budget and each input's slew within the
+limit. ``make engine-loads`` compares the top's extracted engine output nets
+with the budgets.
+
 5 Power
 =======
 

@@ -655,6 +655,72 @@ the spine's registers, which drive and capture every engine port.
 Flip-flops and the clock tree use RVT, and LVT and SLVT serve critical paths,
 with SLVT at most 32% of each level's cells.
 
+11.1 Engine Port Loads and Slew
+-------------------------------
+
+Both engine modes hold every pin of the engine to the 320 ps slew limit, as the
+top's do. Every input is driven by a BUFx4 in the engine's constraints. The
+engine's clock pin is driven at the top by a BUFx12 of the clock tree, which is
+stronger than sign-off accepts for a port's stand-in driver, so it keeps the
+BUFx4.
+
+Each output's load is a budget that the top must keep. It was taken from the
+extracted nets of the six engines in the base and final tops of runs 71 and 72
+(the flow of release 1.1 with its ECO at 4 threads, whose own parasitics were
+not kept), as the worst net of each port group, with a quarter added for the
+nets that a later top run changes and the sum rounded up to 5 fF. The budgets
+are listed below. ``make engine-loads`` compares each engine output's net in the
+top's sign-off parasitics with its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Outputs
+     - Worst net (fF)
+     - Worst copy
+     - Budget (fF)
+   * - ``ul_tag``
+     - 36.3
+     - final, engine 3
+     - 50
+   * - ``scan_out``
+     - 35.3
+     - final, engine 5
+     - 45
+   * - ``ul_data``
+     - 24.5
+     - base, engine 3
+     - 35
+   * - ``ul_last``
+     - 20.1
+     - base, engine 2
+     - 30
+   * - ``ld_credit``
+     - 19.0
+     - base, engine 4
+     - 25
+   * - ``ul_req``
+     - 18.2
+     - base, engine 5
+     - 25
+   * - ``st_busy``
+     - 14.4
+     - base, engine 0
+     - 20
+   * - ``ul_valid``
+     - 14.4
+     - final, engine 0
+     - 20
+   * - ``ul_side``
+     - 8.4
+     - base, engine 5
+     - 15
+   * - ``ul_pass``
+     - 6.9
+     - final, engine 4
+     - 10
+
 12 Final Revision
 =================
 

@@ -6,8 +6,7 @@
 # Synthesis
 set synth_flavours   {RVT LVT}
 set synth_period_ps  1000
-# Adders are left to ABC. With the kit's full-adder map the write-back sums were 113 ps slower before
-# placement, for 6% less cell area.
+# Adders are left to ABC, since the kit's full-adder map made the write-back sums slower.
 set synth_adders     none
 set synth_blackboxes {}
 set synth_parameters {}
@@ -28,7 +27,7 @@ set level_libs {ss {} ff {}}
 set fp_die         {0 0 152.712 144.72}
 set fp_core        {1.08 1.08 151.632 143.64}
 # Rows stop 2 um beside a macro and 2.4 um above it. The grid's straps above a macro start 2.3 um over
-# it, and a row below them (y 36.72 in run 26) was fed only from the ends of its rails.
+# it, and a row above the sign memories, whose rail no strap crossed, read 5.3 mV on VSS (run 26).
 set fp_halo        {2.0 2.4}
 set fp_row_min_um  14
 
@@ -90,13 +89,16 @@ set place_slew_margin        20
 set place_cap_margin         20
 set place_setup_margin       0
 set place_slvt_max_pct       32
-# A net of many loads spread across the lanes (the APP write-data select, 67 inputs on one BUFx8) passed
-# its slew at placement and broke it after routing, so repair splits every net above this fanout.
+# A net of many loads spread across the lanes can pass its slew at placement and break it after
+# routing, so repair splits every net above this fanout.
 set repair_max_fanout        24
 set scan_band_um             6.0
 
 # Scan
 set scan_exclude {*stage1_q* *reset_sync*}
+# The scan ports' buffers start at their pins. Started beside the flop that each served, scan_out[0]'s
+# drove a wire across the lanes to its pin and read 439 ps of slew at its 45 fF budget (run 77).
+set scan_buffers_at_pins 1
 set scan_chains  {
     {scan_in[0] scan_out[0]}
     {scan_in[1] scan_out[1]}
@@ -111,11 +113,12 @@ set cts_buffer         BUFx12_ASAP7_75t_R
 set cts_wire_layer     M5
 set cts_apply_ndr      none
 set cts_sram_pins      {clk rclk wclk}
-# Global-route parasitics read up to 62 ps worse than the placement estimate at the same slack, so setup
-# is repaired here with that margin. Repair at global route itself takes hours through incremental routing.
+# Setup read -1.5 ps after the tree and -62.0 ps at global route (runs 12 and 13), so it is repaired here
+# with a margin. Repair at global route had not ended its first pass after 15 minutes (run 13).
 set cts_setup_margin   50
-# A hold margin of 25 ps here doubled the SRAM input delay cells (4,344 against about 1,900) and took the
-# engine to 48% before routing (run 25), so the tree keeps 10 ps and global route adds the rest.
+# A hold margin of 25 ps here added 4,344 delay cells against about 1,900, most of them on register
+# paths, and took the engine to 48.0% before routing (run 25). The tree keeps 10 ps and global route
+# adds the rest.
 set cts_hold_margin    10
 set cts_buffer_max_pct 20
 
@@ -132,15 +135,16 @@ set route_adjustments {
 }
 set route_slew_margin        20
 set route_cap_margin         10
-# Flat timing of the top read hold 15 ps worse inside an engine than the engine alone (routed margin at FF
-# 3.6 ps with 10 ps here), so the margin was 15 ps. Since each engine's clock pin has a buffer of its own
+# Flat timing of the top read hold 15 ps worse inside an engine than the engine alone (record 008), whose
+# routed hold at FF was 3.6 ps with 10 ps here (run 23), so the margin was 15 ps. Since each engine's clock pin has a buffer of its own
 # at the top (record 011), flat timing reads +5.8 ps at FF inside the engines against the engine's own
 # +4.8 ps, and the base takes 10 ps again: 348 fewer delay cells at this stage, utilization 45.8% against
 # 46.1% and the plan's 44 +- 2%, with the same routed hold at FF (+4.8 ps, record 012). The final
 # revision keeps 15 ps (46.3% against its 48 +- 2%).
 set route_hold_margin [expr {[info exists ::env(REVISION)] && $::env(REVISION) eq "final" ? 15 : 10}]
-# In the final revision repair at global route stopped at +2.3 ps, and routing left an SRAM input 8 ps
-# short of hold (run 33), so there each endpoint that repair leaves gets delay cells at its own pin.
+# In the final revision repair at global route stopped at +2.3 ps, and routing left an SRAM input 8.4 ps
+# short of hold at FF (record 010), so there each endpoint that repair leaves gets delay cells at its own
+# pin.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
     set route_hold_cells {
         HB4xp67_ASAP7_75t_R 37 75  HB3xp67_ASAP7_75t_R 28 57  HB2xp67_ASAP7_75t_R 20 41  HB1xp67_ASAP7_75t_R 13 27
@@ -191,7 +195,7 @@ set cut_ports    {ld_llr 7 ul_data 1}
 set cut_rotators {3 8 4 1}
 
 # Plan
-# The base engine fills about 40% of the core less the macros, and the final revision 43%.
+# The base engine fills 45.8% of the core less the macros (run 73), and the final revision 46.3% (run 75).
 set plan_util_pct   {35 60}
 set plan_top_layer  M6
 

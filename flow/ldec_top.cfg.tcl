@@ -32,7 +32,7 @@ set spine_um      24.03
 set columns       [expr {($engines + 1) / 2}]
 set fp_halo       {1.0 1.0}
 # The channels between engine columns keep their 4 um rows, so that long nets from the north edge to
-# the spine get buffer sites on their way (the first routed top had 776 ps of slew on such wires).
+# the spine get buffer sites on their way.
 set fp_row_min_um 3.0
 
 # The outline follows the engine's abstract, which the floorplan reads before it calls this.
@@ -118,8 +118,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 # the deck's spacing (V6 cuts 0.34 um apart across an M7 strap, since 34 nm breaks V6.S.1-2-3).
 # The M8 straps of the two rails stand 20 um apart, so that each rail's bumps, which alternate along
 # the M9 straps, lie over one of its own M8 straps. With 2.4 um between them, every VSS bump sat between
-# two VSS M8 straps, its current ran up to 10 um along M9, and VSS read twice the drop of VDD (3.2%
-# against 1.5% with the engine's current spread over its pins). The M5 straps repeat every 2.7 um, as
+# two VSS M8 straps, its current ran up to 10 um along M9, and VSS read 3.19% against 1.50% on VDD
+# with the engine's current spread over its pins (replay of run 36, record 011). The M5 straps repeat every 2.7 um, as
 # in the engine, so that every channel between engine columns (4 um clear of the grid's halo) holds
 # both rails: at 5.4 um a row segment in one channel had no VSS strap and read 2.8% (run 36).
 set pdn_pin_layers  M9
@@ -168,7 +168,7 @@ set place_slvt_max_pct       32
 set scan_band_um             20.0
 # Nets longer than this get repeaters in the channels and the spine. A repeater that lands over an
 # engine may travel far to the nearest row (the default of 27 um left one unplaced in run 27, and
-# 200 by 100 um another in the final revision's top).
+# another in run 37).
 set repair_max_wire_um         180
 set place_max_displacement_um  {400 300}
 
@@ -180,8 +180,8 @@ set cts_buffer         BUFx12_ASAP7_75t_R
 set cts_wire_layer     M5
 set cts_apply_ndr      none
 set cts_sram_pins      {}
-# Leaf clusters are kept small, since the first tree left a 171 ps clock slew on a long leaf over the
-# ingress registers at the spine's west end. The trunk is buffered every 60 um: without it the output
+# Leaf clusters are kept small, since the first tree left 171 ps of clock slew at TT on a long leaf over
+# the ingress registers at the spine's west end (record 009). The trunk is buffered every 60 um: without it the output
 # registers stood 64 ps after the mean (run 29), and at 30 um the ingress registers 68 ps (run 34).
 set cts_cluster_size        12
 set cts_cluster_diameter_um 25
@@ -213,7 +213,7 @@ set route_slew_margin        35
 set route_cap_margin         10
 set route_setup_repair       1
 set route_setup_margin       10
-# Routed wires took 17 ps of hold from the out_ready paths into the output registers (run 26), so hold is
+# Routed wires left out_ready into out_last short of hold (-19.0 ps at FF in run 31), so hold is
 # repaired here with 25 ps to spare.
 set route_hold_margin        25
 set route_hold_cells {
@@ -238,13 +238,13 @@ set eco_rounds        6
 set eco_paths         400
 set eco_slvt_max_pct  30
 # The routed tree left the ingress registers up to 52 ps after the clk mean at SS (limit 50, 5% of the
-# period), and the output registers at the east end up to 52 ps late at FF, where out_ready into
-# out_last missed hold by 9.7 ps (run 36). Their leaf buffers move to faster flavours while they stand
+# period) and the output registers up to 31 ps (run 36). Both ends were late at FF as well, where
+# out_ready into out_last missed hold by 9.7 ps (run 36). Their leaf buffers move to faster flavours while they stand
 # over 3.5% of the period late. Hold endpoints left under 5 ps get delay cells at their own pins, and
 # repeaters still over the slew limit in their fastest flavour a larger size, both placed and routed
 # by the ECO. The delays are as for route_hold_cells. In the final top the sizes leave 27 pins over
 # (623 ps at most, run 44) where 40 were over without them (714 ps, run 45): those nets are wires of
-# about 217 um from a port on the north edge down a channel behind one repeater, which a size cannot
+# about 217 um from a port on the north edge down a channel behind one repeater (run 40), which a size cannot
 # make fast enough. The ECO's figures come within a few ps of
 # sign-off's once it reads the SDC after the parasitics; at a 12 ps margin, 10 endpoints already
 # between 7 and 12 ps took cells, and the router left three shorts beside them that four more routes
@@ -261,7 +261,7 @@ set eco_hold_cells      $route_hold_cells
 # 18 (run 48), where the repeaters' own wires of 170 um down a channel and the nets beside the new
 # cells, rerouted longer (hrdata[27] from 283 to 394 ps), missed; hence the threshold under the limit.
 # The SDC's slew limit now holds at the ports and the engines' input pins, which their views left
-# without one: the base top read 450 ps at engine 5's scan_in[2] and 415 ps at hrdata[11], and the
+# without one: the base top read 450 ps at engine 5's scan_in[2] and 414.6 ps at an hrdata port, and the
 # final top 711 ps at hrdata[2], whose output buffer stood in the spine 153 um from its pin (run 60 and
 # release run 58, read again with the limit). Both revisions take the repeaters now; the base's trial of
 # record 012 (20 engine-input nets, DRT-1231, then 919 markers after the retry) runs again here with

@@ -27,6 +27,10 @@ sdc  = ["constraints/ldec_engine.shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------------------
 
+# The specification's slew limit, which the SDC sets on the whole design
+[timing]
+max_slew_ns = 0.32
+
 # The top drives and captures every engine port from its spine registers, so
 # the engine gets 400 ps of each 1.0 ns cycle for the wire and the top's
 # register, and keeps 600 ps for its own port logic.
@@ -42,6 +46,49 @@ modes      = ["shift"]
 input_pct  = [0, 50]
 output_pct = [0, 50]
 
+# Each output's load is the top's budget from the SDC. The first entry that
+# matches a key binds, so these stand ahead of the default.
+[[timing.port]]
+name    = ["ul_tag*"]
+load_ff = 50.0
+
+[[timing.port]]
+name    = ["scan_out*"]
+load_ff = 45.0
+
+[[timing.port]]
+name    = ["ul_data*"]
+load_ff = 35.0
+
+[[timing.port]]
+name    = ["ul_last"]
+load_ff = 30.0
+
+[[timing.port]]
+name    = ["ld_credit"]
+load_ff = 25.0
+
+[[timing.port]]
+name    = ["ul_req"]
+load_ff = 25.0
+
+[[timing.port]]
+name    = ["st_busy"]
+load_ff = 20.0
+
+[[timing.port]]
+name    = ["ul_valid"]
+load_ff = 20.0
+
+[[timing.port]]
+name    = ["ul_side*"]
+load_ff = 15.0
+
+[[timing.port]]
+name    = ["ul_pass"]
+load_ff = 10.0
+
+# The clock pin takes the inputs' stand-in driver (see the SDC).
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"

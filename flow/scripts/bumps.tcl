@@ -14,7 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # down through the M8 to M9 vias under it. The M8 straps of the two rails stand half a pitch apart,
 # so the two rails' pads alternate along the M9 straps, bump_pitch_um apart for each rail. A bump feeds
 # its strap over the pad's length, given as points bump_step_um apart. (Pads placed by a fixed offset
-# sat between two VSS M8 straps, and the current ran up to 10 um along M9 to reach them.)
+# sat between two VSS M8 straps, and the current ran up to 10 um along M9 to reach them, record 011.)
 set lines {}
 set bump_row_layer [[[[ord::get_db_tech] findLayer $bump_layer] getLowerLayer] getLowerLayer]
 if {$bump_row_layer eq "NULL"} {

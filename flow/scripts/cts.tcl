@@ -66,7 +66,7 @@ proc nearest_driven {nets x y} {
 # Registers on branch nets
 # The tree builder can leave a register on a net that also drives the next level's buffers. Such a
 # register sees the long branch wire's slew and is clocked a level early: hrdata[15] read 75.9 ps of
-# clock slew at TT (limit 60) and 55 ps before the hclk mean (run 36). Where cts_rehang_branch_sinks is
+# clock slew at TT (limit 60, run 36). Where cts_rehang_branch_sinks is
 # set, each such register moves to the nearest leaf net of its own tree. Macros stay where the builder
 # put them, since it balances them by their own insertion delay.
 if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
@@ -119,7 +119,7 @@ if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
 
 # Hardened blocks' clock pins
 # The tree builder hangs a hardened block's clock pin on a long branch net. At the top, one net drove
-# three engines' clock pins over 195 um with 150 ps of slew at SS, where the engine is signed off with
+# three engines' clock pins over 195 um with 150 ps of slew at SS (run 41), where the engine is signed off with
 # the drive of a BUFx4. Inside the engine the register and gated branches part at its pin and take that
 # slew differently, and flat timing read -5.3 ps in engines 0 and 1 where the engine alone reads +5.7
 # (run 36). Where cts_block_clock_buffers is set, each block's clock pin gets a buffer of its own at the

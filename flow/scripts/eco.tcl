@@ -11,16 +11,25 @@ source flow/scripts/session.tcl
 # nets beside the new cells, and some of them come out longer (in the final top, hrdata[27]'s wire
 # grew from 22 to 30 fF and its slew from 283 to 394 ps, run 48). A pass beyond eco_passes passes the
 # database on as it is.
+# Steps
+# extract: parasitics of the routed database before the first pass
+# swap:    the pass's changes, decided on the parasitics of the step before it
+# close:   parasitics of the pass's routed result, and its figures from them
+# A pass prints no figure of its own result until its close step has extracted it: new cells' nets carry
+# no parasitics before, and run 70 read -60.4 ps of hold at FF there where the next extraction read
+# +13.7 ps (run 72).
 set pass    [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
 set passes  [expr {[info exists eco_passes] ? $eco_passes : 1}]
+set step    $::env(ECO_STEP)
 set eco_in  [expr {$pass == 1 ? "$run_dir/7_route.odb" : "$run_dir/7_1_eco_[expr {$pass - 1}].odb"}]
 set eco_out $run_dir/7_1_eco_$pass.odb
 set suffix  [expr {$pass == 1 ? "" : "_$pass"}]
+if {$step ni {extract swap close}} { error "unknown ECO step $step" }
 if {$pass > $passes} {
-    if {$::env(ECO_STEP) ne "extract"} { file copy -force $eco_in $eco_out }
+    if {$step eq "swap"} { file copy -force $eco_in $eco_out }
     exit
 }
-open_stage $eco_in
+open_stage [expr {$step eq "close" ? $eco_out : $eco_in}]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -31,16 +40,26 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Parasitics of the routed wires
-# Extraction drops the router's patches from the database in memory, so it runs in a session of its
-# own, and this one only reads its result.
-if {$::env(ECO_STEP) eq "extract"} {
+# Extraction drops the router's patches from the database in memory, so no step that extracts writes
+# the database.
+if {$step eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-    write_spef $run_dir/eco_before$suffix.spef
+    write_spef $run_dir/eco_before.spef
     exit
 }
+if {$step eq "close"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $run_dir/eco_after$suffix.spef
+    set spef $run_dir/eco_after$suffix.spef
+} elseif {$pass == 1} {
+    set spef $run_dir/eco_before.spef
+} else {
+    set spef $run_dir/eco_after[expr {$pass == 2 ? "" : "_[expr {$pass - 1}]"}].spef
+}
 foreach corner {ss ff} {
-    read_spef -corner $corner $run_dir/eco_before$suffix.spef
+    read_spef -corner $corner $spef
 }
 
 # Port budgets count from the registers' mean clock arrival, which the SDC measures when it is read. It
@@ -57,6 +76,29 @@ proc timing_summary {} {
         whs_ss_ps [format %.1f [sta::worst_slack -min -corner ss]] \
         whs_ff_ps [format %.1f [sta::worst_slack -min -corner ff]]]
 }
+
+# Closing figures
+if {$step eq "close"} {
+    set after [timing_summary]
+    puts "Timing of the ECO's result, extracted: $after"
+    if {![file exists $run_dir/reports/eco$suffix.summary]} { error "the pass's swap step left no summary" }
+    set handle [open $run_dir/reports/eco$suffix.summary a]
+    dict for {name value} $after { puts $handle [format "%-20s %s" after_$name $value] }
+    close $handle
+    report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+        > $run_dir/reports/eco$suffix.setup.rpt
+    report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/eco$suffix.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+        > $run_dir/reports/eco$suffix.electrical.rpt
+    set handle [open $run_dir/reports/eco$suffix.electrical.rpt]
+    set violations [regexp -all -line {\(VIOLATED\)} [read $handle]]
+    close $handle
+    set handle [open $run_dir/reports/eco$suffix.summary a]
+    puts $handle [format "%-20s %d" after_electrical $violations]
+    close $handle
+    exit
+}
+
 set before [timing_summary]
 puts "Timing of the routed design before the ECO: $before"
 
@@ -244,7 +286,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # the limit left 16 pins over (run 47), one more at each long input port 18 (run 48), and hrdata[27],
 # at 283 ps before the ECO, read 394 ps after it. The clock's own port wire counts too: in the final top
 # it runs 243 um from its pin on the north edge to the root buffer in the spine, and read 350 ps once
-# the repeaters in the channel beside it had lengthened its route (trial of record 012).
+# the repeaters in the channel beside it had lengthened its route (run 50).
 set splits {}
 if {[info exists eco_split_um]} {
     source flow/scripts/long_wires.tcl
@@ -372,11 +414,11 @@ dict for {name driver} $clones {
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
 # pin, as far as its setup slack allows down to eco_setup_margin. At global route the budget stops at
-# the hold margin; here the setup slack is the routed design's own, and out_ready into out_last (hold
-# -6.2 ps, setup +48.9 ps in run 38) got no cell under that rule. Every pass repairs hold from its own
-# extraction, since repeaters on the clock's port wire move the engines' branch earlier than the
-# registers' branch: in the final top of release 1.1 the first pass's split of clk left engines 2 and 3
-# into the collector at -60.4 ps at FF, where the routed design read +50.2 ps.
+# the hold margin; here the setup slack is the routed design's own, and out_ready into out_last got no
+# cell under that rule (run 38). Every pass repairs hold from its own extraction, since repeaters on the
+# clock's port wire move the engines' branch earlier than the registers' branch: in the final top of
+# run 70 the first pass's split of clk read -60.4 ps at FF from engines 2 and 3 into the collector,
+# where the routed design read +50.2 ps and the next extraction +13.7 ps (run 72).
 source flow/scripts/delay_cells.tcl
 set endpoints {}
 if {[info exists eco_hold_cells]} {
@@ -405,8 +447,8 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
         }
     }
     # A hardened block's pin: its centre. Delay cells for it stand there, not at the block's origin,
-    # where the final top's cells for engine 1's ld_llr pins went, 113 um from their pins (trial of
-    # record 013).
+    # where the final top's cells for engine 1's ld_llr pins went, at (161, 6) with 573 to 680 ps of
+    # slew (run 66).
     proc pin_point {iterm} {
         set box [$iterm getBBox]
         return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -528,7 +570,7 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
     }
     global_route -end_incremental
     # The router can stop on a pin that it finds no access to (DRT-1231), on a net that the ECO did not
-    # touch (u_status_cross.hold_q[13]/SE, far from any new cell, in the variant run of record 011), and
+    # touch (u_status_cross.hold_q[13]/SE, far from any new cell, in run 42), and
     # it can leave shorts between a new net and an old one that crosses the new cell. The nets that it
     # names lose their wires, and the route runs again, up to four times.
     for {set attempt 1} {1} {incr attempt} {
@@ -578,25 +620,18 @@ close $report
 
 set resizes_count [dict size $resizes]
 
-# The timing after the swaps; the delay cells' own wires are read by the final extraction.
-set after [timing_summary]
-puts "Timing of the routed design after the ECO: $after"
-
 # Results
+# The figures after the changes come from the close step's extraction.
 set handle [open $run_dir/reports/eco$suffix.summary w]
 dict for {name value} $before { puts $handle [format "%-20s %s" before_$name $value] }
-dict for {name value} $after { puts $handle [format "%-20s %s" after_$name $value] }
 puts $handle [format "%-20s %d" clock_swaps $clock_swaps]
 puts $handle [format "%-20s %d" cells_swapped $swaps]
 puts $handle [format "%-20s %d" slew_swaps $slew_swaps]
-puts $handle [format "%-20s %d" slew_pins_left $slew_left]
+puts $handle [format "%-20s %d" slew_pins_unplanned $slew_left]
 puts $handle [format "%-20s %d" resized $resizes_count]
 puts $handle [format "%-20s %d" hold_cells $hold_cells]
 puts $handle [format "%-20s %d" split_cells $split_cells]
 puts $handle [format "%-20s %d" clone_cells $clone_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
-report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $run_dir/reports/eco$suffix.setup.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/eco$suffix.hold.rpt
 write_db $eco_out

@@ -40,7 +40,8 @@ estimate_parasitics -global_routing
 
 # Each move here routes its nets again. On a level with route_setup_repair set (the top, with few cells)
 # setup is repaired too. Elsewhere it is left to the clock-tree stage's margin and to the ECO on the
-# routed design, since setup repair through incremental routing takes hours there. Hold moves are few.
+# routed design, since setup repair through incremental routing had not ended its first pass after 15
+# minutes on the engine (run 13). Hold moves are few.
 global_route -start_incremental
 if {[info exists route_setup_repair] && $route_setup_repair} {
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -max_buffer_percent $route_buffer_max_pct

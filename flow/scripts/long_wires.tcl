@@ -5,9 +5,10 @@
 #
 # A level with hardened blocks has rows only in the channels between them, in the spine and at the
 # edges. A net from a port on the north edge, or from the top of a channel, to the spine runs 150 um
-# and more; a repeater that the tool's repair puts on the straight line lands over a block and
-# legalisation moves it to the nearest row, which may lie the other way (the final top's scan_in[25]:
-# its repeater went 49 um east to one channel while its load stood 157 um west, in the other). Here
+# and more (run 48); a repeater that the tool's repair puts on the straight line lands over a block and
+# legalisation moves it to the nearest row, which may lie the other way (in run 48 the final top's
+# scan_in[25] entered at x = 270.8 um, its repeater went to the east channel at x = 319.7 um, and its
+# load stood at x = 115 um beyond the west one). Here
 # the repeaters of such a net are spaced along the shortest of a few paths (the two L shapes, and a
 # dog-leg through each channel and along each spine) whose repeater points all lie inside the core
 # and outside every block, so that legalisation moves them little.

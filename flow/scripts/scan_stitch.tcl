@@ -17,11 +17,21 @@ proc driver_of {net} {
 }
 
 # A port buffer of the chain's own, for scan ports that had no load or only a tie before stitching.
-# It starts beside the flop it serves, and detailed placement legalises it.
-proc new_port_buffer {name near} {
-    global block
+# It starts beside the flop it serves, or at its port's pin where scan_buffers_at_pins is set, and
+# detailed placement legalises it.
+proc new_port_buffer {name port near} {
+    global block scan_buffers_at_pins
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-    lassign [$near getLocation] x y
+    if {[info exists scan_buffers_at_pins] && $scan_buffers_at_pins} {
+        set box  [[lindex [$port getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set width  [[$buffer getMaster] getWidth]
+        set height [[$buffer getMaster] getHeight]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    } else {
+        lassign [$near getLocation] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     return $buffer
@@ -99,7 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
         set previous_net [[[lindex $loads 0] findITerm Y] getNet]
     } elseif {![llength $loads]} {
-        set buffer [new_port_buffer "scan_input_$chain" [lindex $members 0 0]]
+        set buffer [new_port_buffer "scan_input_$chain" $in_term [lindex $members 0 0]]
         [$buffer findITerm A] connect $port_net
         set previous_net [odb::dbNet_create $block "scan_input_${chain}_y"]
         [$buffer findITerm Y] connect $previous_net
@@ -138,7 +148,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$kind eq "pin" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set buffer_input [[$driver getInst] findITerm A]
     } elseif {$kind eq "pin" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        set buffer [new_port_buffer "scan_output_$chain" $previous_inst]
+        set buffer [new_port_buffer "scan_output_$chain" $out_term $previous_inst]
         set port_net [$out_term getNet]
         $out_term disconnect
         set output_net [odb::dbNet_create $block "scan_output_${chain}_y"]
