@@ -399,9 +399,33 @@ drc-macro-pins-final:
 	python3 checks/drc_macro_pins.py --top-def build/ldec_top_final/final.def \
 	    --engine-def build/ldec_engine_final/final.def --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt
 
+# Each marker of M4.W.3 at the top is traced to the M4 shape under it, which must be the landing of a
+# via cell of the engine's grid inside an SRAM outline. The engine's own run draws the SRAMs' LEF pins,
+# which merge with these landings, and the top's run does not.
+SRAM_LEFS = --lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+DRC_TRACE = $(PYTHON_EXE) checks/drc_trace.py --top ldec_top $(SRAM_LEFS)
+.PHONY: drc-trace test-drc-trace drc-trace-final
+drc-trace:
+	@mkdir -p build/drc_trace
+	$(DRC_TRACE) --gds build/ldec_top/final.gds --violations $(SIGNOFF_OUT)/ldec_top/drc/violations.txt \
+	    --out build/drc_trace/ldec_top.tsv
+
+test-drc-trace:
+	@mkdir -p build/drc_trace
+	! $(DRC_TRACE) --gds build/ldec_top/final.gds --violations tests/cases/drc_trace/off_landing.txt \
+	    > build/drc_trace/bad_case.txt
+	grep -q "untraced (141.0480, 26.5100).*on no M4 shape" build/drc_trace/bad_case.txt
+	grep -q "untraced (299.5530, 155.4240).*outside every SRAM" build/drc_trace/bad_case.txt
+
+drc-trace-final:
+	@mkdir -p build/drc_trace
+	$(DRC_TRACE) --gds build/ldec_top_final/final.gds --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt \
+	    --out build/drc_trace/ldec_top_final.tsv
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins fourstate-final scan-shift-final flat-timing-final \
-              targets-final drc-macro-pins-final
+              drc-macro-pins test-drc-macro-pins drc-trace test-drc-trace \
+              fourstate-final scan-shift-final flat-timing-final targets-final drc-macro-pins-final \
+              drc-trace-final
 
 # =============================================================================
 # Full build, sign-off and hand-off
