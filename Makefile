@@ -422,10 +422,43 @@ drc-trace-final:
 	$(DRC_TRACE) --gds build/ldec_top_final/final.gds --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt \
 	    --out build/drc_trace/ldec_top_final.tsv
 
+# The drc check draws a sample of 10 um windows. Every configuration's default run and its seed runs
+# (signoff run signoff/CONFIG.toml --only drc --seed N --out $(SIGNOFF_OUT)/CONFIG_drc_seedN) give the
+# windows drawn at least once, and those never drawn.
+DRC_COVERAGE = $(PYTHON_EXE) checks/drc_coverage.py $(SRAM_LEFS)
+drc_coverage = $(DRC_COVERAGE) --top $(2) --gds build/$(1)/final.gds --out build/drc_coverage/$(1).tsv \
+               --runs $(SIGNOFF_OUT)/$(1) $(wildcard $(SIGNOFF_OUT)/$(1)_drc_seed*)
+.PHONY: drc-coverage test-drc-coverage drc-coverage-final
+drc-coverage:
+	@mkdir -p build/drc_coverage
+	@status=0; \
+	$(call drc_coverage,ldec_engine,ldec_engine) || status=1; \
+	$(call drc_coverage,ldec_top,ldec_top) || status=1; \
+	exit $$status
+
+drc-coverage-final:
+	@mkdir -p build/drc_coverage
+	@status=0; \
+	$(call drc_coverage,ldec_engine_final,ldec_engine) || status=1; \
+	$(call drc_coverage,ldec_top_final,ldec_top) || status=1; \
+	exit $$status
+
+# The bad run is the engine's default run with a marker of M4.W.3 on a signal wire; a missing run fails too.
+BAD_RUN = build/drc_coverage/bad_run
+test-drc-coverage:
+	@rm -rf $(BAD_RUN) && mkdir -p $(BAD_RUN)/drc
+	@ln -s $(abspath $(SIGNOFF_OUT)/ldec_engine/report.json) $(BAD_RUN)/report.json
+	@ln -s $(abspath $(wildcard $(SIGNOFF_OUT)/ldec_engine/drc/window*.gds)) $(BAD_RUN)/drc/
+	@cp tests/cases/drc_coverage/outside.txt $(BAD_RUN)/drc/violations.txt
+	! $(DRC_COVERAGE) --top ldec_engine --gds build/ldec_engine/final.gds --runs $(BAD_RUN) \
+	    > build/drc_coverage/bad_case.txt
+	grep -q "M4.W.3 outside every SRAM at (50.4330, 95.0400)" build/drc_coverage/bad_case.txt
+	! $(DRC_COVERAGE) --top ldec_engine --gds build/ldec_engine/final.gds --runs $(BAD_RUN) build/drc_coverage/no_run
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins drc-trace test-drc-trace \
+              drc-macro-pins test-drc-macro-pins drc-trace test-drc-trace drc-coverage test-drc-coverage \
               fourstate-final scan-shift-final flat-timing-final targets-final drc-macro-pins-final \
-              drc-trace-final
+              drc-trace-final drc-coverage-final
 
 # =============================================================================
 # Full build, sign-off and hand-off
