@@ -384,9 +384,10 @@ test-targets:
 	grep -q "ld_valid (south" build/targets/bad_case/report.txt
 	grep -q "ld_valid on M7" build/targets/bad_case/report.txt
 
-# The top's DRC run judges the SRAMs' LEF pins, which stand in for their missing layout, as a class of
-# its own, while the engine's run counts the same shapes with the stock blocks' classes. This holds
-# every marker of that rule to the SRAM outlines.
+# The top's DRC run flags M4.W.3 on the M4 landings of the engine grid's M4-M5 vias over the SRAMs,
+# which are 0.096 um tall. The engine's own run draws each SRAM as its LEF pins, whose M4 supply rails
+# lie under the landings and merge with them, while the top reads the engine's GDS, where the SRAM cells
+# are empty. This holds every marker of that rule to the SRAM outlines.
 DRC_PINS = python3 checks/drc_macro_pins.py --top-def build/ldec_top/final.def --engine-def build/ldec_engine/final.def
 .PHONY: drc-macro-pins test-drc-macro-pins drc-macro-pins-final
 drc-macro-pins:
@@ -400,8 +401,7 @@ drc-macro-pins-final:
 	    --engine-def build/ldec_engine_final/final.def --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt
 
 # Each marker of M4.W.3 at the top is traced to the M4 shape under it, which must be the landing of a
-# via cell of the engine's grid inside an SRAM outline. The engine's own run draws the SRAMs' LEF pins,
-# which merge with these landings, and the top's run does not.
+# via cell inside an SRAM outline.
 SRAM_LEFS = --lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 DRC_TRACE = $(PYTHON_EXE) checks/drc_trace.py --top ldec_top $(SRAM_LEFS)
 .PHONY: drc-trace test-drc-trace drc-trace-final

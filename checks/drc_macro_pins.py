@@ -4,9 +4,10 @@
 # Top DRC markers of one rule against the SRAM outlines
 # -----------------------------------------------------------------------------
 """Fails unless every marker of the given rule in a sign-off DRC run of the top
-lies inside an SRAM of an engine. The SRAMs have no layout, so the DRC deck
-sees their LEF pins (M4 rails 0.096 um tall), which the engine's own run
-counts as a class that stock blocks share and the top's run does not.
+lies inside an SRAM of an engine. The markers lie on the M4 landings of the
+engine grid's M4-M5 vias over the SRAMs (0.096 um tall). The engine's own run
+draws each SRAM as its LEF pins, whose M4 rails merge with the landings, and
+the top's run reads the engine's GDS, where the SRAM cells are empty.
 """
 
 import argparse
