@@ -45,11 +45,8 @@ class Grid:
         return db.DBox(left, bottom, left + self.width, bottom + self.height)
 
     def near(self, point):
-        column = min(max(int((point.x - self.outline.left) / self.width), 0), self.columns - 1)
-        line = min(max(int((point.y - self.outline.bottom) / self.height), 0), self.lines - 1)
-        return sorted(((c, l) for c in range(column - 1, column + 2) for l in range(line - 1, line + 2)
-                       if 0 <= c < self.columns and 0 <= l < self.lines),
-                      key=lambda square: self.square(*square).center().distance(point))
+        squares = [(column, line) for column in range(self.columns) for line in range(self.lines)]
+        return sorted(squares, key=lambda square: self.square(*square).center().distance(point))
 
 
 def place(path, grid):
@@ -67,7 +64,7 @@ def place(path, grid):
     small = boxes[(boxes[:, 2] - boxes[:, 0] <= SMALL_UM) & (boxes[:, 3] - boxes[:, 1] <= SMALL_UM)]
     if not len(small):
         raise Unreadable(f"{path} holds no shape under {SMALL_UM} um to place it by")
-    center = db.DPoint((small[:, 0].min() + small[:, 2].max()) / 2, (small[:, 1].min() + small[:, 3].max()) / 2)
+    center = db.DPoint(np.median(small[:, 0] + small[:, 2]) / 2, np.median(small[:, 1] + small[:, 3]) / 2)
 
     # A square fits when the file's shapes touch it, enlarged by a little more than the margin. Sign-off also
     # copies the nearest tap cell into each file for the latch-up rule, so one small cluster may lie apart.
@@ -88,7 +85,7 @@ def read_run(folder, grid, gds_digest, outlines, rule):
         raise Unreadable(f"{folder}: no drc check in report.json ({error})")
     if gds_digest not in report.get("inputs", {}).values():
         raise Unreadable(f"{folder} ran on another GDS than the one given")
-    if drc.get("status") not in ("pass", "fail"):
+    if drc.get("status") not in ("pass", "fail", "open"):
         raise Unreadable(f"{folder}: drc is {drc.get('status')}")
 
     # Windows
