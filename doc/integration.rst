@@ -170,13 +170,135 @@ configurations check against the base layout.
 Release 1.1 is one ``make signoff`` from a clean checkout of commit 387cacb
 (runs 73 to 76). The engines of both revisions are signed off (SIGNOFF PASS,
 runs 73 and 75). Both tops pass every check of the command but DRC, where the
-command flags the SRAMs' LEF supply rails inside the engines at the top and
-not in the engine's own run, and end SIGNOFF OPEN (runs 74 and 76); they are
-not signed off. The project's own checks pass on both revisions (flat timing,
-scan shift, four-state reset, DRC markers held to the SRAMs, targets). The
-top's SDC holds every pin to the 320 ps slew limit, the engines' input pins
-and the ports included, which the engine's views leave without one. An
-integrator who places the engine elsewhere must hold its input pins to that
-limit in the same way, since the engine's own sign-off does not judge the
-slew at its ports. The open items are listed in ``signoff/pending`` and in
-the README with the runs that read them.
+command flags the landings of the engine grid's vias over the SRAMs at the top
+and not in the engine's own run (section 9), and end SIGNOFF OPEN (runs 74
+and 76); they are not signed off. The project's own checks pass on both
+revisions (flat timing, scan shift, four-state reset, DRC markers held to the
+SRAMs, targets). The top's SDC holds every pin to the 320 ps slew limit, the
+engines' input pins and the ports included, which the engine's views leave
+without one. An integrator who places the engine elsewhere must hold its input
+pins to that limit in the same way, since the engine's own sign-off does not
+judge the slew at its ports. The open items are listed in ``signoff/pending``
+and in the README with the runs that read them.
+
+9 DRC over the SRAMs
+====================
+
+The SRAMs (``fakeram7_64x256`` and ``fakeregfile_128x64``) have no layout in
+the kit and are empty cells in the GDS. The engine's grid reaches their M4
+supply rails through M4-M5 via cells whose M4 landing is as tall as the rail
+(0.096 um). In silicon each landing merges with the SRAM's own rail, so the
+landings stay as the grid needs them and are not reshaped for the deck.
+
+The drc check of the sign-off command runs the kit's deck on a sample of
+10 um windows, drawn with a weight on signal wiring. The deck and its switches
+are the same at both levels. The engine's run draws each SRAM as its LEF pins
+(its report notes "black boxes with no layout, taken as their LEF pins"), and
+the M4 rails of those pins lie under the landings and merge with them. The
+top's run reads the engine's GDS, in which the SRAM cells are empty and no
+rail is drawn. Each landing then stands alone, and its 0.096 um vertical edges
+break M4.W.3, which forbids an M4 width of an even multiple of the 24 nm
+minimum. The window files of the two runs compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 14 14 12
+
+   * - Run
+     - Windows drawn
+     - Windows with landings
+     - Landings
+     - On a LEF rail
+     - M4.W.3 markers
+   * - Base engine, default seed
+     - 48 of 240
+     - 5
+     - 444
+     - 444
+     - 0
+   * - Base top, default seed
+     - 324 of 1617
+     - 189
+     - 14,751
+     - 0
+     - 21,595
+
+``make drc-trace`` finds the M4 shape under every marker of the top's run and
+the cell that holds it. Each of the 21,595 markers lies on a landing inside an
+SRAM outline, in the two via cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Via cell
+     - SRAM
+     - Landing (um)
+     - Markers
+   * - ``VIA_via4_5_216_96_2_1_250_58``
+     - ``fakeram7_64x256``
+     - 0.216 x 0.096
+     - 19,852
+   * - ``VIA_VIA45_1_5_58_58``
+     - ``fakeregfile_128x64``
+     - 0.312 x 0.096
+     - 1,743
+
+The rows ``ldec_top:drc`` and ``ldec_top_final:drc`` of ``signoff/pending``
+stay open for this rule, and the project's own checks below stand in for it.
+Each of them rejects its bad case in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Check
+   * - ``drc-macro-pins``, ``drc-macro-pins-final``
+     - Every marker of M4.W.3 at the top lies inside an SRAM outline.
+   * - ``drc-trace``, ``drc-trace-final``
+     - Every marker of M4.W.3 at the top lies along the M4 landing of a via
+       cell inside an SRAM outline.
+   * - ``drc-coverage``, ``drc-coverage-final``
+     - The windows drawn by a configuration's default run and its seed runs,
+       the windows never drawn, and no judged marker outside the SRAMs.
+
+A seed run is started as ``signoff run signoff/CONFIG.toml --only drc --seed N
+--out build/signoff/CONFIG_drc_seedN``. Because the draw favours signal
+wiring, the SRAM areas are seldom drawn. The base engine's default run and
+seeds 1 to 4 drew the windows below, 117 of the 240 at least once and 12 of
+the 128 that overlap an SRAM. The other 123 were never checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Windows
+     - Not drawn before
+     - Over an SRAM
+   * - Default seed
+     - 48
+     - 48
+     - 5
+   * - Seed 1
+     - 48
+     - 29
+     - 4
+   * - Seed 2
+     - 48
+     - 20
+     - 4
+   * - Seed 3
+     - 48
+     - 10
+     - 2
+   * - Seed 4
+     - 48
+     - 10
+     - 0
+
+A drc run of the base engine took 18 to 23 minutes at two jobs on a shared
+machine (14 minutes within the engine's full sign-off run), and the base
+top's run took 58 minutes at four jobs. The final revision was not run for
+these figures.
