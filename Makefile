@@ -386,9 +386,10 @@ test-targets:
 	grep -q "ld_valid (south" build/targets/bad_case/report.txt
 	grep -q "ld_valid on M7" build/targets/bad_case/report.txt
 
-# The top's DRC run judges the SRAMs' LEF pins, which stand in for their missing layout, as a class of
-# its own, while the engine's run counts the same shapes with the stock blocks' classes. This holds
-# every marker of that rule to the SRAM outlines.
+# The top's DRC run flags M4.W.3 on the M4 landings of the engine grid's M4-M5 vias over the SRAMs,
+# which are 0.096 um tall. The engine's own run draws each SRAM as its LEF pins, whose M4 supply rails
+# lie under the landings and merge with them, while the top reads the engine's GDS, where the SRAM cells
+# are empty. This holds every marker of that rule to the SRAM outlines.
 DRC_PINS = python3 checks/drc_macro_pins.py --top-def build/ldec_top/final.def --engine-def build/ldec_engine/final.def
 .PHONY: drc-macro-pins test-drc-macro-pins drc-macro-pins-final
 drc-macro-pins:
@@ -421,9 +422,65 @@ test-engine-loads:
 	    OUT=build/engine_loads/bad_case $(ENGINE_LOADS)
 	grep -q "over its budget" build/engine_loads/bad_case/report.txt
 
+# Each marker of M4.W.3 at the top is traced to the M4 shape under it, which must be the landing of a
+# via cell inside an SRAM outline.
+SRAM_LEFS = --lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+DRC_TRACE = $(PYTHON_EXE) checks/drc_trace.py --top ldec_top $(SRAM_LEFS)
+.PHONY: drc-trace test-drc-trace drc-trace-final
+drc-trace:
+	@mkdir -p build/drc_trace
+	$(DRC_TRACE) --gds build/ldec_top/final.gds --violations $(SIGNOFF_OUT)/ldec_top/drc/violations.txt \
+	    --out build/drc_trace/ldec_top.tsv
+
+test-drc-trace:
+	@mkdir -p build/drc_trace
+	! $(DRC_TRACE) --gds build/ldec_top/final.gds --violations tests/cases/drc_trace/off_landing.txt \
+	    > build/drc_trace/bad_case.txt
+	grep -q "untraced (141.0480, 26.5100).*on no M4 shape" build/drc_trace/bad_case.txt
+	grep -q "untraced (299.5530, 155.4240).*outside every SRAM" build/drc_trace/bad_case.txt
+
+drc-trace-final:
+	@mkdir -p build/drc_trace
+	$(DRC_TRACE) --gds build/ldec_top_final/final.gds --violations $(SIGNOFF_OUT)/ldec_top_final/drc/violations.txt \
+	    --out build/drc_trace/ldec_top_final.tsv
+
+# The drc check draws a sample of 10 um windows. Every configuration's default run and its seed runs
+# (signoff run signoff/CONFIG.toml --only drc --seed N --out $(SIGNOFF_OUT)/CONFIG_drc_seedN) give the
+# windows drawn at least once, and those never drawn.
+DRC_COVERAGE = $(PYTHON_EXE) checks/drc_coverage.py $(SRAM_LEFS)
+drc_coverage = $(DRC_COVERAGE) --top $(2) --gds build/$(1)/final.gds --out build/drc_coverage/$(1).tsv \
+               --runs $(SIGNOFF_OUT)/$(1) $(wildcard $(SIGNOFF_OUT)/$(1)_drc_seed*)
+.PHONY: drc-coverage test-drc-coverage drc-coverage-final
+drc-coverage:
+	@mkdir -p build/drc_coverage
+	@status=0; \
+	$(call drc_coverage,ldec_engine,ldec_engine) || status=1; \
+	$(call drc_coverage,ldec_top,ldec_top) || status=1; \
+	exit $$status
+
+drc-coverage-final:
+	@mkdir -p build/drc_coverage
+	@status=0; \
+	$(call drc_coverage,ldec_engine_final,ldec_engine) || status=1; \
+	$(call drc_coverage,ldec_top_final,ldec_top) || status=1; \
+	exit $$status
+
+# The bad run is the engine's default run with a marker of M4.W.3 on a signal wire; a missing run fails too.
+BAD_RUN = build/drc_coverage/bad_run
+test-drc-coverage:
+	@rm -rf $(BAD_RUN) && mkdir -p $(BAD_RUN)/drc
+	@ln -s $(abspath $(SIGNOFF_OUT)/ldec_engine/report.json) $(BAD_RUN)/report.json
+	@ln -s $(abspath $(wildcard $(SIGNOFF_OUT)/ldec_engine/drc/window*.gds)) $(BAD_RUN)/drc/
+	@cp tests/cases/drc_coverage/outside.txt $(BAD_RUN)/drc/violations.txt
+	! $(DRC_COVERAGE) --top ldec_engine --gds build/ldec_engine/final.gds --runs $(BAD_RUN) \
+	    > build/drc_coverage/bad_case.txt
+	grep -q "M4.W.3 outside every SRAM at (50.4330, 95.0400)" build/drc_coverage/bad_case.txt
+	! $(DRC_COVERAGE) --top ldec_engine --gds build/ldec_engine/final.gds --runs $(BAD_RUN) build/drc_coverage/no_run
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
-              drc-macro-pins test-drc-macro-pins fourstate-final scan-shift-final flat-timing-final \
-              targets-final drc-macro-pins-final engine-loads test-engine-loads engine-loads-final
+              drc-macro-pins test-drc-macro-pins drc-trace test-drc-trace drc-coverage test-drc-coverage \
+              engine-loads test-engine-loads fourstate-final scan-shift-final flat-timing-final targets-final \
+              drc-macro-pins-final drc-trace-final drc-coverage-final engine-loads-final
 
 # =============================================================================
 # Full build, sign-off and hand-off
