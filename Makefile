@@ -100,7 +100,8 @@ $(STAMPS)/pdn: $(RUN_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Power grid) $(SESSION) $(SCRIPTS)/pdn.tcl
 
 $(STAMPS)/gplace: $(RUN_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(call settings,Placement|Scan) $(SESSION) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/picture.tcl
+	@$(STAMP) $@ $< $(call settings,Placement|Scan) $(SESSION) $(SCRIPTS)/place.tcl $(SCRIPTS)/spares.tcl $(SCRIPTS)/scan_stitch.tcl \
+	    $(SCRIPTS)/picture.tcl
 
 $(STAMPS)/place: $(RUN_DIR)/4_gplace.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Placement) $(SESSION) $(SCRIPTS)/detail.tcl $(SCRIPTS)/picture.tcl

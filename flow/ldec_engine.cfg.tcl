@@ -94,6 +94,17 @@ set place_slvt_max_pct       32
 # its slew at placement and broke it after routing, so repair splits every net above this fanout.
 set repair_max_fanout        24
 set scan_band_um             6.0
+# Spare clusters go on a grid over every row of the core, that is the lanes between the SRAM columns.
+# No row may lie farther than spare_reach_um from a cluster. The grid is planned spare_margin_um closer,
+# which legalisation may take up.
+set spare_prefix    spare_
+set spare_reach_um  20.0
+set spare_margin_um 2.0
+proc spare_regions {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list lanes [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+        ord::dbu_to_microns $value }]]
+}
 
 # Scan
 set scan_exclude {*stage1_q* *reset_sync*}

@@ -171,6 +171,44 @@ set scan_band_um             20.0
 # 200 by 100 um another in the final revision's top).
 set repair_max_wire_um         180
 set place_max_displacement_um  {400 300}
+# Spare clusters go on a grid over the spine and at both ends of each channel between engine columns,
+# within spare_reach_um of the core edge, where the north pins' port logic stands. The channels' middles
+# carry only repeaters. The reach and margin are as in the engine.
+set spare_prefix    spare_
+set spare_reach_um  20.0
+set spare_margin_um 2.0
+proc spare_regions {} {
+    global spare_reach_um
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set lower {}
+    set upper {}
+    set columns {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} {
+            lappend lower [$box yMax]
+        } else {
+            lappend upper [$box yMin]
+        }
+        dict set columns [$box xMin] [$box xMax]
+    }
+    set regions [list spine [lmap value [list [$core xMin] [tcl::mathfunc::max {*}$lower] [$core xMax] \
+        [tcl::mathfunc::min {*}$upper]] { ord::dbu_to_microns $value }]]
+    set starts [lsort -integer [dict keys $columns]]
+    set depth  [expr {round($spare_reach_um * [$block getDbUnitsPerMicron])}]
+    for {set column 1} {$column < [llength $starts]} {incr column} {
+        set west [dict get $columns [lindex $starts [expr {$column - 1}]]]
+        set east [lindex $starts $column]
+        foreach {end bottom top} [list south [$core yMin] [expr {[$core yMin] + $depth}] \
+                                       north [expr {[$core yMax] - $depth}] [$core yMax]] {
+            lappend regions channel_${column}_$end [lmap value [list $west $bottom $east $top] {
+                ord::dbu_to_microns $value }]
+        }
+    }
+    return $regions
+}
 
 # Clock tree
 # clk runs from its pin over the middle channel to the spine and along it. The engines' clock pins are

@@ -24,6 +24,9 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Signal" visible true
 gui::set_display_controls "Nets/Clock" visible true
 
+# Spare clusters in magenta
+select -type Inst -name "spare_*" -highlight 3
+
 # Offscreen, the picture needs its area spelt out. The viewer leaves out cells and wires that are
 # smaller than a few pixels, so a large die is drawn OVERSAMPLE times finer and scaled down afterwards.
 set oversample [expr {[info exists ::env(OVERSAMPLE)] ? $::env(OVERSAMPLE) : 1}]

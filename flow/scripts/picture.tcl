@@ -25,6 +25,9 @@ if {$stage eq "6_groute"} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 }
 
+# Spare clusters in magenta
+select -type Inst -name "spare_*" -highlight 3
+
 # Offscreen, the picture needs its area spelt out.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]

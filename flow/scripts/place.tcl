@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # place.tcl
-# Timing-driven global placement and scan stitching
+# Timing-driven global placement, spares and scan stitching
 # -----------------------------------------------------------------------------
 
 source flow/scripts/session.tcl
@@ -18,6 +18,9 @@ set placement_args [list -density $place_density -pad_left $place_padding -pad_r
 if {$place_timing_driven} { lappend placement_args -timing_driven }
 if {$place_routability_driven} { lappend placement_args -routability_driven }
 global_placement {*}$placement_args
+
+# Spare clusters
+source flow/scripts/spares.tcl
 
 # Scan chains
 source flow/scripts/scan_stitch.tcl

@@ -51,6 +51,7 @@ proc clock_root {inst} {
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     set root [clock_root $inst]
     if {$root eq ""} { error "scan flop [$inst getName] has no clock port behind it" }
     lassign [$inst getLocation] x y
