@@ -457,6 +457,12 @@ def _scan_flop(cell):
     return {pin: sense ^ stores_inverted for pin, sense in outputs.items()}
 
 
+# Inputs of a flop other than its clock, which a spare holds by ties
+def _held_inputs(cell):
+    clock = liberty.Expression(cell.flops[0][1]["clocked_on"]).names()
+    return sorted(name for name in cell.inputs() if name not in clock)
+
+
 def _latch(cell):
     if len(cell.latches) != 1 or cell.flops:
         return None
@@ -488,10 +494,11 @@ class Chain:
 class Tracer:
     """Chains of each module from scan_in[k], through modules inside it, to scan_out[k]"""
 
-    def __init__(self, design, scan_in="scan_in", scan_out="scan_out"):
+    def __init__(self, design, scan_in="scan_in", scan_out="scan_out", spare_prefix="spare_"):
         self.design   = design
         self.scan_in  = scan_in
         self.scan_out = scan_out
+        self.spare    = spare_prefix
         self.roles    = {}
         self.errors   = []
         self.partial  = {}
@@ -664,20 +671,61 @@ class Tracer:
                         idle.append(f"{instance.name}.{bit_name(start)}")
         return idle
 
-    def off_chain(self, name):
-        """Scan flops on no whole chain, grouped by the chain that feeds them (None if none does)"""
+    def _owners(self, name):
         owner = {}
         for (module, start), chain in self.partial.items():
             if module == name:
                 owner.update((flop, start) for flop in chain.flops)
         for start, chain in self.trace(name).items():
             owner.update((flop, start) for flop in chain.flops)
+        return owner
+
+    def off_chain(self, name):
+        """Scan flops on no whole chain, grouped by the chain that feeds them (None if none does), spares aside"""
+        owner = self._owners(name)
         view = self.design.view(name)
         groups = {}
         for instance in self.scan_flops(name):
-            if instance.name not in owner:
+            if instance.name not in owner and not instance.name.startswith(self.spare):
                 groups.setdefault(self._feeder(view, instance, owner), []).append(instance.name)
         return groups
+
+    def spare_flops(self, name):
+        """Spare scan flops on no chain: their count, and a fault for each whose inputs are not all tied"""
+        owner = self._owners(name)
+        view = self.design.view(name)
+        count, faults = 0, []
+        for instance in self.scan_flops(name):
+            if instance.name in owner or not instance.name.startswith(self.spare):
+                continue
+            count += 1
+            loose = [pin for pin in _held_inputs(self.design.cells[instance.master])
+                     if not self._tied(view, instance.connections.get(pin))]
+            if loose:
+                faults.append(f"{name} spare flop {instance.name} is on no chain and its "
+                              f"{', '.join(loose)} {'is' if len(loose) == 1 else 'are'} not tied")
+        return count, faults
+
+    # A constant, or the output of a tie cell (an output whose function names no input)
+    def _tied(self, view, connection):
+        bits = view.expand(connection or [])
+        if len(bits) != 1:
+            return False
+        if isinstance(bits[0], str):
+            return bits[0] in "01"
+        drivers = view.drivers.get(view.net(bits[0]), [])
+        if len(drivers) != 1:
+            return False
+        driver, pin, _ = drivers[0]
+        if driver == "constant":
+            return pin in "01"
+        if driver == "port":
+            return False
+        cell = self.design.cells.get(driver.master)
+        if cell is None or cell.flops or cell.latches or pin not in cell.pins:
+            return False
+        function = cell.pins[pin].function
+        return bool(function) and not liberty.Expression(function).names()
 
     # Feeding chain, back through buffers, latches and loose flops
     def _feeder(self, view, instance, owner):

@@ -128,12 +128,17 @@ def trace_chains(design, level):
                               f"reach no scan output (among them {among})")
             else:
                 faults.append(f"{name}: {len(flops)} scan flops are on no chain (among them {among})")
+    spares = 0
+    for name in [level] + sorted(set(design.modules) - {level}):
+        count, untied = tracer.spare_flops(name)
+        spares += count
+        faults += untied
     for idle in tracer.idle_chains(level):
         faults.append(f"{level} chain {idle} is on no chain of the level")
     for start, chain in chains.items():
         if chain.length == 0:
             faults.append(f"{level} chain {netlist.bit_name(start)} holds no scan flop")
-    return chains, faults
+    return chains, faults, spares
 
 
 def chain_table(chains):
@@ -258,9 +263,10 @@ def main():
 
         # Chains as traced
         print(f"scan shift {level}: {netlist_path}" + (f" with {args.engine}" if level == "ldec_top" else ""))
-        chains, faults = trace_chains(design, level)
+        chains, faults, spares = trace_chains(design, level)
         for line in chain_table(chains):
             print("  " + line)
+        print(f"  {spares} spare flops off the chains, each module counted once")
         if faults:
             raise CheckError("\n".join(faults))
 

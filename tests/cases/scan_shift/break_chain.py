@@ -20,6 +20,7 @@ FAULTS = {
     "enable": "scan enable tied low, so the flop takes its functional input in shift",
     "link":   "scan input moved back to the output of the flop two places earlier, which forks the chain",
     "stray":  "functional input taken from the chain's scan_in port, which the mission-mode false path forbids",
+    "spare":  "a spare flop's data input taken from a chain flop's functional input, so that the spare is no longer tied",
 }
 
 
@@ -54,6 +55,14 @@ def main():
 
     instances = {instance.name: instance for instance in modules[args.level].instances}
     text = modules[args.level].text
+    if args.fault == "spare":
+        functional = connection(text[slice(*instances[victim].span)], "D").group(1)
+        spares = [instance.name for instance in modules[args.level].instances
+                  if instance.name.startswith("spare_") and tracer.role(instance.master) is not None
+                  and tracer.role(instance.master).kind == "flop"]
+        if not spares:
+            raise SystemExit(f"break_chain: {args.netlist} holds no spare flop")
+        victim = spares[0]
     start, end = instances[victim].span
     statement = text[start:end]
     if args.fault == "enable":
@@ -62,6 +71,9 @@ def main():
     elif args.fault == "stray":
         pin = connection(statement, "D")
         statement = statement[:pin.start(1)] + f"scan_in[{args.chain}]" + statement[pin.end(1):]
+    elif args.fault == "spare":
+        pin = connection(statement, "D")
+        statement = statement[:pin.start(1)] + functional + statement[pin.end(1):]
     else:
         earlier_start, earlier_end = instances[chain.flops[args.position - 3]].span
         source = connection(text[earlier_start:earlier_end], "QN").group(1)
@@ -69,7 +81,8 @@ def main():
         statement = statement[:pin.start(1)] + source + statement[pin.end(1):]
     pathlib.Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(args.output).write_text(text[:start] + statement + text[end:])
-    print(f"break_chain: {victim}, flop {args.position} of chain scan_in[{args.chain}]: {FAULTS[args.fault]}")
+    where = "" if args.fault == "spare" else f", flop {args.position} of chain scan_in[{args.chain}]"
+    print(f"break_chain: {victim}{where}: {FAULTS[args.fault]}")
 
 
 if __name__ == "__main__":

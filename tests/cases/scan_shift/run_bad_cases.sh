@@ -11,15 +11,17 @@ case_dir=tests/cases/scan_shift
 out_dir=build/scan_shift/bad_cases
 mkdir -p "$out_dir"
 
-# Each case is a fault, the chain that holds it, and the failure the check must report for that chain.
+# Each case is a fault, the chain that holds it, what the failure must name (a chain, or a spare
+# flop off the chains), and the words it must hold. No other failure may be reported.
 cases=(
-    "enable 2 wrong and"
-    "link   1 forks after"
-    "stray  3 also drives"
+    "enable|2|chain scan_in\[2\]|wrong and"
+    "link|1|chain scan_in\[1\]|forks after"
+    "stray|3|chain scan_in\[3\]|also drives"
+    "spare|0|spare flop spare_|D is not tied"
 )
 
 for entry in "${cases[@]}"; do
-    read -r fault chain expected <<< "$entry"
+    IFS="|" read -r fault chain name expected <<< "$entry"
     broken=$out_dir/$fault.v
     log=$out_dir/$fault.log
 
@@ -29,15 +31,15 @@ for entry in "${cases[@]}"; do
     fi
     if python3 checks/scan_shift/scan_shift.py --level ldec_engine --netlist "$broken" \
             --name "bad_$fault" > "$log" 2>&1; then
-        echo "scan shift bad case $fault: the check passed a broken chain, see $log"
+        echo "scan shift bad case $fault: the check passed the broken netlist, see $log"
         exit 1
     fi
-    if ! grep -q "^FAIL: ldec_engine chain scan_in\[$chain\].*$expected" "$log"; then
-        echo "scan shift bad case $fault: no '$expected' failure named for chain scan_in[$chain], see $log"
+    if ! grep -q "^FAIL: ldec_engine $name.*$expected" "$log"; then
+        echo "scan shift bad case $fault: no '$expected' failure named for $name, see $log"
         exit 1
     fi
-    if grep "^FAIL:" "$log" | grep -qv "chain scan_in\[$chain\]"; then
-        echo "scan shift bad case $fault: a chain other than scan_in[$chain] failed, see $log"
+    if grep "^FAIL:" "$log" | grep -qv "^FAIL: ldec_engine $name"; then
+        echo "scan shift bad case $fault: something other than $name failed, see $log"
         exit 1
     fi
     grep "^FAIL:" "$log"
