@@ -384,6 +384,7 @@ test-targets:
 	    BREAK=tests/cases/targets/broken_engine.tcl $(TARGETS)
 	grep -q "ld_valid (south" build/targets/bad_case/report.txt
 	grep -q "ld_valid on M7" build/targets/bad_case/report.txt
+	grep -q "^spare spread .* FAIL$$" build/targets/bad_case/report.txt
 
 # The top's DRC run judges the SRAMs' LEF pins, which stand in for their missing layout, as a class of
 # its own, while the engine's run counts the same shapes with the stock blocks' classes. This holds

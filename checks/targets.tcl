@@ -52,6 +52,7 @@ read_db $odb
 if {[info exists ::env(BREAK)] && $::env(BREAK) ne ""} {
     source $::env(BREAK)
 }
+source flow/$level.cfg.tcl
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -62,11 +63,14 @@ puts $report "Targets of $level ($revision revision) from $odb\n"
 
 # Standard cells
 # Taps, fill and decaps are left out: spacers and well taps by their LEF class, and any cell
-# without a signal pin.
-set cells      0
-set cell_area  0.0
-set slvt       0
-set macro_area 0.0
+# without a signal pin. Spares are counted apart.
+set cells       0
+set cell_area   0.0
+set slvt        0
+set macro_area  0.0
+set spare_cells 0
+set spare_area  0.0
+set spare_sites {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -84,8 +88,17 @@ foreach inst [$block getInsts] {
         if {[$mterm getSigType] ni {POWER GROUND}} { incr signals }
     }
     if {!$signals} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $area}]
+        set box [$inst getBBox]
+        dict lappend spare_sites $cluster [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        continue
+    }
     incr cells
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 if {!$cells} { error "$odb holds no standard cell" }
@@ -100,6 +113,68 @@ if {$level eq "ldec_engine"} {
         [pass_if {abs($utilization - $plan) <= $utilization_band}]
 } else {
     result "utilization" "$figure, no target at this level" INFO
+}
+result "spare area" [format "%.1f um2 in %d cells, %.1f%% of the other cells' area" $spare_area $spare_cells \
+    [expr {100.0 * $spare_area / $cell_area}]] INFO
+
+# Spares
+# Every cluster must hold as many cells as the others. A cluster stands at the mean of its cells'
+# centres, and every point of a 1 um grid that falls in a row of the level's spare regions must lie
+# within the reach of one, plus the tolerance for legalisation.
+set spare_tolerance_um 2.0
+set sizes [lsort -unique -integer [lmap {cluster sites} $spare_sites { expr {[llength $sites] / 2} }]]
+if {[dict size $spare_sites]} {
+    set figure [format "%d clusters of %s cells, %d cells" [dict size $spare_sites] [join $sizes " or "] $spare_cells]
+} else {
+    set figure "no cell named ${spare_prefix}*"
+}
+result "spare clusters" $figure [pass_if {[dict size $spare_sites] && [llength $sizes] == 1}]
+
+set centres {}
+dict for {cluster sites} $spare_sites {
+    set xs [lmap {x y} $sites { set x }]
+    set ys [lmap {x y} $sites { set y }]
+    lappend centres [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+set row_um [ord::dbu_to_microns [[[lindex [$block getRows] 0] getBBox] dy]]
+set spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [expr {round([$box yMin] / ($row_um * $dbu))}] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+set samples 0
+set worst {0.0 "" ""}
+foreach {region box} [spare_regions] {
+    lassign $box left bottom right top
+    for {set y [expr {ceil($bottom)}]} {$y <= $top} {set y [expr {$y + 1.0}]} {
+        set key [expr {int(floor($y / $row_um))}]
+        if {![dict exists $spans $key]} continue
+        for {set x [expr {ceil($left)}]} {$x <= $right} {set x [expr {$x + 1.0}]} {
+            set inside 0
+            foreach {x0 x1} [dict get $spans $key] {
+                if {$x >= $x0 && $x <= $x1} { set inside 1; break }
+            }
+            if {!$inside} continue
+            incr samples
+            set nearest ""
+            foreach {cx cy} $centres {
+                set distance [expr {hypot($x - $cx, $y - $cy)}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest eq "" || $nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
+        }
+    }
+}
+set limit [expr {$spare_reach_um + $spare_tolerance_um}]
+lassign $worst farthest at_x at_y
+if {!$samples} {
+    result "spare spread" "no grid point in a row of the regions [join [dict keys [spare_regions]] {, }]" FAIL
+} elseif {![llength $centres]} {
+    result "spare spread" "no cluster for $samples grid points" FAIL
+} else {
+    result "spare spread" [format "%.1f um at most from a cluster (%.0f, %.0f) over %d points, limit %.0f um" \
+        $farthest $at_x $at_y $samples $limit] [pass_if {$farthest <= $limit}]
 }
 
 # SLVT share
@@ -262,7 +337,6 @@ foreach {corner kit_corner} {ss SS ff FF} {
         read_liberty -corner $corner $lib
     }
 }
-source flow/$level.cfg.tcl
 foreach corner {ss ff} {
     foreach lib [dict get $level_libs $corner] {
         if {![file readable $lib]} { error "missing engine view $lib" }
