@@ -176,6 +176,15 @@ set eco_setup_margin  5
 set eco_rounds        6
 set eco_paths         400
 set eco_slvt_max_pct  30
+# Hold endpoints left under eco_hold_margin after routing get delay cells at their own pins, placed and
+# routed by the ECO, as in the top. With the spare flops on the tree the base engine's routed hold at
+# FF came to +0.2 ps (u_ctrl.step_q[2] into u_writeback.delta_sum_q[0][19]/SI, 44 ps of clock skew),
+# where it was +4.8 ps without them. The delays are at FF and SS in ps, as for route_hold_cells.
+set eco_hold_margin    5
+set eco_hold_window_um 4.0
+set eco_hold_cells {
+    HB4xp67_ASAP7_75t_R 37 75  HB3xp67_ASAP7_75t_R 28 57  HB2xp67_ASAP7_75t_R 20 41  HB1xp67_ASAP7_75t_R 13 27
+}
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.

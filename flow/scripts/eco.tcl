@@ -477,8 +477,8 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
     }
     set hold_cells $index
     set index 0
-    set master [[ord::get_db] findMaster $eco_split_cell]
     dict for {name plan} $splits {
+        set master [[ord::get_db] findMaster $eco_split_cell]
         lassign [long_wire_insert $block [$block findNet $name] $plan $master eco${suffix}_split $index] \
             index nets
         foreach net $nets { dict set touched [$net getName] $net }
