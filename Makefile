@@ -100,7 +100,8 @@ $(STAMPS)/pdn: $(RUN_DIR)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Power grid) $(SESSION) $(SCRIPTS)/pdn.tcl
 
 $(STAMPS)/gplace: $(RUN_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< $(call settings,Placement|Scan) $(SESSION) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/picture.tcl
+	@$(STAMP) $@ $< $(call settings,Placement|Scan) $(SESSION) $(SCRIPTS)/place.tcl $(SCRIPTS)/spares.tcl $(SCRIPTS)/scan_stitch.tcl \
+	    $(SCRIPTS)/picture.tcl
 
 $(STAMPS)/place: $(RUN_DIR)/4_gplace.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Placement) $(SESSION) $(SCRIPTS)/detail.tcl $(SCRIPTS)/picture.tcl
@@ -385,6 +386,7 @@ test-targets:
 	    BREAK=tests/cases/targets/broken_engine.tcl $(TARGETS)
 	grep -q "ld_valid (south" build/targets/bad_case/report.txt
 	grep -q "ld_valid on M7" build/targets/bad_case/report.txt
+	grep -q "^spare spread .* FAIL$$" build/targets/bad_case/report.txt
 
 # The top's DRC run flags M4.W.3 on the M4 landings of the engine grid's M4-M5 vias over the SRAMs,
 # which are 0.096 um tall. The engine's own run draws each SRAM as its LEF pins, whose M4 supply rails

@@ -93,6 +93,17 @@ set place_slvt_max_pct       32
 # routing, so repair splits every net above this fanout.
 set repair_max_fanout        24
 set scan_band_um             6.0
+# Spare clusters go on a grid over every row of the core, that is the lanes between the SRAM columns.
+# No row may lie farther than spare_reach_um from a cluster. The grid is planned spare_margin_um closer,
+# which legalisation may take up.
+set spare_prefix    spare_
+set spare_reach_um  20.0
+set spare_margin_um 2.0
+proc spare_regions {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list lanes [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+        ord::dbu_to_microns $value }]]
+}
 
 # Scan
 set scan_exclude {*stage1_q* *reset_sync*}
@@ -169,6 +180,15 @@ set eco_setup_margin  5
 set eco_rounds        6
 set eco_paths         400
 set eco_slvt_max_pct  30
+# Hold endpoints left under eco_hold_margin after routing get delay cells at their own pins, placed and
+# routed by the ECO, as in the top. With the spare flops on the tree the base engine's routed hold at
+# FF came to +0.2 ps (u_ctrl.step_q[2] into u_writeback.delta_sum_q[0][19]/SI, 44 ps of clock skew),
+# where it was +4.8 ps without them. The delays are at FF and SS in ps, as for route_hold_cells.
+set eco_hold_margin    5
+set eco_hold_window_um 4.0
+set eco_hold_cells {
+    HB4xp67_ASAP7_75t_R 37 75  HB3xp67_ASAP7_75t_R 28 57  HB2xp67_ASAP7_75t_R 20 41  HB1xp67_ASAP7_75t_R 13 27
+}
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.
