@@ -220,7 +220,8 @@ test-check-floorplan: $(RUN_DIR)/$(CHECK_STAGE).odb
 	        > $(RUN_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed the broken case"; exit 1; \
 	fi
-	@for fault in "orientation of u_app0.u_ram" "port ld_valid" "routing layer" $(KEEP_OUT_FAULT); do \
+	@for fault in "orientation of u_app0.u_ram" "port ld_valid" "routing layer" "1 scan flops lie on no chain" \
+	        $(KEEP_OUT_FAULT); do \
 	    grep -q "$$fault" $(RUN_DIR)/logs/check_floorplan_bad.log || { echo "check_floorplan missed: $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan rejected the broken case"
@@ -527,12 +528,38 @@ signoff-ldec_engine_final: layout-engine-final layout-engine
 	$(call signoff_config,ldec_engine_final)
 signoff-ldec_top_final: layout-top-final layout-top signoff-ldec_engine_final
 	$(call signoff_config,ldec_top_final)
-signoff-all: signoff-ldec_engine signoff-ldec_top signoff-ldec_engine_final signoff-ldec_top_final
+
+# Further draws of the DRC windows, each run in a folder of its own, for drc-coverage. An engine's drc
+# run takes 15 to 20 minutes and a top's about an hour (seed runs at 2 and 4 jobs), so the engines take
+# two further seeds and the tops one, beside the tops' own sign-off runs.
+DRC_SEEDS_ENGINE ?= 1 2
+DRC_SEEDS_TOP    ?= 1
+DRC_SEED_JOBS    ?= 3
+define drc_seeds
+	@mkdir -p $(SIGNOFF_STATUS)
+	@for seed in $(2); do \
+	    signoff run signoff/$(1).toml --only drc --seed $$seed -j $(DRC_SEED_JOBS) \
+	        --out $(SIGNOFF_OUT)/$(1)_drc_seed$$seed > $(SIGNOFF_STATUS)/$(1)_drc_seed$$seed.log 2>&1; \
+	    tail -1 $(SIGNOFF_STATUS)/$(1)_drc_seed$$seed.log; \
+	done
+endef
+.PHONY: drc-seeds-ldec_engine drc-seeds-ldec_top drc-seeds-ldec_engine_final drc-seeds-ldec_top_final
+drc-seeds-ldec_engine: layout-engine
+	$(call drc_seeds,ldec_engine,$(DRC_SEEDS_ENGINE))
+drc-seeds-ldec_top: layout-top
+	$(call drc_seeds,ldec_top,$(DRC_SEEDS_TOP))
+drc-seeds-ldec_engine_final: layout-engine-final
+	$(call drc_seeds,ldec_engine_final,$(DRC_SEEDS_ENGINE))
+drc-seeds-ldec_top_final: layout-top-final
+	$(call drc_seeds,ldec_top_final,$(DRC_SEEDS_TOP))
+
+signoff-all: signoff-ldec_engine signoff-ldec_top signoff-ldec_engine_final signoff-ldec_top_final \
+             drc-seeds-ldec_engine drc-seeds-ldec_top drc-seeds-ldec_engine_final drc-seeds-ldec_top_final
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@failed=""; \
-	$(MAKE) -k -j 4 --output-sync=line signoff-all || failed=" layout"; \
+	$(MAKE) -k -j 8 --output-sync=line signoff-all || failed=" layout"; \
 	for config in ldec_engine ldec_top ldec_engine_final ldec_top_final; do \
 	    verdict=$$(cat $(SIGNOFF_STATUS)/$$config 2>/dev/null || echo none); \
 	    [ "$$verdict" = PASS ] || failed="$$failed $$config($$verdict)"; \

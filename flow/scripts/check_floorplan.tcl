@@ -184,9 +184,25 @@ foreach bterm [$block getBTerms] {
 
 # Scan chains: each walks from its input port to its output port, every scan flop lies on one chain,
 # and the chains are balanced.
+# A spare flop stays off the chains, and is passed over only while its data and scan pins are tied.
+proc tied {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[info exists spare_prefix] && [string match ${spare_prefix}* [$inst getName]] &&
+        [tied $inst D] && [tied $inst SI] && [tied $inst SE]} {
+        incr spare_flops
+        continue
+    }
+    dict set scan_flops [$inst getName] 0
 }
 
 # Nets reached from a net through port and repair buffers, the net itself first.
@@ -285,6 +301,7 @@ set handle [open $run_dir/reports/check_floorplan.txt w]
 puts $handle "stage        $stage"
 puts $handle [format "utilisation  %.1f%%" $utilisation]
 puts $handle "chains       $lengths"
+puts $handle "spare flops  $spare_flops"
 puts $handle "faults       [llength $faults]"
 foreach message $faults { puts $handle "  $message" }
 close $handle

@@ -31,11 +31,6 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
 
-# Spare flops
-# The spare flops' clock pins hang on clk from global placement on, so that the tree drives them as it
-# drives any register. Sign-off passes a flop whose clock pin is tied, but check_setup -no_clock, in
-# every stage and in flat timing, counts it as an unclocked register and stops.
-
 # Tree
 # Dummy loads are left out, since the tree builder finds no master for its INVx2 load (CTS-0118)
 # with two corners loaded.

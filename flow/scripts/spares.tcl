@@ -141,6 +141,9 @@ proc place_cluster {prefix x y cells clock_net} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $prefix$name]
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
+            # A spare flop's clock pin hangs on clk, so that the tree drives it as any register. Sign-off
+            # passes a flop whose clock pin is tied, but check_setup -no_clock, in every stage and in flat
+            # timing, counts it as an unclocked register and stops.
             if {[[$iterm getMTerm] getName] eq "CLK"} {
                 $iterm connect $clock_net
             } else {

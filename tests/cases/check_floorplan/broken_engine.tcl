@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # broken_engine.tcl
-# Placed engine with four floorplan faults
+# Placed engine with five floorplan faults
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -28,3 +28,11 @@ foreach inst [$block getInsts] {
 
 # Signals allowed above the engine's top layer
 set route_signal_layers M2-M7
+
+# Spare flop with its scan input off its tie
+set spare [lindex [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] spare_*_flop_0] 0]
+set spare [$block findInst $spare]
+set loose [odb::dbNet_create $block spare_loose_si]
+[[$spare findITerm SI] getNet] setDoNotTouch 0
+[$spare findITerm SI] disconnect
+[$spare findITerm SI] connect $loose
