@@ -133,7 +133,6 @@ proc place_cluster {prefix x y cells clock_net} {
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}tie_$kind]
         set net  [odb::dbNet_create $block ${prefix}$kind]
         [$inst findITerm $pin] connect $net
-        $inst setDoNotTouch 1
         dict set ties $kind $net
         lappend members $inst
     }
@@ -150,12 +149,10 @@ proc place_cluster {prefix x y cells clock_net} {
                 $iterm connect [dict get $ties $tie]
             }
         }
-        # The tree builder stops at a dont-touch flop (ODB-0370), so the flops are left free.
-        if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
         lappend members $inst
     }
-    # A dont-touch net takes no new pin (ODB-0373), so the ties' nets are held once connected.
-    dict for {kind net} $ties { $net setDoNotTouch 1 }
+    lappend ::spare_nets {*}[dict values $ties]
+    lappend ::spare_insts {*}$members
 
     set span  [expr {round(3.0 * $dbu)}]
     set lines [expr {int(ceil([tcl::mathop::+ {*}[lmap inst $members { [$inst getMaster] getWidth }]] / double($span))) + 1}]
@@ -181,6 +178,8 @@ set radius [expr {$spare_reach_um - $spare_margin_um}]
 set report [open $run_dir/reports/spares.txt w]
 puts $report [format "%-14s %5s %5s %8s %8s %8s %s" region nx ny pitch_x pitch_y spread_um clusters]
 set index 0
+set ::spare_insts {}
+set ::spare_nets  {}
 foreach {region box} [spare_regions] {
     set segments [region_rows $box]
     if {![llength $segments]} { error "spare region $region holds no row" }
@@ -194,5 +193,14 @@ foreach {region box} [spare_regions] {
         $first [expr {$index - 1}]]
 }
 close $report
+
+# Kept from optimization
+# The supplies are connected first, since global_connect passes over a dont-touch cell and left 260
+# spares on no supply net. The tree builder stops at a dont-touch flop (ODB-0370), so the flops stay
+# free, and a dont-touch net takes no new pin (ODB-0373), so the ties' nets are held last.
 global_connect
+foreach inst $::spare_insts {
+    if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
+foreach net $::spare_nets { $net setDoNotTouch 1 }
 puts "Spares: $index clusters within $radius um of every row of [join [dict keys [spare_regions]] {, }]"
