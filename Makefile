@@ -243,7 +243,7 @@ FIGURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -gui 
 .PHONY: figures
 figures:
 	ODB=build/ldec_engine/final.odb OUTPUT=build/engine_final.png WIDTH=640 $(FIGURE) > /dev/null 2>&1
-	convert build/engine_final.png -colors 8 PNG8:runs/pictures/engine_final.png
+	convert build/engine_final.png -colors 32 PNG8:runs/pictures/engine_final.png
 	ODB=build/ldec_top/final.odb OUTPUT=build/top_final.png WIDTH=1200 OVERSAMPLE=4 $(FIGURE) > /dev/null 2>&1
 	convert build/top_final.png -resize 1200x -colors 64 PNG8:runs/pictures/top_final.png
 	ODB=build/ldec_top_final/final.odb OUTPUT=build/top_final_revision.png WIDTH=1200 OVERSAMPLE=4 $(FIGURE) > /dev/null 2>&1

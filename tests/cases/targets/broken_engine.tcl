@@ -37,3 +37,9 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
+# Their tie nets go too, since extraction writes a net without pins as SPEF that no reader takes.
+set orphans {}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]] && ![llength [$net getITerms]]} { lappend orphans $net }
+}
+foreach net $orphans { odb::dbNet_destroy $net }
