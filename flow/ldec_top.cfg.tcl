@@ -245,6 +245,12 @@ set route_adjustments {
     M6  0.25
     M7  0.25
 }
+# With the spare clusters in the spine, the base top's incremental route after electrical repair
+# overflowed M4 by one track on six gcells along the upper engines' port edge (x 266 to 279 um,
+# y 168 um), so the base revision leaves M4 a little more room. The final top routed at 0.25.
+if {![info exists ::env(REVISION)] || $::env(REVISION) ne "final"} {
+    dict set route_adjustments M4 0.20
+}
 # Repair on global-route wires at a 20% slew margin left 15 pins up to 353 ps after detailed routing
 # (limit 320, run 36), so the margin is 35%.
 set route_slew_margin        35
