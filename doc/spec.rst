@@ -530,6 +530,118 @@ revision the port's wire to that root buffer, 243 um, carries two repeaters in
 the channel (record 012). Each engine column's scan chain ends stand on the
 north edge above that column.
 
+9.3 Spare Cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later logic change can be
+made in metal and via layers alone. The clusters are placed after global
+placement, before the scan chains are stitched, and detailed placement
+legalises them with the other cells. Every spare is named with the prefix
+``spare_`` and the number of its cluster (``spare_7_nand_0``). Each cluster
+contains the cells below, 7.1 um of row or 1.9 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - tied high
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - tied high
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - tied high
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - ``D``, ``SI`` and ``SE`` tied low, ``CLK`` on ``clk``
+   * - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - drive 19 and 12 inputs of their own cluster
+
+All outputs are open. The combinational spares, the ties and the two tie nets
+are marked dont_touch, so that no repair, buffer removal or ECO of the flow
+resizes or removes them. The flops are of the chains' scan type but stay off
+the chains: the stitch skips the prefix, and the scan shift check passes over
+a prefixed flop only while its ``D``, ``SI`` and ``SE`` are tied.
+
+The spare flops' clock pins are joined to ``clk`` before the clock tree is
+built, so the tree drives them as any register, and a flop taken by a change is
+already clocked and balanced. A flop with its clock pin tied was tried on the
+routed base engine first. Sign-off's timing checks (slack, clocks, electrical,
+sdc and constrained) passed it and counted no register without a clock, but
+``check_setup -no_clock``, which every stage of the flow and the flat timing
+check run, reports it as an unclocked register and stops. The flops carry no
+dont_touch, because the tree builder stops at a dont_touch flop (ODB-0370).
+
+No point of a row in the logic area may lie farther than 20 um from a cluster.
+The grid is planned 2 um closer, at 18 um, which leaves room for legalisation.
+A cluster at the centre of each cell of an nx by ny grid over the rows' extent
+(w by h) reaches the cell's corners when (w / 2nx)^2 + (h / 2ny)^2 <= 18^2. The
+flow takes the smallest such grid whose clusters, moved into the nearest row
+where a macro covers a centre, still reach every point sampled at 1 um along
+each row. The logic areas follow from the floorplan settings, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Level
+     - Logic area
+     - Grid
+   * - Engine
+     - Every row of the core, that is the lanes between the SRAM columns,
+       80.0 x 142.6 um less the sign memories
+     - 4 x 5 at 20.0 x 28.5 um, 20 clusters (3 x 6 leaves rows beside the
+       sign memories out of reach)
+   * - Top, spine
+     - The rows between the engine rows, 470.2 x 24.0 um
+     - 18 x 1 at 26.1 um
+   * - Top, channel ends
+     - The rows of each channel between engine columns within 20 um of the
+       core edge, where the north pins' port logic stands
+     - one cluster at each of the 4 ends
+
+The top thus carries 22 clusters (42.4 um2) and each engine 20 (38.5 um2, 0.7%
+of the engine's other cells). The channels' middles hold only repeaters and
+are left without spares.
+
+A metal-only change takes a spare from the nearest cluster and leaves every
+instance where it stands. In a session on the final database it runs
+``global_route -start_incremental``, clears dont_touch on the spare and its tie
+net (a dont_touch net neither takes nor gives up a pin, ODB-0373 and ODB-0372),
+disconnects the spare's
+inputs from the tie, connects its inputs and output to the changed nets, runs
+``odb::dbWire_destroy`` on each net whose pins changed, and then
+``global_route -end_incremental`` and ``detailed_route``. A spare flop that
+joins a scan chain takes its ``SI`` from the chain and drives the next ``SI``
+from ``QN``.
+
+``make targets`` counts each level's clusters, which must all hold the same
+cells, reports the spare area on a line of its own and judges utilization
+without it. It measures the spread on a 1 um grid over the rows of the spare
+regions and fails a level without spares or with a point farther than 22 um
+(20 um and 2 um for legalisation) from a cluster.
+
 10 Power
 ========
 
