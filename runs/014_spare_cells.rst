@@ -37,9 +37,9 @@ work on the machine.
      - +31.2 / +8.9
      - +8.1, +3.8
    * - 79
-     - base top, routed, before the ECO
-     - +3.3
-     - +34.7 / +5.7
+     - base top
+     - +7.9
+     - +38.4 / +12.2
      - +13.1, +9.2
    * - 80
      - final top
@@ -47,10 +47,10 @@ work on the machine.
      - +32.6 / +6.3
      - +12.6, +13.4
 
-Every run routed with no DRC marker and no antenna violation. Run 79 was in
-its ECO's second pass when this record was written, so its row gives the
-routed design's figures as the ECO's first pass read them; its finish stage
-and checks are not in this record.
+Every run routed with no DRC marker and no antenna violation. Setup in both
+tops and in the final engine came out 2.6 to 5.2 ps below release 1.1, and
+every figure is positive. Sign-off's timing checks were run on the engines
+only, so the tops' figures are the flow's.
 
 2 Clock of the Spare Flops
 ==========================
@@ -111,12 +111,11 @@ The project's own checks gave the lines below.
    * - ``make targets-final``, final top
      - PASS; 22 clusters of 15 cells, spare area 42.3 um2, spread 17.1 um
    * - scan shift, final top
-     - the tracer passed 84 spare flops (44 of the top, 40 of the engine
-       module) and every chain; the simulation had not ended
+     - PASSED, 28 chains, 26,389 flops, 84 spare flops passed over (44 of
+       the top, 40 of the engine module)
 
-Sign-off's timing checks ran on both engines only. ``make scan-shift``,
-``targets`` and ``figures`` of the base top, ``make flat-timing``, the
-drop maps and whole sign-off runs were not run.
+``make flat-timing``, ``make figures`` for the tops, the drop maps and whole
+sign-off runs were not run.
 
 6 Open: Slew on the hclk Tree of the Final Top
 ==============================================
