@@ -108,6 +108,10 @@ The project's own checks gave the lines below.
      - rejected every bad case, the new one as "spare flop spare_0_flop_0 is
        on no chain and its D is not tied"
 
+   * - ``make targets``, base top
+     - PASS; 22 clusters of 15 cells, spare area 42.3 um2, spread 17.1 um
+   * - scan shift, base top
+     - PASSED, 28 chains, 26,125 flops
    * - ``make targets-final``, final top
      - PASS; 22 clusters of 15 cells, spare area 42.3 um2, spread 17.1 um
    * - scan shift, final top
