@@ -189,6 +189,9 @@ set eco_hold_window_um 4.0
 set eco_hold_cells {
     HB4xp67_ASAP7_75t_R 37 75  HB3xp67_ASAP7_75t_R 28 57  HB2xp67_ASAP7_75t_R 20 41  HB1xp67_ASAP7_75t_R 13 27
 }
+# A port buffer over the slew limit in its fastest flavour takes a larger size. With the output load
+# budgets, ul_tag[14]'s BUFx2 read 333.2 ps at its 50 fF after routing (run 84).
+set eco_resize 1
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.
