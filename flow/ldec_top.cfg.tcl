@@ -313,6 +313,8 @@ set eco_hold_cells      $route_hold_cells
 # extraction.
 set eco_split_um      120
 set eco_split_slew_ps 250
+# A net of a clock tree takes repeaters only over the specification's limit.
+set eco_tree_split_slew_ps 320
 set eco_split_cell      BUFx6f_ASAP7_75t_L
 set eco_passes          2
 

@@ -295,13 +295,17 @@ if {[info exists eco_split_um]} {
     set core [$block getCoreArea]
     set step [expr {round($eco_split_um * $dbu)}]
     foreach net [$block getNets] {
-        # A clock net only where its port drives it, before the tree's own buffers. In the final top the
+        # A clock net where its port drives it, before the tree's own buffers. In the final top the
         # port's net feeds the registers' branch beside the pin and the engines' root buffer 243 um away;
         # the repeaters stand on the way to the latter, and both branches' arrival moves (record 012).
+        # A net of the tree itself only where its far loads break the limit, since a repeater there
+        # moves those sinks' arrival: with spares at the channel ends, one hclk leaf buffer at the north
+        # end of a channel was fed from the spine 270 um away and read 483 ps (spare trial of the final
+        # top, run 80).
         if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} continue
+        set tree_net [expr {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"}]
         set worst [long_wire_far_slew $net $step]
-        if {$worst <= $eco_split_slew_ps} continue
+        if {$worst <= ($tree_net ? $eco_tree_split_slew_ps : $eco_split_slew_ps)} continue
         set plan [long_wire_plan $block $core $blocks $corridors $net $step reason]
         if {![llength $plan]} {
             puts $report [format "keep  %-28s %.1f ps: %s" [$net getName] $worst $reason]
