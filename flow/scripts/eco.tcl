@@ -617,6 +617,19 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
             if {!$markers} break
         }
         if {$attempt >= 4 || ![dict size $nets]} break
+        # Where the named nets' second route leaves markers again, every signal wire goes and the
+        # router starts again from the guides: in the final engine of run 85 the same 12 nets kept 21
+        # markers through attempts 2 to 4 beside two resized port buffers at the north edge.
+        if {$attempt >= 2} {
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            }
+            puts $report "route attempt $attempt left $markers; every signal wire goes"
+            flush $report
+            continue
+        }
         dict for {name value} $nets {
             set net [$block findNet $name]
             if {$net eq "NULL" || [$net isSpecial]} continue
