@@ -580,7 +580,8 @@ contains the cells below, 7.1 um of row or 1.9 um2 in all.
 
 All outputs are open. The combinational spares, the ties and the two tie nets
 are marked dont_touch, so that no repair, buffer removal or ECO of the flow
-resizes or removes them. The flops are of the chains' scan type but stay off
+resizes or removes them. Their supply pins are connected first, since
+``global_connect`` passes over a dont_touch cell. The flops are of the chains' scan type but stay off
 the chains: the stitch skips the prefix, and the scan shift check passes over
 a prefixed flop only while its ``D``, ``SI`` and ``SE`` are tied.
 

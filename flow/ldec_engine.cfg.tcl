@@ -108,7 +108,7 @@ proc spare_regions {} {
 # Scan
 set scan_exclude {*stage1_q* *reset_sync*}
 # The scan ports' buffers start at their pins. Started beside the flop that each served, scan_out[0]'s
-# drove a wire across the lanes to its pin and read 439 ps of slew at its 45 fF budget (run 77).
+# drove a wire across the lanes to its pin and read 439 ps of slew at its 45 fF budget (run 81).
 set scan_buffers_at_pins 1
 set scan_chains  {
     {scan_in[0] scan_out[0]}
