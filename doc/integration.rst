@@ -181,12 +181,13 @@ runs 73 and 75). Both tops pass every check of the command but DRC, where the
 command flags the landings of the engine grid's vias over the SRAMs at the top
 and not in the engine's own run (section 9), and end SIGNOFF OPEN (runs 74
 and 76); they are not signed off. The project's own checks pass on both
-revisions (flat timing, scan shift, four-state reset, DRC markers held to the
-SRAMs, targets). The top's SDC holds every pin to the 320 ps slew limit, the
-engines' input pins and the ports included, which the engine's views leave
-without one. An integrator who places the engine elsewhere must hold its input
-pins to that limit in the same way, since the engine's own sign-off does not
-judge the slew at its ports. The open items are listed in ``signoff/pending``
+revisions.
+
+In release 1.1 the engine's own constraints set no slew limit at its ports.
+The later constraints hold every engine pin to 320 ps and give each output a
+load budget (section 4). The base engine built with them and with the spare
+cells ends SIGNOFF PASS in a trial (run 86), and release 1.2 will hand off
+both revisions with them. The open items are listed in ``signoff/pending``
 and in the README with the runs that read them.
 
 9 DRC over the SRAMs
@@ -218,13 +219,13 @@ minimum. The window files of the two runs compare as follows.
      - Landings
      - On a LEF rail
      - M4.W.3 markers
-   * - Base engine, default seed
+   * - Base engine, release run 73
      - 48 of 240
      - 5
      - 444
      - 444
      - 0
-   * - Base top, default seed
+   * - Base top of run 71
      - 324 of 1617
      - 189
      - 14,751
@@ -273,8 +274,8 @@ Each of them rejects its bad case in ``tests/cases``.
 
 A seed run is started as ``signoff run signoff/CONFIG.toml --only drc --seed N
 --out build/signoff/CONFIG_drc_seedN``. Because the draw favours signal
-wiring, the SRAM areas are seldom drawn. The base engine's default run and
-seeds 1 to 4 drew the windows below, 117 of the 240 at least once and 12 of
+wiring, the SRAM areas are seldom drawn. The base engine of release run 73,
+with its default draw and seeds 1 to 4, drew the windows below, 117 of the 240 at least once and 12 of
 the 128 that overlap an SRAM. The other 123 were never checked.
 
 .. list-table::

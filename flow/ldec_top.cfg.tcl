@@ -296,6 +296,7 @@ set eco_slvt_max_pct  30
 set eco_port_offset_pct 3.5
 set eco_resize          1
 set eco_hold_margin     5
+set eco_hold_block_margin 10
 set eco_hold_window_um  4.0
 set eco_hold_cells      $route_hold_cells
 # A net whose far loads stand together more than 120 um from its driver, or whose output port stands

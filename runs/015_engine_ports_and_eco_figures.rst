@@ -17,8 +17,10 @@ were merged. Run 83 is the ECO with its close steps on the routed base top of
 run 71, at 4 threads. Runs 84 and 85 are the base and final engines with every
 change of this record and the spares of record 014, at the Makefile's thread
 counts, and runs 86 and 87 their ECO and finish stages again after the fixes
-of Sections 3 and 4. Runs 88 and 89 are the base and final tops on the views
-of runs 86 and 87. These are trials in the work tree's build, not a release.
+of Sections 3 and 4. Run 88 is the base top on the views of run 86. Runs 89
+and 90 are its ECO again from its routed database with a hold margin for paths
+that start in an engine, at 4 threads (Section 6). The final top was not run,
+since run 87 stopped. These are trials in the work tree's build, not a release.
 Figures are the flow's unless a sign-off run is named.
 
 .. list-table::
@@ -51,10 +53,14 @@ Figures are the flow's unless a sign-off run is named.
      - Section 4
    * - 88
      - base top on run 86's views
-     - Section 6
+     - +9.0 ps, +36.3 / +5.6 ps; SIGNOFF OPEN (drc, record), 29 checks;
+       flat timing -1.3 ps hold at FF (Section 6)
    * - 89
-     - final top on run 87's views
-     - Section 6
+     - run 88's route, ECO with a block hold margin
+     - second pass crashed in OpenSTA (stale path objects)
+   * - 90
+     - as run 89, paths read out first
+     - +9.0 ps, +42.3 / +10.9 ps; flat timing +9.1 ps, +5.8 ps at FF
 
 2 Engine Ports
 ==============
@@ -166,7 +172,13 @@ left 21 markers (12 end-of-line keep-outs and 7 shorts) on the same 12 nets
 through attempts 2 to 4, beside two port buffers resized at the north edge and
 near the sign memory. Where the named nets' second route leaves markers, every
 signal wire now goes and the router starts again from the guides, as the
-kit's notes describe.
+kit's notes describe. In run 87 that full route left the same 21 markers,
+and the run was stopped in its last attempt. Most of them lie on
+``ul_tag[6]`` and ``ul_tag[11]`` in the top rows under the port pins, beside
+the two port buffers that the ECO had resized to BUFx4 for the slew limit.
+The next attempt gives the outputs with the largest budgets a larger port
+buffer from placement on, so that placement and routing make room for it,
+rather than resizing it on the routed database.
 
 5 Spares Off Their Supplies
 ===========================
@@ -184,10 +196,67 @@ placement: the pins stayed unconnected until dont_touch was cleared). The
 spares' supplies are now connected before dont_touch is set, and run 86's
 sign-off passes ``grid`` and ``ir``.
 
-6 Tops
-======
+6 Base Top
+==========
 
-To be completed from runs 88 and 89.
+Run 88 rebuilt the base top from its floorplan on run 86's views, with the
+spares and the base top's M4 adjustment of record 014. The ECO's first pass
+took 125 nets to repeaters and closed, extracted, at +9.8 ps setup and -5.0 ps
+hold at FF with one pin over the slew limit. The second pass decided on that
+extraction: two delay cells (``u_dispatch.return_q[2]`` at -5.0 ps and
+``return_q[3]`` at -0.6 ps) and two more repeaters, and closed at +9.0 ps,
++36.3 / +5.6 ps with no electrical violation, the figures that the finish
+stage reads again. The tree-net rule of the ECO took no net here.
+
+``make engine-loads`` on run 88's sign-off parasitics passed every one of the
+372 engine outputs. The closest to its budget is ``st_busy`` at 19.46 fF of
+20 fF, against 14.4 fF in run 71:
+
+.. code-block:: text
+
+   st_busy             19.46      15.74         20  g_engine\[0\].u_engine/st_busy
+   ul_data[*]          28.11      27.47         35  g_engine\[3\].u_engine/ul_data[3]
+   ul_tag[*]           33.10      18.50         50  g_engine\[3\].u_engine/ul_tag[9]
+   PASS: 372 engine output pins, 0 over budget or unmeasured
+
+Flat timing of run 88 with run 86's engine (``make flat-timing``) fails hold
+at FF by 1.3 ps, on a path from an engine's output register into the
+collector:
+
+.. code-block:: text
+
+   func   FF           6      180.4       -1.3           0       0         yes
+   FAIL func/FF: hold slack -1.3 ps (g_engine[5].u_engine/ul_req$_SDFFE_PP0P_/QN
+        to u_collect.request_q[5]$_SDFF_PN0_/D), TNS -2.8 ps
+
+The top's own sign-off times the same path through the engine's Liberty
+view and reads +5.6 ps, its worst hold at FF, so the ECO's 5 ps margin was met
+there. The view reads that path 6.9 ps longer than the flat netlist does. In release 1.1 the flat check
+read +5.8 ps.
+
+The top's ECO now gives an endpoint whose worst path starts at a hardened
+block's pin 10 ps more hold margin (``eco_hold_block_margin``). Run 89 ran the
+ECO again from run 88's routed database with it, at 4 threads, and its second
+pass crashed in OpenSTA's property lookup: the script asked a pin for its
+setup slack while it still held path objects, and the timing update left them
+stale. The paths are now read out first. Run 90 repeated the second pass: 13
+endpoints took a delay cell (12 of them under the new margin only), and flat
+timing with the flow's parasitics passed.
+
+.. code-block:: text
+
+   mode   corner engines   setup ps    hold ps unannotated partial constrained
+   func   SS           6        9.1       34.7           0       0         yes
+   func   FF           6      180.8        5.8           0       0         yes
+
+Run 90 had no sign-off run. The release will show the margin's effect in the
+top's own sign-off and in ``make flat-timing``.
+
+``make drc-trace`` on run 88's sign-off traced all 21,810 markers of M4.W.3 to
+grid via landings inside the SRAMs (20,067 over the 64x256 SRAMs, 1,743 over
+the sign memories), and ``make drc-macro-pins`` held them to the SRAM
+outlines. Both rejected their bad cases. Run 88's sign-off read 471.9 mW of
+workload power and 1.31% / 1.71% of static drop (VDD / VSS).
 
 7 DRC Rows
 ==========
@@ -215,5 +284,9 @@ draws two further seeds for each engine and one for each top.
 8 Not Run
 =========
 
-The project's own checks were not run on runs 86 to 89 in this record, and
-the final top's sign-off was not reached. No run here is a release.
+On runs 86 and 88 the project's checks ``scan-shift``, ``targets``,
+``fourstate``, ``engine-loads``, ``drc-trace`` and ``drc-macro-pins`` passed
+and their bad cases were rejected, and ``flat-timing`` failed (Section 6).
+``drc-coverage`` was not run, since no top seed run was made. The final revision's checks were not
+run, since run 87 stopped, and no final top was built. No run here is a
+release.

@@ -868,6 +868,160 @@ last column gives the cause and the fix.
      - 10,473
      - 1,579 um2
      - 013
+   * - 77
+     - base engine with spares (record 014)
+     - finish
+     - +10.1
+     - 0
+     - 23.0 / 6.5
+     - 0
+     - 0
+     - 39,867
+     - 5,297 um2, 45.6% without spares
+     - 014
+   * - 78
+     - final engine with spares
+     - finish
+     - +5.5
+     - 0
+     - 31.2 / 8.9
+     - 0
+     - 0
+     - 40,705
+     - 5,393 um2, 46.3% without spares
+     - 014
+   * - 79
+     - base top with spares, M4 adjustment 0.20
+     - finish
+     - +7.9
+     - 0
+     - 38.4 / 12.2
+     - 0
+     - 0
+     - 10,464
+     - 1,599 um2
+     - 014
+   * - 80
+     - final top with spares
+     - finish (hclk leaf 483 ps over the slew limit)
+     - +9.3
+     - 0
+     - 32.6 / 6.3
+     - 0
+     - 0
+     - 10,480
+     - 1,599 um2
+     - 014
+   * - 81
+     - base engine, port slew limit and load budgets, no spares
+     - finish (scan_out[0] 438.9 ps)
+     - +6.4
+     - 0
+     - 3.6 / 0.2
+     - 0
+     - 0
+     - 39,139
+     - 5,212 um2, 45.6%
+     - 015
+   * - 82
+     - as run 81, scan port buffers at their pins
+     - stopped in detailed route
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - not kept
+     - 015
+   * - 83
+     - ECO with close steps on run 71's routed base top (4 threads)
+     - ECO, finish
+     - +12.8
+     - 0
+     - 37.7 / 8.7
+     - 0
+     - 0
+     - 10,835
+     - 1,623 um2
+     - 015
+   * - 84
+     - base engine with every change and the spares
+     - ECO (ul_tag[14] 333.2 ps)
+     - +5.4
+     - 0
+     - 31.4 / 5.8
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 015
+   * - 85
+     - final engine, the same
+     - ECO stopped at DPL-0036
+     - -44.6 before the ECO
+     - -1,003
+     - 39.1 / -3.3 before the ECO
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 015
+   * - 86
+     - run 84's route, ECO with port-buffer sizes
+     - sign-off (SIGNOFF PASS)
+     - +5.4
+     - 0
+     - 31.5 / 5.8
+     - 0
+     - 0
+     - 39,640
+     - 5,260 um2
+     - 015
+   * - 87
+     - run 85's route, ECO with row-point delay cells and a full reroute
+     - ECO stopped, 21 routing markers
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 21
+     - not kept
+     - not kept
+     - 015
+   * - 88
+     - base top on run 86's views
+     - finish, sign-off
+     - +9.0
+     - 0
+     - 36.3 / 5.6
+     - 0
+     - 0
+     - 10,377
+     - 1,587 um2
+     - 015
+   * - 89
+     - run 88's route, ECO with a block hold margin (4 threads)
+     - ECO pass 2 crashed (OpenSTA, stale path objects)
+     - +9.8 after pass 1
+     - 0
+     - 34.1 / -0.6 after pass 1
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - 015
+   * - 90
+     - as run 89, paths read out first
+     - ECO, finish; flat timing +9.1 / +5.8 ps at FF
+     - +9.0
+     - 0
+     - 42.3 / 10.9
+     - 0
+     - 0
+     - 10,389
+     - 1,588 um2
+     - 015
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -909,3 +1063,11 @@ Runs 69 and 70 are a release run of commit 57c4d32 stopped in the tops' ECO,
 runs 71 and 72 trials of commit 387cacb's ECO on their routed tops with the
 flow's figures, and runs 73 to 76 release 1.1, one ``make signoff`` from a
 clean clone of commit 387cacb, with sign-off's figures.
+Runs 77 to 80 build both levels of both revisions with the spare cells, at 6
+threads beside other work, with the flow's figures (record 014). Runs 81 to 88
+are trials of the release 1.2 work in the work tree's build (record 015): run
+83 at 4 threads, runs 84 to 88 at the Makefile's thread counts, and runs 89
+and 90 the ECO of run 88 again at 4 threads. Run 86 is the base engine whose
+views are committed, with sign-off's figures (SIGNOFF PASS). Run 88's figures
+are the flow's; its sign-off read +8.9 ps and +36.3 / +5.6 ps (SIGNOFF OPEN on
+the DRC tool row and the record).

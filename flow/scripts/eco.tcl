@@ -423,11 +423,35 @@ dict for {name driver} $clones {
 # clock's port wire move the engines' branch earlier than the registers' branch: in the final top of
 # run 70 the first pass's split of clk read -60.4 ps at FF from engines 2 and 3 into the collector,
 # where the routed design read +50.2 ps and the next extraction +13.7 ps (run 72).
+# Where eco_hold_block_margin is set, an endpoint whose worst path starts at a hardened block's pin
+# takes that much more margin, since the block's view reads such a path longer than the flat netlist:
+# +5.6 ps in the base top's sign-off against -1.3 ps in flat timing (run 88).
 source flow/scripts/delay_cells.tcl
 set endpoints {}
 if {[info exists eco_hold_cells]} {
-    set endpoints [hold_endpoints $eco_hold_margin]
-    puts "Hold: [llength $endpoints] endpoints under $eco_hold_margin ps"
+    set margins {}
+    foreach item [hold_endpoints $eco_hold_margin] {
+        dict set margins [lindex $item 0] [linsert $item end $eco_hold_margin]
+    }
+    if {[info exists eco_hold_block_margin]} {
+        # The paths are read out before any pin's setup slack is asked for, which updates the timing
+        # and leaves the path objects stale.
+        set margin [expr {$eco_hold_margin + $eco_hold_block_margin}]
+        set found {}
+        foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set start [get_property $path startpoint]
+            set endpoint [get_property $path endpoint]
+            if {[get_property $start is_port] || [get_property $endpoint is_port]} continue
+            if {![[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} continue
+            lappend found [get_full_name $endpoint] [get_property $path slack]
+        }
+        foreach {name slack} $found {
+            dict set margins $name [list $name $slack [get_property [get_pins $name] slack_max] $margin]
+        }
+    }
+    set endpoints [dict values $margins]
+    puts "Hold: [llength $endpoints] endpoints under their margins"
 }
 
 # Placement and routing of the changed cells
@@ -475,8 +499,8 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
     # Room first: the spacers go before the other cells are locked, so that no handle outlives its cell.
     set chains {}
     foreach item $endpoints {
-        lassign $item name slack setup
-        lassign [delay_chain [expr {$eco_hold_margin - $slack}] [expr {$setup - $eco_setup_margin}] \
+        lassign $item name slack setup margin
+        lassign [delay_chain [expr {$margin - $slack}] [expr {$setup - $eco_setup_margin}] \
             $eco_hold_cells] chain need
         puts $report "hold  [delay_chain_line $name $slack $setup $chain $need]"
         if {![llength $chain]} continue

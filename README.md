@@ -21,15 +21,23 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 ## Status
 
 **Release 1.1** is the run of `make signoff` from a clean checkout of commit
-387cacb (runs 73 to 76, record 013), with signoff 1.6d; later commits change
-documents and records only. **The design is not signed off as a whole.** The
-engines of both revisions end SIGNOFF PASS (runs 73 and 75) and are recorded
-in `runs/signoff.csv`. Both tops pass every check of the command but DRC and
-end SIGNOFF OPEN (base run 74 and final run 76: 29 checks pass each): the
-command flags the SRAMs' LEF supply rails inside the engines at the top
-although the engine's own run reads no such marker (a `tool:` row, see
-below), and the record, which only a passing run writes, waits on that row.
-The project's own checks pass on both revisions.
+387cacb (runs 73 to 76, record 013), with signoff 1.6d, and is the last
+release. **The design is not signed off as a whole.** The engines of both
+revisions end SIGNOFF PASS (runs 73 and 75) and are recorded in
+`runs/signoff.csv`. Both tops pass every check of the command but DRC and end
+SIGNOFF OPEN (base run 74 and final run 76: 29 checks pass each). The DRC
+markers all lie on the engine grid's via landings inside the SRAMs, which the
+top's run reads without the SRAMs' rails (a `tool:` row, see below), and the
+record, which only a passing run writes, waits on that row. The project's own
+checks pass on both revisions.
+
+The work for release 1.2 has landed since (records 014 and 015): engine ports
+held to the slew limit with load budgets, ECO figures from extraction, spare
+cells at both levels, and the DRC rows traced to their shapes. It has been
+run as trials in the work tree's build (runs 77 to 89), not yet as a release.
+The base engine of run 86 ends SIGNOFF PASS with its ports judged. The final
+engine's ECO of run 87 still stops on routing markers (see Open), so the final
+revision has no trial layout with every change.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
@@ -39,8 +47,8 @@ and wiring between the two rows, the ingress pins on the west edge and the
 output pins on the east, and the AHB, clock, reset and scan pins on the north
 edge, whose nets run down the two channels between the engine columns.
 
-Every figure below comes from release 1.1 (sign-off and the project's checks
-on its databases).
+Every figure in the table below comes from release 1.1 (sign-off and the
+project's checks on its databases).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -65,41 +73,72 @@ on its databases).
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
+The trial runs of the release 1.2 work read as follows.
+
+| Figure | Base engine | Base top | Final engine | Source |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS, 29 checks (run 86) | SIGNOFF OPEN, 29 checks pass, open: drc (tool row), record (run 88) | ECO stopped on 21 routing markers (run 87) | sign-off |
+| Setup, hold (SS, FF) | +5.4 ps, +31.5 / +5.8 ps | +8.9 ps, +36.3 / +5.6 ps; flat timing -1.3 ps hold at FF, +5.8 ps with the block hold margin (run 90, flow parasitics) | not reached | sign-off, slack |
+| Slew at SS, ports judged | 318.8 ps at `ul_tag[11]` (limit 320) | 285.0 ps; every engine output within its load budget (`make engine-loads`) | not reached | sign-off, electrical |
+| ECO close step against sign-off | within 0.1 ps | within 0.1 ps | not reached | `runs/eco_figures.py` |
+| Spares | 20 clusters, spread 17.4 um, 38.5 um2; utilization 45.2% without them | 22 clusters, spread 17.1 um, 42.3 um2 | 20 clusters (run 78) | `make targets` |
+| Static IR drop (VDD / VSS) | 0.26% / 0.27% | 1.31% / 1.71% | not reached | sign-off, ir |
+| Workload power | 77.3 mW | 471.9 mW | not reached | sign-off, power |
+
 ## Closed and open
 
-Closed in this round (record 013):
-- Slew at every pin. Both modes' SDC hold the whole top to the
-  specification's 320 ps, so sign-off now judges the engines' input pins and
-  the ports, which the engine's Liberty view and the port budgets left
-  without a limit (the base top of release 1.0 read 570 ps at engine 5's
-  `scan_in[3]`, unseen). The routed design's ECO gives repeaters to nets that
-  run far to an output port as well, in both revisions, clones a largest
-  buffer whose far loads still see too much slew, places hold cells for an
-  engine pin at that pin, and repairs hold in each pass from that pass's own
-  extraction. Both tops pass slew (265.5 ps and 303.4 ps at most).
-- The flow's finish stage reads the SDC after the parasitics, as sign-off
-  does, so that its figures match sign-off's (base top: flow +12.8 ps setup
-  and +8.7 ps hold at FF, sign-off +13.1 ps and +9.2 ps).
-- Release 1.1 from a clean checkout carries the base engine's 10 ps hold
-  margin at global route: its utilization is within the plan's band (see the
-  table), and every project check passes on both revisions.
+Closed in the release 1.2 work (records 014 and 015, trial runs):
+- Engine ports. Both engine SDCs hold the whole engine to the specification's
+  320 ps and give each output a load budget (10 to 50 fF), the worst extracted
+  net of the six copies in the tops of runs 71 and 72 plus a quarter. The
+  configurations list the budgets ahead of the default entry, so that they
+  bind. `make engine-loads` compares every engine output's net in the top's
+  sign-off parasitics with its budget and rejects a bad case. Run 86's
+  sign-off judged the ports (worst 318.8 ps), which closes the weakness of
+  release 1.1 for the base engine.
+- ECO figures. Every ECO pass ends with a close step that extracts its routed
+  result before it prints a figure, and the next pass decides on that
+  extraction. On run 71's top the first pass now reads +12.8 / +37.7 /
+  +8.7 ps (setup SS, hold SS and FF) where its estimate had read hold -51.8 ps
+  at FF (run 83), and run 86's close figures equal sign-off's to 0.1 ps.
+- Spare cells at both levels: clusters of 15 cells with one prefix on a grid
+  that keeps every row within 20 um of a cluster, flops off the chains and
+  clocked, combinational spares kept from optimization. The stitch, the scan
+  shift check and the floorplan check pass over a spare flop only while its
+  data and scan inputs are tied, and each rejects an untied one. `make
+  targets` counts the spares, measures their spread, reports their area on
+  its own line and judges utilization without them (specification, Section
+  9.3).
+- DRC rows. `make drc-trace` finds every M4.W.3 marker of the top on the M4
+  landing of a grid via cell inside an SRAM outline (21,595 of 21,595 on run
+  71's top), and the pending rows say why the engine's run does not count
+  them. `make signoff` draws two further DRC seeds for each engine and one
+  for each top, and `make drc-coverage` lists the windows drawn and never
+  drawn.
+- Comments and settings that state a measured value name the run that gave
+  it.
 
-Open (each with its figure in `signoff/pending`):
+Open (each with its figure in `signoff/pending` where sign-off judges it):
+- Release 1.2 has not been run: one `make signoff` from a clean checkout.
+- The final engine's ECO (run 87): the port buffers that the ECO resizes for
+  the slew limit at the north edge and a delay cell for a sign memory pin
+  leave 21 routing markers (7 shorts, 12 end-of-line keep-outs) on 12 nets,
+  and a full reroute from the guides left the same count. The final
+  revision's tops wait on it.
 - Top DRC at both revisions (a `tool:` row): 21,595 and 21,561 markers of
-  M4.W.3, every one inside an SRAM outline, on the LEF supply rails that the
-  engine's own run does not flag; tried again in release 1.1 with signoff
-  1.6d. `make drc-macro-pins` stands in and has a bad case. The tops' records
-  wait on it.
-- Weakness found by a probe (record 013): the engine's own SDC sets no slew
-  limit at its ports, so the engine's sign-off does not judge them. With one
-  added, the final engine's `scan_out[0]` read 335.7 ps at the port load that
-  its SDC assumes (release 1.0 database). The top's SDC judges the engines'
-  output pins at their real loads, and both tops pass.
-- Weakness of the flow (record 013): the ECO's first pass ends with figures
-  in which the nets that it changed carry no extracted parasitics. In run 70
-  the final top's first pass read hold -60.4 ps at FF where the next
-  extraction read +13.7 ps (run 72). The second pass's figures and the finish
-  stage's are extracted.
+  M4.W.3, every one on the grid's via landings inside the SRAMs. The engine's
+  run draws the SRAMs as their LEF pins, whose rails lie under the landings;
+  the top's run reads the engine's GDS, where the SRAM cells are empty. Trial
+  run 88 read 21,810, all traced. `make drc-macro-pins` and `make drc-trace`
+  stand in and have bad cases. The tops' records wait on it.
+- The base engine's worst port, `ul_tag[11]`, stands 1.2 ps under the slew
+  limit at its budget (run 86), and the base top's `st_busy` nets reach
+  19.46 fF of their 20 fF budget (run 88).
+- Flat timing of the base top of run 88 missed hold at FF by 1.3 ps on an
+  engine's `ul_req` into the collector, which the top's sign-off read at
+  +5.6 ps through the engine's view. The top's ECO now gives paths that start
+  in an engine 10 ps more hold margin; run 90 (the ECO again, with the flow's
+  parasitics) reads +5.8 ps flat, but no sign-off run has read it yet.
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
@@ -112,7 +151,7 @@ Open (each with its figure in `signoff/pending`):
 | `tb/` | self-checking testbenches of both levels |
 | `model/` | base-matrix search, reference decoder, vector generator and their tests |
 | `tests/cases/` | generated vector sets and the bad cases of the project's checks |
-| `checks/` | the project's own checks: four-state reset, scan shift, flat timing, targets, DRC markers on the SRAM pins |
+| `checks/` | the project's own checks: four-state reset, scan shift, flat timing, targets, engine output loads, DRC markers on the SRAMs and their trace, DRC window coverage |
 | `views/` | the engine's LEF and Liberty, written by the flow, for the top's checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings per level |
@@ -143,12 +182,13 @@ clean clone passed in 13 minutes at commit d033f4b.
 GDS, the two revisions side by side (`REVISION=final` selects the final
 revision in every flow target), runs `signoff run` on each of the four
 configurations as soon as its layout is done (a top after its engine's run),
-and then the project's checks (`make fourstate scan-shift flat-timing targets
-drc-macro-pins` with their bad cases on the base, and `make scan-shift-final
-flat-timing-final targets-final drc-macro-pins-final fourstate-final` on the
-final revision). It
-fails unless every configuration ends SIGNOFF PASS and every check passes; the
-verdicts are in `build/signoff_status/`. Release 1.1 took about 110 minutes.
+draws two further DRC seeds for each engine and one for each top beside those
+runs, and then runs the project's checks (`make fourstate scan-shift
+flat-timing targets drc-macro-pins drc-trace drc-coverage engine-loads` with
+their bad cases on the base, and the `-final` targets of each on the final
+revision). It fails unless every configuration ends SIGNOFF PASS and every
+check passes; the verdicts are in `build/signoff_status/`. Release 1.1 ran
+from 03:53 to 06:17 (record 013), before the further DRC seeds were added.
 `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
