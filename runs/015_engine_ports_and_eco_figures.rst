@@ -281,12 +281,19 @@ windows at least once, 12 of the 128 over an SRAM, and left 123 unchecked
 beside other runs, and a top's run 58 minutes at four, so ``make signoff`` now
 draws two further seeds for each engine and one for each top.
 
+On run 86 the default draw and seeds 1 and 2 drew 97 of the engine's 240
+windows (40.4%), 10 of the 128 over an SRAM, and left 143 unchecked, with no
+judged marker outside the SRAMs. Run 88's top drew 324 of 1,617 with its
+default draw alone (no top seed was run in this trial), 187 of them over an
+SRAM.
+
 8 Not Run
 =========
 
 On runs 86 and 88 the project's checks ``scan-shift``, ``targets``,
 ``fourstate``, ``engine-loads``, ``drc-trace`` and ``drc-macro-pins`` passed
 and their bad cases were rejected, and ``flat-timing`` failed (Section 6).
-``drc-coverage`` was not run, since no top seed run was made. The final revision's checks were not
+``drc-coverage`` passed with the engine's two seed runs and the top's default
+draw only. The final revision's checks were not
 run, since run 87 stopped, and no final top was built. No run here is a
 release.
