@@ -176,7 +176,7 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone passed in 13 minutes at commit d033f4b.
+clean clone passed in 11 minutes at commit f0b5c28, with an empty HOME.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
