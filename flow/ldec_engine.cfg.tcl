@@ -92,6 +92,10 @@ set place_slvt_max_pct       32
 # A net of many loads spread across the lanes can pass its slew at placement and break it after
 # routing, so repair splits every net above this fanout.
 set repair_max_fanout        24
+# The ul_tag pins lie above the north-east SRAM, and the placer had left their buffers near the
+# registers, 50 um from the pins, so each port net crossed the top rows and needed a larger driver in
+# the ECO, whose reroute then shorted beside it (final engine, run 87).
+set output_buffers_at_pins   1
 set scan_band_um             6.0
 # Spare clusters go on a grid over every row of the core, that is the lanes between the SRAM columns.
 # No row may lie farther than spare_reach_um from a cluster. The grid is planned spare_margin_um closer,
