@@ -699,10 +699,18 @@ that seven straps of each net cross every rail and no current runs more than
 0.6 um along M4. The 64x256 SRAMs, at a quarter of that density, get 0.216 um
 straps at a 2.7 um pitch. Both join the 0.288 um M6 straps, the engine's
 supply pins, at every crossing. The logic keeps the core grid (M1 and M2 rails,
-0.12 um M5 and 0.288 um M6 straps at a 5.4 um pitch), which reads about 1.3 mV
-at its worst cells. The placement probe then reads 0.95 mV (VDD) and 1.14 mV
-(VSS) at the sign memories and 0.6 mV at the SRAMs, within the engine's
-3.5 mV.
+0.12 um M5 straps at a 2.7 um pitch and 0.288 um M6 straps at 5.4 um), which
+reads about 1.3 mV at its worst cells. The placement probe then reads 0.95 mV
+(VDD) and 1.14 mV (VSS) at the sign memories and 0.6 mV at the SRAMs, within
+the engine's 3.5 mV.
+
+A cell's rails reach an M5 strap within 1.35 um, except where a macro's halo
+cuts a row. Such a row can end up to one strap pitch past its last strap, and
+its rails then feed that end from one side only. The clock tree's BUFx12 are
+the largest steady loads among the cells, and two of them at one such end
+beside ``u_sign0`` read 3.79 mV on VSS (0.54%, run 91). Every tree buffer
+nearer than 2.7 um to a row end inside the core is therefore moved inward by
+that distance before the tree is legalised.
 
 10.2 Top Grid and the Sum
 -------------------------
@@ -776,6 +784,13 @@ top's do. Every input is driven by a BUFx4 in the engine's constraints. The
 engine's clock pin is driven at the top by a BUFx12 of the clock tree, which is
 stronger than sign-off accepts for a port's stand-in driver, so it keeps the
 BUFx4.
+
+Each output is driven by a buffer of its own, which is held at its pin through
+global placement and then legalised at the nearest free site. The ``ul_tag``,
+``st_busy`` and ``scan_out`` pins lie above the north-east APP memory, so their
+buffers stand at the memory's west edge, up to 35 um from their pins (run 91). The
+net that the top's budget applies to therefore starts at the engine's edge, and
+the register behind it takes the longer wire at a far smaller load.
 
 Each output's load is a budget that the top must keep. It was taken from the
 extracted nets of the six engines in the base and final tops of runs 71 and 72

@@ -127,6 +127,8 @@ set scan_chains  {
 set cts_buffer         BUFx12_ASAP7_75t_R
 set cts_wire_layer     M5
 set cts_apply_ndr      none
+# One strap pitch of the core grid.
+set cts_rail_end_um    2.7
 set cts_sram_pins      {clk rclk wclk}
 # Setup read -1.5 ps after the tree and -62.0 ps at global route (runs 12 and 13), so it is repaired here
 # with a margin. Repair at global route had not ended its first pass after 15 minutes (run 13).

@@ -299,6 +299,40 @@ if {[llength $sram_pins]} {
     repair_clock_nets
 }
 
+# Tree buffers off short rail ends
+# A row that a macro's halo cuts can end up to a strap pitch past the grid's last strap, so its rails
+# feed that end from one side only. A leaf buffer and the SRAM buffer beside it, both BUFx12, stood at
+# such an end beside a sign memory and read 0.54% of static drop on VSS (run 91). Where cts_rail_end_um
+# is set, each tree buffer nearer than that to a row end inside the core moves inward by that much.
+if {[info exists cts_rail_end_um]} {
+    set reach [expr {round($cts_rail_end_um * $dbu)}]
+    set core  [$block getCoreArea]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $cts_buffer} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            set span [$row getBBox]
+            if {[$box yMin] < [$span yMin] || [$box yMin] >= [$span yMax]} continue
+            if {[$box xMin] < [$span xMin] || [$box xMin] >= [$span xMax]} continue
+            set width [expr {[$box xMax] - [$box xMin]}]
+            if {[$span xMax] - [$span xMin] < 2 * $reach + $width} break
+            lassign [$inst getLocation] x y
+            if {[$span xMax] < [$core xMax] && [$box xMax] > [$span xMax] - $reach} {
+                $inst setLocation [expr {[$span xMax] - $reach - $width}] $y
+                incr moved
+            } elseif {[$span xMin] > [$core xMin] && [$box xMin] < [$span xMin] + $reach} {
+                $inst setLocation [expr {[$span xMin] + $reach}] $y
+                incr moved
+            }
+            break
+        }
+    }
+    puts "Clock tree: $moved buffers moved off short rail ends"
+}
+
 # Legal placement of the tree
 legalize
 estimate_parasitics -placement
