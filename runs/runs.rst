@@ -1022,6 +1022,94 @@ last column gives the cause and the fix.
      - 10,389
      - 1,588 um2
      - 015
+   * - 91
+     - base engine, output buffers at their pins
+     - sign-off (FAIL: ir, VSS 0.54%)
+     - +0.9
+     - 0
+     - 34.9 / 8.4
+     - 0
+     - 0
+     - 39,621
+     - 5,256 um2
+     - 016
+   * - 92
+     - final engine, the same
+     - sign-off (SIGNOFF PASS)
+     - +6.3
+     - 0
+     - 29.3 / 7.6
+     - 0
+     - 0
+     - 40,329
+     - 5,352 um2
+     - 016
+   * - 93
+     - base engine, tree buffers off short rail ends
+     - sign-off (SIGNOFF PASS)
+     - +5.9
+     - 0
+     - 21.3 / 5.0
+     - 0
+     - 0
+     - 39,604
+     - 5,255 um2
+     - 016
+   * - 94
+     - final engine, the same
+     - sign-off (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - 32.2 / 9.2
+     - 0
+     - 0
+     - 40,465
+     - 5,366 um2
+     - 016
+   * - 95
+     - release 1.2, base engine
+     - sign-off (SIGNOFF PASS)
+     - +5.9
+     - 0
+     - 21.3 / 5.0
+     - 0
+     - 0
+     - 39,604
+     - 5,255 um2
+     - 016
+   * - 96
+     - release 1.2, base top
+     - sign-off (SIGNOFF OPEN: drc, record)
+     - +15.0
+     - 0
+     - 57.7 / 2.5
+     - 0
+     - 22,050
+     - 10,408
+     - 1,564 um2
+     - 016
+   * - 97
+     - release 1.2, final engine
+     - sign-off (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - 32.2 / 9.2
+     - 0
+     - 0
+     - 40,465
+     - 5,366 um2
+     - 016
+   * - 98
+     - release 1.2, final top
+     - sign-off (SIGNOFF OPEN: drc, record)
+     - +7.4
+     - 0
+     - 46.5 / 7.9
+     - 0
+     - 21,888
+     - 10,648
+     - 1,619 um2
+     - 016
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1071,3 +1159,9 @@ and 90 the ECO of run 88 again at 4 threads. Run 86 is the base engine whose
 views are committed, with sign-off's figures (SIGNOFF PASS). Run 88's figures
 are the flow's; its sign-off read +8.9 ps and +36.3 / +5.6 ps (SIGNOFF OPEN on
 the DRC tool row and the record).
+Runs 91 to 94 are trials of the engines at commits 208784b and 863a3cd in the
+work tree's build, at the Makefile's thread counts, with sign-off's figures
+(record 016). Run 93 is the base engine whose views are committed. Runs 95
+to 98 are release 1.2, one ``make signoff`` from a clean clone of commit
+863a3cd, with sign-off's figures; the DRC count of a top is that of sign-off's
+sampled windows.
