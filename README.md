@@ -160,8 +160,7 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone passed in 30 minutes at commit 863a3cd, with an empty HOME and
-beside the release run.
+clean clone passed in 10 minutes at commit 4ad1da8, with an empty HOME.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
