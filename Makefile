@@ -118,7 +118,7 @@ $(STAMPS)/route: $(RUN_DIR)/6_groute.odb FORCE
 
 $(STAMPS)/eco: $(RUN_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing|ECO) $(SESSION) $(SCRIPTS)/eco.tcl \
-	    $(SCRIPTS)/delay_cells.tcl $(SCRIPTS)/long_wires.tcl
+	    $(SCRIPTS)/delay_cells.tcl $(SCRIPTS)/long_wires.tcl $(if $(filter ldec_top,$(LEVEL)),constraints/ldec_engine.func.sdc)
 
 $(STAMPS)/finish: $(RUN_DIR)/7_1_eco.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/finish.tcl

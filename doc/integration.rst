@@ -130,7 +130,14 @@ budget, from 10 fF (``ul_pass``) to 50 fF (``ul_tag``), listed in Section 11.1
 of the specification. An integrator who places the engine must keep each
 output's extracted net within its budget and each input's slew within the
 limit. ``make engine-loads`` compares the top's extracted engine output nets
-with the budgets.
+with the budgets. This project's top puts a buffer at each engine pin whose
+routed net stands over 90% of its budget, in its ECO.
+
+Hold across the engine's edge reads 4 to 6 ps worse in flat timing than through
+the engine's timing views (release run 96: +2.5 ps through the view and -2.7 ps
+flat, into engine 0's ``ld_llr[100]`` at FF). A top that times the engine by
+its views should close such paths with that much margin, as this project's top
+does with 10 ps, or judge them flat.
 
 5 Power
 =======

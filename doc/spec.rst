@@ -849,6 +849,21 @@ top's sign-off parasitics with its budget.
      - final, engine 4
      - 10
 
+The top's ECO holds the engine outputs to these budgets. It measures each
+engine output's extracted net (wire and pins, at SS) on the routed database,
+and a net over 90% of its budget gets a buffer at the engine's pin, which then
+drives the rest of the net, where the path keeps 30 ps of setup slack above the
+ECO's margin. The base top of release run 96 had no such step, and engine 3's
+``ul_pass`` read 11.29 fF there: its first load was a buffer that placement had
+set 44 um from the pin.
+
+Hold across an engine's edge reads worse in flat timing than through the
+engine's view: a path from the spine into engine 0's ``ld_llr[100]`` read
++2.5 ps at FF through the view and -2.7 ps flat (release run 96). The top's ECO
+therefore gives every endpoint whose worst path starts or ends at an engine pin
+10 ps of hold margin above its own 5 ps, and ``make flat-timing`` judges the
+result.
+
 12 Final Revision
 =================
 

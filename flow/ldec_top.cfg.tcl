@@ -297,6 +297,14 @@ set eco_port_offset_pct 3.5
 set eco_resize          1
 set eco_hold_margin     5
 set eco_hold_block_margin 10
+# Each engine output's load budget is the engine SDC's set_load, which the engine's sign-off assumed.
+# A net over 90% of its budget gets a buffer at the engine pin, where the path keeps 30 ps of setup
+# slack above the margin: in the base top of release run 96, engine 3's ul_pass read 11.29 fF against
+# 10, its first load a buffer 44 um from the pin (395.6 ps of setup slack).
+set eco_block_load_sdc      constraints/ldec_engine.func.sdc
+set eco_block_load_share    0.9
+set eco_block_load_slack_ps 30
+set eco_block_load_cell     BUFx4f_ASAP7_75t_L
 set eco_hold_window_um  4.0
 set eco_hold_cells      $route_hold_cells
 # A net whose far loads stand together more than 120 um from its driver, or whose output port stands

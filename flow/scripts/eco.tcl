@@ -415,6 +415,59 @@ dict for {name driver} $clones {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Block output loads
+# Where eco_block_load_sdc is set, its set_load lines give each output of a hardened block its load
+# budget in fF, which the block's own sign-off assumed. An output whose extracted net (wire and pins,
+# at SS) stands over eco_block_load_share of its budget gets a buffer (eco_block_load_cell) at its pin,
+# which then drives the rest of the net, where its setup slack leaves eco_block_load_slack_ps above
+# eco_setup_margin. In the base top of release run 96, engine 3's ul_pass drove 10.66 fF of wire to a
+# buffer that placement had set 44 um away, 11.29 fF against its budget of 10.
+set load_plans {}
+if {[info exists eco_block_load_sdc]} {
+    set budgets {}
+    set handle [open $eco_block_load_sdc]
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^\s*set_load\s} $line]} continue
+        if {![regexp {^\s*set_load\s+([0-9.]+)\s+\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]\s*$} $line -> value names]} {
+            error "unparsed load line in $eco_block_load_sdc: $line"
+        }
+        foreach name [string trim $names "{}"] { dict set budgets $name $value }
+    }
+    close $handle
+    if {![dict size $budgets]} { error "no set_load line in $eco_block_load_sdc" }
+    set measured 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set port [[$iterm getMTerm] getName]
+            set bus [regsub {\[[0-9]+\]$} $port {[*]}]
+            set key [expr {[dict exists $budgets $port] ? $port : $bus}]
+            if {![dict exists $budgets $key]} { error "[$inst getName]/$port has no load budget in $eco_block_load_sdc" }
+            with_output_to_variable text "report_net -corner ss -digits 4 {[$net getName]}"
+            if {![regexp {Total capacitance:\s+([0-9.]+)(-([0-9.]+))?} $text -> low -> high]} {
+                error "unparsed net report for [$net getName]: $text"
+            }
+            incr measured
+            set total [expr {$high ne "" ? $high : $low}]
+            set budget [dict get $budgets $key]
+            if {$total <= $eco_block_load_share * $budget} continue
+            set pin [string map {\\ ""} [$inst getName]]/$port
+            set slack [expr {[get_property [get_pins $pin] slack_max]}]
+            if {$slack < $eco_setup_margin + $eco_block_load_slack_ps} {
+                puts $report [format "keep  %-28s %.2f of %s fF: setup slack %.1f ps" $pin $total $budget $slack]
+                continue
+            }
+            lappend load_plans [list $iterm $pin]
+            puts $report [format "load  %-28s %.2f of %s fF, setup slack %.1f ps" $pin $total $budget $slack]
+        }
+    }
+    if {!$measured} { error "no hardened block output measured against $eco_block_load_sdc" }
+    puts "Block loads: $measured outputs measured, [llength $load_plans] take a buffer"
+}
+
 # Hold
 # Where eco_hold_cells is set, each endpoint still under eco_hold_margin gets delay cells at its own
 # pin, as far as its setup slack allows down to eco_setup_margin. At global route the budget stops at
@@ -423,9 +476,11 @@ dict for {name driver} $clones {
 # clock's port wire move the engines' branch earlier than the registers' branch: in the final top of
 # run 70 the first pass's split of clk read -60.4 ps at FF from engines 2 and 3 into the collector,
 # where the routed design read +50.2 ps and the next extraction +13.7 ps (run 72).
-# Where eco_hold_block_margin is set, an endpoint whose worst path starts at a hardened block's pin
-# takes that much more margin, since the block's view reads such a path longer than the flat netlist:
-# +5.6 ps in the base top's sign-off against -1.3 ps in flat timing (run 88).
+# Where eco_hold_block_margin is set, an endpoint whose worst path starts or ends at a hardened block's
+# pin takes that much more margin, since the block's view reads such a path longer than the flat
+# netlist does: from a block, +5.6 ps in the base top's sign-off against -1.3 ps in flat timing (run
+# 88); into one, engine_ld_llr[548] into engine 0's ld_llr[100] at +2.5 ps through the view against
+# -2.7 ps flat, an endpoint that neither pass took at the 5 ps margin (release run 96).
 source flow/scripts/delay_cells.tcl
 set endpoints {}
 if {[info exists eco_hold_cells]} {
@@ -442,8 +497,11 @@ if {[info exists eco_hold_cells]} {
                 -endpoint_path_count 1] {
             set start [get_property $path startpoint]
             set endpoint [get_property $path endpoint]
-            if {[get_property $start is_port] || [get_property $endpoint is_port]} continue
-            if {![[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} continue
+            if {[get_property $endpoint is_port]} continue
+            set into [[[[sta::sta_to_db_pin $endpoint] getInst] getMaster] isBlock]
+            set from [expr {![get_property $start is_port]
+                && [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]}]
+            if {!$into && !$from} continue
             lappend found [get_full_name $endpoint] [get_property $path slack]
         }
         foreach {name slack} $found {
@@ -460,7 +518,9 @@ if {[info exists eco_hold_cells]} {
 set hold_cells 0
 set split_cells 0
 set clone_cells 0
-if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict size $clone_plans]} {
+set load_cells 0
+if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict size $clone_plans]
+        || [llength $load_plans]} {
     global_route -start_incremental
     # Spacers within half_um across and a row above and below the box go.
     proc make_room_at {block x0 y0 x1 y1 half_um} {
@@ -526,6 +586,10 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
         lassign $plan moved x y
         make_room_at $block $x $y $x $y $eco_hold_window_um
     }
+    foreach plan $load_plans {
+        lassign [pin_point [lindex $plan 0]] x y
+        make_room_at $block $x $y $x $y $eco_hold_window_um
+    }
     set placed {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -585,11 +649,29 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
         incr index
     }
     set clone_cells $index
+    set index 0
+    foreach plan $load_plans {
+        lassign $plan iterm pin
+        set net    [$iterm getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_block_load_cell] eco${suffix}_load_$index]
+        set stub   [odb::dbNet_create $block eco${suffix}_load_net_$index]
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm Y] connect $net
+        lassign [pin_point $iterm] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach touched_net [list $net $stub] { dict set touched [$touched_net getName] $touched_net }
+        incr index
+    }
+    set load_cells $index
     global_connect
     set changed [concat [lmap {name target} $resizes { set name }] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_hold_*] \
         [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_split_*] \
-        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_clone_*]]
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_clone_*] \
+        [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] eco${suffix}_load_*]]
     legalize
     foreach inst $placed { $inst setPlacementStatus PLACED }
     foreach name $changed {
@@ -684,6 +766,7 @@ puts $handle [format "%-20s %d" resized $resizes_count]
 puts $handle [format "%-20s %d" hold_cells $hold_cells]
 puts $handle [format "%-20s %d" split_cells $split_cells]
 puts $handle [format "%-20s %d" clone_cells $clone_cells]
+puts $handle [format "%-20s %d" load_cells $load_cells]
 puts $handle [format "%-20s %.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
 close $handle
 write_db $eco_out
