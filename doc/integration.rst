@@ -137,7 +137,8 @@ Hold across the engine's edge reads 4 to 6 ps worse in flat timing than through
 the engine's timing views (release run 96: +2.5 ps through the view and -2.7 ps
 flat, into engine 0's ``ld_llr[100]`` at FF). A top that times the engine by
 its views should close such paths with that much margin, as this project's top
-does with 10 ps, or judge them flat.
+does with 10 ps, or judge them flat. With that margin the base top of release
+run 102 reads +4.9 ps flat at FF.
 
 5 Power
 =======
@@ -182,20 +183,17 @@ configurations check against the base layout.
 8 Sign-off State
 ================
 
-Release 1.1 is one ``make signoff`` from a clean checkout of commit 387cacb
-(runs 73 to 76). The engines of both revisions are signed off (SIGNOFF PASS,
-runs 73 and 75). Both tops pass every check of the command but DRC, where the
-command flags the landings of the engine grid's vias over the SRAMs at the top
-and not in the engine's own run (section 9), and end SIGNOFF OPEN (runs 74
-and 76); they are not signed off. The project's own checks pass on both
-revisions.
-
-In release 1.1 the engine's own constraints set no slew limit at its ports.
-The later constraints hold every engine pin to 320 ps and give each output a
-load budget (section 4). The base engine built with them and with the spare
-cells ends SIGNOFF PASS in a trial (run 86), and release 1.2 will hand off
-both revisions with them. The open items are listed in ``signoff/pending``
-and in the README with the runs that read them.
+Release 1.3 is one ``make signoff`` from a clean checkout of commit 3401655
+(runs 101 to 104). The engines of both revisions are signed off (SIGNOFF PASS,
+runs 101 and 103), with every engine pin held to 320 ps and each output to its
+load budget (section 4). Both tops pass every check of the command but DRC,
+where the command flags the landings of the engine grid's vias over the SRAMs
+at the top and not in the engine's own run (section 9), and end SIGNOFF OPEN
+(runs 102 and 104); they are not signed off. The project's own checks pass on
+both revisions, among them flat timing across the engines' edges (base top:
+hold +4.9 ps at FF) and the engine output loads at the top (372 of 372 within
+budget in each top). The open items are listed in ``signoff/pending`` and in
+the README with the runs that read them.
 
 9 DRC over the SRAMs
 ====================

@@ -862,7 +862,9 @@ engine's view: a path from the spine into engine 0's ``ld_llr[100]`` read
 +2.5 ps at FF through the view and -2.7 ps flat (release run 96). The top's ECO
 therefore gives every endpoint whose worst path starts or ends at an engine pin
 10 ps of hold margin above its own 5 ps, and ``make flat-timing`` judges the
-result.
+result. In release run 102 the ECO buffered that one ``ul_pass`` net, every
+engine output stood within its budget (the largest share ``st_busy``, 15.44 of
+20 fF), and flat timing read +4.9 ps of hold at FF.
 
 12 Final Revision
 =================

@@ -1110,6 +1110,72 @@ last column gives the cause and the fix.
      - 10,648
      - 1,619 um2
      - 016
+   * - 99
+     - base top, ECO of commit 3401655 on run 96's routed database
+     - sign-off without drc and bench (22 checks pass)
+     - +15.1
+     - 0
+     - 57.8 / 8.4
+     - 0
+     - not run
+     - 10,514
+     - 1,575 um2
+     - 017
+   * - 100
+     - final top, the same on run 98's routed database
+     - ECO (flow, extracted)
+     - +6.2
+     - 0
+     - 46.5 / 7.9
+     - 0
+     - not run
+     - 10,648
+     - 1,619 um2
+     - 017
+   * - 101
+     - release 1.3, base engine
+     - sign-off (SIGNOFF PASS)
+     - +5.9
+     - 0
+     - 21.3 / 5.0
+     - 0
+     - 0
+     - 39,604
+     - 5,255 um2
+     - 017
+   * - 102
+     - release 1.3, base top
+     - sign-off (SIGNOFF OPEN: drc, record)
+     - +15.1
+     - 0
+     - 57.8 / 8.4
+     - 0
+     - 21,860
+     - 10,514
+     - 1,575 um2
+     - 017
+   * - 103
+     - release 1.3, final engine
+     - sign-off (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - 32.2 / 9.2
+     - 0
+     - 0
+     - 40,465
+     - 5,366 um2
+     - 017
+   * - 104
+     - release 1.3, final top
+     - sign-off (SIGNOFF OPEN: drc, record)
+     - +7.4
+     - 0
+     - 46.5 / 7.9
+     - 0
+     - 21,888
+     - 10,648
+     - 1,619 um2
+     - 017
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1164,4 +1230,13 @@ work tree's build, at the Makefile's thread counts, with sign-off's figures
 (record 016). Run 93 is the base engine whose views are committed. Runs 95
 to 98 are release 1.2, one ``make signoff`` from a clean clone of commit
 863a3cd, with sign-off's figures; the DRC count of a top is that of sign-off's
+sampled windows.
+Run 99 is the base top's ECO of commit 3401655 on a copy of run 96's routed
+database, in the work tree's build at the Makefile's thread counts, with
+sign-off's figures from a run without the drc, bench, coverage, mutants,
+levels and record checks; run 100 is the final top's ECO of the same commit on
+run 98's routed database, with the flow's extracted figures, and its
+``final.def`` equals run 98's (record 017). Runs 101 to 104 are release 1.3,
+one ``make signoff`` from a clean clone of commit 3401655 on a replaced
+machine, with sign-off's figures; the DRC count of a top is that of sign-off's
 sampled windows.

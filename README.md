@@ -20,31 +20,29 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.2** is the run of `make signoff` from a clean checkout of commit
-863a3cd (runs 95 to 98, record 016), with signoff 1.6d, and is the last
+**Release 1.3** is the run of `make signoff` from a clean checkout of commit
+3401655 (runs 101 to 104, record 017), with signoff 1.6d, and is the last
 release. **The design is not signed off as a whole.** The engines of both
-revisions end SIGNOFF PASS (runs 95 and 97) with their ports judged against
+revisions end SIGNOFF PASS (runs 101 and 103) with their ports judged against
 the specification's slew limit and load budgets. Both tops pass every check of
-the command but DRC and the record and end SIGNOFF OPEN (runs 96 and 98, 28
+the command but DRC and the record and end SIGNOFF OPEN (runs 102 and 104, 28
 checks pass each). The DRC markers all lie on the engine grid's via landings
 inside the SRAMs, which the top's run reads without the SRAMs' rails (a `tool:`
 row, see below), and the record, which only a passing run writes, waits on
-that row. Of the project's own checks, two fail on the base top and stand in
-`signoff/pending`: flat timing reads -2.7 ps of hold at FF into an engine's
-`ld_llr` input, and one engine output (`ul_pass` of engine 3) carries
-11.29 fF against its 10 fF budget. Every other check passes on both
-revisions and rejects its bad case.
+that row. Every project check passes on both revisions and rejects its bad
+case, flat timing across the engines' edges and the engine output loads at
+the top among them.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
-The picture shows the final revision's top from the layout of release 1.2
+The picture shows the final revision's top from the layout of release 1.3
 (482.3 x 325.9 um, `make figures`): the six engines, the spine with its cells
 and wiring between the two rows, the ingress pins on the west edge and the
 output pins on the east, and the AHB, clock, reset and scan pins on the north
 edge, whose nets run down the two channels between the engine columns.
 
-Every figure in the table below comes from release 1.2 (sign-off and the
-project's checks on its databases).
+Every figure in the table below comes from release 1.3 (sign-off and the
+project's checks on its databases, runs 101 to 104, commit 3401655).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -53,26 +51,38 @@ project's checks on its databases).
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, coverage |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
 | Engine setup and hold, SS and FF, both modes | no violation | +5.9 ps, +5.0 ps | +5.8 ps, +9.2 ps | engine sign-off, slack |
-| Top setup and hold | no violation | +15.0 ps, +2.5 ps | +7.4 ps, +7.9 ps | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup +5.9 ps, hold -2.7 ps (FF): fails, see Open | setup +7.4 ps, hold +7.9 ps (FF) | `make flat-timing flat-timing-final` |
+| Top setup and hold | no violation | +15.1 ps, +8.4 ps | +7.4 ps, +7.9 ps | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +5.9 ps, hold +4.9 ps (FF) | setup +7.4 ps, hold +7.9 ps (FF) | `make flat-timing flat-timing-final` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
 | Engine utilization, without spares | base near 44%, final 48% | 45.1% (plan band 44 +- 2%) | 46.1% (band 48 +- 2%) | `make targets targets-final` |
 | Spare cells | a cluster within about 20 um of every point of the logic area | engine 20 clusters, 17.4 um at most, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | engine 20 clusters, 17.3 um, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | `make targets targets-final` |
-| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 248,032 (6 x 39,604 + 10,408) | 253,438 (6 x 40,465 + 10,648) | sign-off, placement |
+| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 248,138 (6 x 39,604 + 10,514) | 253,438 (6 x 40,465 + 10,648) | sign-off, placement |
 | SLVT share | at most 32% | engine 11.1%, top 0.8% | engine 9.4%, top 1.5% | `make targets targets-final` |
-| Port register skew | within 50 ps of the mean | engine 30.5 ps; top 42.8 ps (SS) | engine 25.3 ps; top 44.7 ps (SS) | sign-off, clocks |
+| Port register skew | within 50 ps of the mean | engine 30.5 ps; top 43.3 ps (SS) | engine 25.3 ps; top 44.7 ps (SS) | sign-off, clocks |
 | Clock-pin slew at TT | at most 60 ps | engine 26.0 ps, top 20.5 ps | engine 19.9 ps, top 23.4 ps | sign-off, clocks |
 | Top channels | at most 10 um | 6.05 um | 6.05 um | floorplan |
 | Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | as specified | sign-off, routing; `make targets` |
 | Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.30% / 0.31%; top 1.31% / 1.71% (VDD / VSS); 2.02% in all | engine 0.26% / 0.31%; top 1.32% / 1.72%; 2.03% in all | sign-off, ir |
 | Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 301.5 ps, top 311.7 ps at most | engine 295.9 ps, top 306.9 ps at most | sign-off, electrical |
-| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 371 of 372 within; `ul_pass` of engine 3 11.29 fF of 10 fF: fails, see Open | 372 of 372 within; `st_busy` 14.92 of 20 fF | `make engine-loads engine-loads-final` |
-| Workload power | none set | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 016) |
-| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 22,050 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
+| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within; `st_busy` 15.44 of 20 fF | 372 of 372 within; `st_busy` 14.92 of 20 fF | `make engine-loads engine-loads-final` |
+| Workload power | none set | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
+| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,860 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
 ## Closed and open
+
+Closed in release 1.3 (record 017):
+- Hold across the engines' edges. The top's ECO gives 10 ps of hold margin
+  above its 5 ps to every endpoint whose worst path starts or ends at an
+  engine pin (specification, Section 11.1). Flat timing of the base top now
+  reads +4.9 ps at FF (release 1.2: -2.7 ps into engine 0's `ld_llr[100]`),
+  and the final top +7.9 ps.
+- Engine output loads at the top. The ECO reads each engine output's
+  extracted net against its budget and buffers a net over 90% of it at the
+  engine pin; in release 1.3 that was engine 3's `ul_pass` (11.29 of 10 fF in
+  release 1.2), and `make engine-loads` finds all 372 outputs within budget in
+  both tops.
 
 Closed in release 1.2 (records 014 to 016):
 - Engine ports. Both engine SDCs hold the whole engine to the specification's
@@ -87,7 +97,8 @@ Closed in release 1.2 (records 014 to 016):
 - ECO figures. Every ECO pass ends with a close step that extracts its routed
   result before it prints a figure, and the next pass decides on that
   extraction. In release 1.2 the ECO's last figures equal sign-off's within
-  0.1 ps in the engines and 1.2 ps at the tops (`runs/eco_figures.py`).
+  0.1 ps in the engines and 1.2 ps at the tops (`runs/eco_figures.py`; in
+  release 1.3 within 0.3 ps in hold and 1.2 ps in setup).
 - Spare cells at both levels and revisions: clusters of 15 cells with one
   prefix on a grid that keeps every row within 20 um of a cluster, flops off
   the chains and clocked, combinational spares kept from optimization. The
@@ -107,22 +118,16 @@ Closed in release 1.2 (records 014 to 016):
   it.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
-- Top DRC at both revisions (a `tool:` row): 22,050 and 21,888 markers of
-  M4.W.3 in release 1.2, every one on the grid's via landings inside the
+- Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
+  M4.W.3 in release 1.3, every one on the grid's via landings inside the
   SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
   under the landings; the top's run reads the engine's GDS, where the SRAM
   cells are empty. `make drc-macro-pins` and `make drc-trace` stand in and
-  have bad cases. The tops' records wait on it.
-- Flat timing of the base top (`make flat-timing`): hold -2.7 ps at FF, TNS
-  -9.1 ps, from the spine register `engine_ld_llr[548]` into engine 0's
-  `ld_llr_q[100]`. The top's sign-off reads that path through the engine's
-  view at +2.5 ps, under the ECO's 5 ps margin: neither ECO pass gave that
-  engine input a delay cell, and the second pass's reroute moved it. The
-  ECO's extra margin covers paths that start in an engine, not those that
-  end in one. The final top passes (+7.9 ps).
-- Engine output loads of the base top (`make engine-loads`): `ul_pass` of
-  engine 3 reads 11.29 fF against its 10 fF budget. The top's flow does not
-  yet hold engine outputs to their budgets. The final top passes.
+  have bad cases. The tops' records wait on it. signoff 1.6d judged the rows
+  again in release 1.3 with the same result.
+- DRC coverage: sign-off and the further seeds drew 531 of the base top's
+  1,617 windows and 530 of the final top's, and 97 and 96 of the engines'
+  240; the rest are unchecked (record 017, Section 6).
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 4). No change of the number formats has been decided.
@@ -171,8 +176,8 @@ runs, and then runs the project's checks (`make fourstate scan-shift
 flat-timing targets drc-macro-pins drc-trace drc-coverage engine-loads` with
 their bad cases on the base, and the `-final` targets of each on the final
 revision). It fails unless every configuration ends SIGNOFF PASS and every
-check passes; the verdicts are in `build/signoff_status/`. Release 1.2 ran
-from 19:02 to 22:11 (record 016), with the further DRC seeds.
+check passes; the verdicts are in `build/signoff_status/`. Release 1.3 ran
+from 00:35 to 03:31 (record 017), with the further DRC seeds.
 `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
