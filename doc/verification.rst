@@ -380,6 +380,26 @@ below. Their results from the sign-off build are in the README.
      - Utilization of the core less the macros, SLVT share, port register
        skew against the mean at SS and FF, pin sides and routing layers.
      - a port moved to the south edge and M7, SLVT cells added
+   * - ``make engine-loads``
+     - Each engine output's extracted net in the top's sign-off parasitics
+       at SS (wire and pins) against the load budget of the engine's SDC
+       (specification, Section 11.1), for every copy of the engine.
+     - budgets below every measured load
+       (``tests/cases/engine_loads/tight.sdc``)
+   * - ``make drc-macro-pins``
+     - Every M4.W.3 marker of the top's sign-off DRC lies inside an SRAM
+       outline of one of the engines.
+     - a marker outside every SRAM
+   * - ``make drc-trace``
+     - Traces each M4.W.3 marker of the top to the M4 shape under it in the
+       top's GDS, which must be the landing of a grid via cell inside an SRAM
+       outline, and counts the markers by via cell and SRAM type.
+     - a marker on no M4 shape and one outside every SRAM
+   * - ``make drc-coverage``
+     - Lists the DRC windows that sign-off's own run and the further seed
+       runs drew, and those never drawn, and fails on a judged marker
+       outside the SRAM outlines.
+     - a marker of M4.W.3 on a signal wire; a run folder without a report
 
 5 Known Gaps
 ============

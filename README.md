@@ -130,7 +130,7 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   240; the rest are unchecked (record 017, Section 6).
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
-  Section 4). No change of the number formats has been decided.
+  Section 5). No change of the number formats has been decided.
 
 ## Layout of the repository
 
@@ -165,7 +165,7 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone passed in 10 minutes at commit 4ad1da8, with an empty HOME.
+clean clone passed in 11 minutes at commit 15e4300, with an empty HOME.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
