@@ -47,3 +47,7 @@ max    = 3600
 [[goal]]
 figure = "die_area_um2"
 max    = 22110
+
+[[goal]]
+figure = "power_mw"
+max    = 62.0

@@ -79,3 +79,7 @@ min    = 2.98
 [[goal]]
 figure = "bench_engine_row_cycles"
 max    = 3600
+
+[[goal]]
+figure = "power_mw"
+max    = 380.0
