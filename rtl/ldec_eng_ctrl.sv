@@ -8,6 +8,7 @@ module ldec_eng_ctrl
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // configuration ports, registered
   input  logic [3:0]  cfg_max_iter,
@@ -33,6 +34,7 @@ module ldec_eng_ctrl
   output logic [1:0]  unload_slot,
   output logic [3:0]  load_role,
   output logic [3:0]  decode_role,
+  output logic [3:0]  load_role_next,
   output logic        ld_credit,
   output logic        st_busy,
   output logic        datapath_enable,
@@ -41,11 +43,13 @@ module ldec_eng_ctrl
   output logic        app_enable,
   output logic        app_write,
   output logic [5:0]  app_address,
+  output logic        app_next,
 
   // V2C memory
   output logic        v2c_enable,
   output logic        v2c_write,
   output logic [5:0]  v2c_address,
+  output logic        v2c_next,
 
   // minima memory
   output logic        minima_enable,
@@ -53,6 +57,7 @@ module ldec_eng_ctrl
   output logic [5:0]  minima_address,
   output logic        field_select,
   output logic        old_load,
+  output logic        minima_next,
 
   // sign memories
   output logic [1:0]  sign_read_enable,
@@ -62,6 +67,8 @@ module ldec_eng_ctrl
   output logic [6:0]  sign_write_address,
   output logic [1:0]  sign_write_half,
   output logic        sign_write_pair,
+  output logic [1:0]  sign_read_next,
+  output logic [1:0]  sign_write_next,
 
   // check node slices and permuters
   output logic        state_init,
@@ -113,7 +120,7 @@ module ldec_eng_ctrl
   // Rows move through the four slots in ring order, so one pointer per role
   // names its slot.
   slot_state_t slot_q [0:3];
-  logic [15:0] tag_q  [0:3];
+  logic [15:0] row_tag [0:3];
   logic [1:0]  load_slot_q;
   logic [1:0]  decode_slot_q;
   logic [1:0]  unload_slot_q;
@@ -126,43 +133,78 @@ module ldec_eng_ctrl
   assign decode_start = ~running_q & (slot_q[decode_slot_q] == WAITING);
   assign unload_start = unload_idle & (slot_q[unload_slot_q] == FINISHED);
 
-  always_ff @(posedge clk) begin
+  // The next state also gives the APP clock gates their load role a cycle ahead.
+  slot_state_t slot_next [0:3];
+  logic [1:0]  load_slot_next;
+  logic [1:0]  decode_slot_next;
+  logic [1:0]  unload_slot_next;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_next[slot] = slot_q[slot];
+    end
+    load_slot_next   = load_slot_q;
+    decode_slot_next = decode_slot_q;
+    unload_slot_next = unload_slot_q;
     if (reset) begin
       for (int slot = 0; slot < 4; slot++) begin
-        slot_q[slot] <= FREE;
+        slot_next[slot] = FREE;
       end
-      load_slot_q   <= 2'd0;
-      decode_slot_q <= 2'd0;
-      unload_slot_q <= 2'd0;
+      load_slot_next   = 2'd0;
+      decode_slot_next = 2'd0;
+      unload_slot_next = 2'd0;
     end else begin
       if (row_started) begin
-        slot_q[load_slot_q] <= LOADING;
+        slot_next[load_slot_q] = LOADING;
       end
       if (row_loaded) begin
-        slot_q[load_slot_q] <= WAITING;
-        load_slot_q         <= load_slot_q + 2'd1;
+        slot_next[load_slot_q] = WAITING;
+        load_slot_next         = load_slot_q + 2'd1;
       end
       if (decode_start) begin
-        slot_q[decode_slot_q] <= DECODING;
+        slot_next[decode_slot_q] = DECODING;
       end
       if (finish) begin
-        slot_q[decode_slot_q] <= FINISHED;
-        decode_slot_q         <= decode_slot_q + 2'd1;
+        slot_next[decode_slot_q] = FINISHED;
+        decode_slot_next         = decode_slot_q + 2'd1;
       end
       if (unload_start) begin
-        slot_q[unload_slot_q] <= UNLOADING;
+        slot_next[unload_slot_q] = UNLOADING;
       end
       if (row_sent) begin
-        slot_q[unload_slot_q] <= FREE;
-        unload_slot_q         <= unload_slot_q + 2'd1;
+        slot_next[unload_slot_q] = FREE;
+        unload_slot_next         = unload_slot_q + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_started) begin
-      tag_q[load_slot_q] <= load_tag;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_q[slot] <= slot_next[slot];
     end
+    load_slot_q   <= load_slot_next;
+    decode_slot_q <= decode_slot_next;
+    unload_slot_q <= unload_slot_next;
+  end
+
+  // row tags, one gated bank a slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_tag
+    logic tag_clk;
+
+    ldec_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (row_started & (load_slot_q == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    logic [15:0] tag_q;
+
+    always_ff @(posedge tag_clk) begin
+      tag_q <= load_tag;
+    end
+
+    assign row_tag[slot] = tag_q;
   end
 
   always_comb begin
@@ -189,12 +231,14 @@ module ldec_eng_ctrl
   for (genvar slot = 0; slot < 4; slot++) begin : g_role
     assign load_role[slot]   = (load_slot_q == 2'(slot)) & ((slot_q[slot] == FREE) | (slot_q[slot] == LOADING));
     assign decode_role[slot] = (slot_q[slot] == DECODING);
+    assign load_role_next[slot] = (load_slot_next == 2'(slot))
+                                & ((slot_next[slot] == FREE) | (slot_next[slot] == LOADING));
   end
 
   assign load_slot   = load_slot_q;
   assign decode_slot = decode_slot_q;
   assign unload_slot = unload_slot_q;
-  assign unload_tag  = tag_q[unload_slot_q];
+  assign unload_tag  = row_tag[unload_slot_q];
   assign ld_credit   = ld_credit_q;
   assign st_busy     = st_busy_q;
 
@@ -471,6 +515,31 @@ module ldec_eng_ctrl
   assign sign_write_half      = {s3_weight2_q | s3_edge_q[0], s3_weight2_q | ~s3_edge_q[0]};
   assign sign_write_pair      = s3_weight2_q;
   assign sign_read_swap       = s1_parity_q;
+
+  // ===========================================================================
+  // SRAM clock enables, a cycle ahead
+  // ===========================================================================
+  // Each SRAM wrapper registers these beside its clock gate. They come from the
+  // sequencer a stage early and leave out finish, so they may open a gate for one
+  // idle cycle at the end of a row but never miss an access.
+  logic scan1_next;
+  logic scan2_next;
+  logic old_sign_next;
+
+  assign scan1_next    = running_q & (step_q <= SCAN1_LAST);
+  assign scan2_next    = running_q & (step_q >= SCAN2_FIRST) & (step_q <= SCAN2_LAST);
+  assign old_sign_next = (scan1_next | scan2_next) & (iteration_q != 4'd0);
+
+  assign app_next           = scan1_next | s3_scan2_q;
+  assign v2c_next           = s1_scan1_q | s1_scan2_q;
+  assign minima_next        = running_q
+                            & (((step_q >= MINIMA_WRITE) & (step_q < MINIMA_WRITE + MINIMA_WORDS))
+                             | ((step_q >= MINIMA_READ) & (step_q < MINIMA_READ + MINIMA_WORDS)
+                              & ((iteration_q != 4'd0) | (layer_q == 3'd7))));
+  assign sign_read_next[0]  = iteration_q[0] ? old_sign_next : scan2_next;
+  assign sign_read_next[1]  = iteration_q[0] ? scan2_next : old_sign_next;
+  assign sign_write_next[0] = s2_scan1_q & ~s2_parity_q;
+  assign sign_write_next[1] = s2_scan1_q & s2_parity_q;
 
   // one-hot APP read select of stage 1
   for (genvar slot = 0; slot < 4; slot++) begin : g_read_select

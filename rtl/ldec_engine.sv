@@ -112,6 +112,12 @@ module ldec_engine (
   logic [6:0]  sign_write_address;
   logic [1:0]  sign_write_half;
   logic        sign_write_pair;
+  logic [3:0]  load_role_next;
+  logic        decode_app_next;
+  logic        v2c_next;
+  logic        minima_next;
+  logic [1:0]  sign_read_next;
+  logic [1:0]  sign_write_next;
 
   logic        state_init;
   logic [3:0]  read_select;
@@ -130,6 +136,7 @@ module ldec_engine (
   ldec_eng_ctrl u_ctrl (
     .clk                (clk),
     .reset              (reset_q),
+    .scan_en            (scan_en),
     .cfg_max_iter       (cfg_max_iter_q),
     .cfg_early_stop     (cfg_early_stop_q),
     .cfg_threshold      (cfg_threshold_q),
@@ -147,20 +154,24 @@ module ldec_engine (
     .unload_slot        (unload_slot),
     .load_role          (load_role),
     .decode_role        (decode_role),
+    .load_role_next     (load_role_next),
     .ld_credit          (ld_credit),
     .st_busy            (st_busy),
     .datapath_enable    (datapath_enable),
     .app_enable         (decode_app_enable),
     .app_write          (decode_app_write),
     .app_address        (decode_app_address),
+    .app_next           (decode_app_next),
     .v2c_enable         (v2c_enable),
     .v2c_write          (v2c_write),
     .v2c_address        (v2c_address),
+    .v2c_next           (v2c_next),
     .minima_enable      (minima_enable),
     .minima_write       (minima_write),
     .minima_address     (minima_address),
     .field_select       (field_select),
     .old_load           (old_load),
+    .minima_next        (minima_next),
     .sign_read_enable   (sign_read_enable),
     .sign_read_address  (sign_read_address),
     .sign_read_swap     (sign_read_swap),
@@ -168,6 +179,8 @@ module ldec_engine (
     .sign_write_address (sign_write_address),
     .sign_write_half    (sign_write_half),
     .sign_write_pair    (sign_write_pair),
+    .sign_read_next     (sign_read_next),
+    .sign_write_next    (sign_write_next),
     .state_init         (state_init),
     .read_select        (read_select),
     .s1_edge            (s1_edge),
@@ -223,6 +236,7 @@ module ldec_engine (
   );
 
   logic        unload_read;
+  logic        unload_read_next;
   logic [5:0]  unload_address;
   logic [31:0] unload_hard;
   logic [31:0] unload_weak;
@@ -230,11 +244,13 @@ module ldec_engine (
   ldec_unload u_unload (
     .clk          (clk),
     .reset        (reset_q),
+    .scan_en      (scan_en),
     .start        (unload_start),
     .row_tag      (unload_tag),
     .idle         (unload_idle),
     .row_sent     (row_sent),
     .read_enable  (unload_read),
+    .read_next    (unload_read_next),
     .read_address (unload_address),
     .read_hard    (unload_hard),
     .read_weak    (unload_weak),
@@ -259,6 +275,7 @@ module ldec_engine (
   logic [5:0]   app_address    [0:3];
   logic [255:0] app_write_data [0:3];
   logic [255:0] app_read_data  [0:3];
+  logic         app_next       [0:3];
   logic [255:0] writeback_data;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_app_port
@@ -273,42 +290,51 @@ module ldec_engine (
     assign app_write[slot]      = load_hit | (decode_hit & decode_app_write);
     assign app_address[slot]    = load_hit ? load_address : (decode_hit ? decode_app_address : unload_address);
     assign app_write_data[slot] = (load_data & {256{load_role[slot]}}) | (writeback_data & {256{decode_role[slot]}});
+
+    // A beat on the ld_valid port is written in the next cycle.
+    assign app_next[slot] = (ld_valid & load_role_next[slot])
+                          | (decode_app_next & (decode_slot == 2'(slot)))
+                          | (unload_read_next & (unload_slot == 2'(slot)));
   end
 
   ldec_sram_1p64x256 u_app0 (
-    .clk        (clk),
-    .enable     (app_enable[0]),
-    .write      (app_write[0]),
-    .address    (app_address[0]),
-    .write_data (app_write_data[0]),
-    .read_data  (app_read_data[0])
+    .clk         (clk),
+    .next_enable (app_next[0]),
+    .enable      (app_enable[0]),
+    .write       (app_write[0]),
+    .address     (app_address[0]),
+    .write_data  (app_write_data[0]),
+    .read_data   (app_read_data[0])
   );
 
   ldec_sram_1p64x256 u_app1 (
-    .clk        (clk),
-    .enable     (app_enable[1]),
-    .write      (app_write[1]),
-    .address    (app_address[1]),
-    .write_data (app_write_data[1]),
-    .read_data  (app_read_data[1])
+    .clk         (clk),
+    .next_enable (app_next[1]),
+    .enable      (app_enable[1]),
+    .write       (app_write[1]),
+    .address     (app_address[1]),
+    .write_data  (app_write_data[1]),
+    .read_data   (app_read_data[1])
   );
 
   ldec_sram_1p64x256 u_app2 (
-    .clk        (clk),
-    .enable     (app_enable[2]),
-    .write      (app_write[2]),
-    .address    (app_address[2]),
-    .write_data (app_write_data[2]),
-    .read_data  (app_read_data[2])
+    .clk         (clk),
+    .next_enable (app_next[2]),
+    .enable      (app_enable[2]),
+    .write       (app_write[2]),
+    .address     (app_address[2]),
+    .write_data  (app_write_data[2]),
+    .read_data   (app_read_data[2])
   );
 
   ldec_sram_1p64x256 u_app3 (
-    .clk        (clk),
-    .enable     (app_enable[3]),
-    .write      (app_write[3]),
-    .address    (app_address[3]),
-    .write_data (app_write_data[3]),
-    .read_data  (app_read_data[3])
+    .clk         (clk),
+    .next_enable (app_next[3]),
+    .enable      (app_enable[3]),
+    .write       (app_write[3]),
+    .address     (app_address[3]),
+    .write_data  (app_write_data[3]),
+    .read_data   (app_read_data[3])
   );
 
   logic [31:0]  app_hard [0:3];
@@ -384,24 +410,26 @@ module ldec_engine (
   end
 
   ldec_sram_1p64x256 u_v2c (
-    .clk        (clk),
-    .enable     (v2c_enable),
-    .write      (v2c_write),
-    .address    (v2c_address),
-    .write_data (v2c_write_data),
-    .read_data  (v2c_read_data)
+    .clk         (clk),
+    .next_enable (v2c_next),
+    .enable      (v2c_enable),
+    .write       (v2c_write),
+    .address     (v2c_address),
+    .write_data  (v2c_write_data),
+    .read_data   (v2c_read_data)
   );
 
   logic [255:0] state_fields;
   logic [255:0] minima_read_data;
 
   ldec_sram_1p64x256 u_minima (
-    .clk        (clk),
-    .enable     (minima_enable),
-    .write      (minima_write),
-    .address    (minima_address),
-    .write_data (state_fields),
-    .read_data  (minima_read_data)
+    .clk         (clk),
+    .next_enable (minima_next),
+    .enable      (minima_enable),
+    .write       (minima_write),
+    .address     (minima_address),
+    .write_data  (state_fields),
+    .read_data   (minima_read_data)
   );
 
   logic [31:0] edge0_signs;
@@ -419,25 +447,29 @@ module ldec_engine (
   assign old_sign_word   = sign_read_swap ? sign_read_data0 : sign_read_data1;
 
   ldec_sram_2p128x64 u_sign0 (
-    .clk           (clk),
-    .read_enable   (sign_read_enable[0]),
-    .read_address  (sign_read_address),
-    .read_data     (sign_read_data0),
-    .write_enable  (sign_write_enable[0]),
-    .write_address (sign_write_address),
-    .write_data    (sign_write_data),
-    .write_mask    (sign_write_mask)
+    .clk               (clk),
+    .next_read_enable  (sign_read_next[0]),
+    .read_enable       (sign_read_enable[0]),
+    .read_address      (sign_read_address),
+    .read_data         (sign_read_data0),
+    .next_write_enable (sign_write_next[0]),
+    .write_enable      (sign_write_enable[0]),
+    .write_address     (sign_write_address),
+    .write_data        (sign_write_data),
+    .write_mask        (sign_write_mask)
   );
 
   ldec_sram_2p128x64 u_sign1 (
-    .clk           (clk),
-    .read_enable   (sign_read_enable[1]),
-    .read_address  (sign_read_address),
-    .read_data     (sign_read_data1),
-    .write_enable  (sign_write_enable[1]),
-    .write_address (sign_write_address),
-    .write_data    (sign_write_data),
-    .write_mask    (sign_write_mask)
+    .clk               (clk),
+    .next_read_enable  (sign_read_next[1]),
+    .read_enable       (sign_read_enable[1]),
+    .read_address      (sign_read_address),
+    .read_data         (sign_read_data1),
+    .next_write_enable (sign_write_next[1]),
+    .write_enable      (sign_write_enable[1]),
+    .write_address     (sign_write_address),
+    .write_data        (sign_write_data),
+    .write_mask        (sign_write_mask)
   );
 
   // ===========================================================================

@@ -8,6 +8,7 @@ module ldec_unload
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // slot manager
   input  logic        start,
@@ -17,6 +18,7 @@ module ldec_unload
 
   // APP read of the finished slot
   output logic        read_enable,
+  output logic        read_next,
   output logic [5:0]  read_address,
   input  logic [31:0] read_hard,
   input  logic [31:0] read_weak,
@@ -102,31 +104,41 @@ module ldec_unload
   assign entry = column_entry(column1_q);
   assign heavy = entry[6:5];
 
-  // The read data is taken in the cycle after the read and held for two cycles.
   always_ff @(posedge clk) begin
     column1_q <= column_q;
-    if (read1_q) begin
-      hard_q         <= read_hard;
-      heavy_shift1_q <= entry[4:0];
-      case (heavy)
-        2'd0: begin
-          heavy_layer_q  <= entry[30:28];
-          heavy_shift0_q <= entry[27:23];
-        end
-        2'd1: begin
-          heavy_layer_q  <= entry[22:20];
-          heavy_shift0_q <= entry[19:15];
-        end
-        default: begin
-          heavy_layer_q  <= entry[14:12];
-          heavy_shift0_q <= entry[11:7];
-        end
-      endcase
-      light_layer1_q <= (heavy == 2'd0) ? entry[22:20] : entry[30:28];
-      light_shift1_q <= (heavy == 2'd0) ? entry[19:15] : entry[27:23];
-      light_layer2_q <= (heavy == 2'd2) ? entry[22:20] : entry[14:12];
-      light_shift2_q <= (heavy == 2'd2) ? entry[19:15] : entry[11:7];
-    end
+  end
+
+  // The read data is taken in the cycle after the read and held for two cycles.
+  logic column_clk;
+
+  ldec_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (read1_q),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    hard_q         <= read_hard;
+    heavy_shift1_q <= entry[4:0];
+    case (heavy)
+      2'd0: begin
+        heavy_layer_q  <= entry[30:28];
+        heavy_shift0_q <= entry[27:23];
+      end
+      2'd1: begin
+        heavy_layer_q  <= entry[22:20];
+        heavy_shift0_q <= entry[19:15];
+      end
+      default: begin
+        heavy_layer_q  <= entry[14:12];
+        heavy_shift0_q <= entry[11:7];
+      end
+    endcase
+    light_layer1_q <= (heavy == 2'd0) ? entry[22:20] : entry[30:28];
+    light_shift1_q <= (heavy == 2'd0) ? entry[19:15] : entry[27:23];
+    light_layer2_q <= (heavy == 2'd2) ? entry[22:20] : entry[14:12];
+    light_shift2_q <= (heavy == 2'd2) ? entry[19:15] : entry[11:7];
   end
 
   logic [2:0]  light_layer;
@@ -177,7 +189,7 @@ module ldec_unload
   // ===========================================================================
   // Three beats are read ahead so that a granted row leaves at one beat per cycle.
   // A beat on the port in this cycle leaves the queue at the end of the cycle.
-  logic [35:0] queue_q [0:2];
+  logic [35:0] queue [0:2];
   logic [1:0]  write_pointer_q;
   logic [1:0]  read_pointer_q;
   logic [1:0]  count_q;
@@ -198,7 +210,7 @@ module ldec_unload
   assign send_read  = (state_q == SEND) & ~reads_done_q & (space_used <= 3'd2);
 
   assign head_pointer = ul_valid ? next_pointer(read_pointer_q) : read_pointer_q;
-  assign head         = queue_q[head_pointer];
+  assign head         = queue[head_pointer];
   assign available    = (count_q > {1'b0, ul_valid});
 
   // ul_grant and ul_ready of this cycle decide the beat of the next one.
@@ -208,10 +220,22 @@ module ldec_unload
     assign read_side[index] = |read_weak[8*index +: 8];
   end
 
-  always_ff @(posedge clk) begin
-    if (inflight_q) begin
-      queue_q[write_pointer_q] <= {read_side, read_hard};
+  for (genvar index = 0; index < 3; index++) begin : g_queue
+    logic        word_clk;
+    logic [35:0] word_q;
+
+    ldec_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (inflight_q & (write_pointer_q == 2'(index))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_q <= {read_side, read_hard};
     end
+
+    assign queue[index] = word_q;
   end
 
   always_ff @(posedge clk) begin
@@ -238,6 +262,13 @@ module ldec_unload
   // Row state
   // ===========================================================================
   assign read_enable  = syndrome_read | send_read;
+
+  // A superset of the next cycle's reads, for the APP clock gates: it leaves out
+  // the queue's space, which depends on ul_grant and ul_ready.
+  assign read_next = ((state_q == IDLE) & start)
+                   | ((state_q == SYNDROME) & ~syndrome_read)
+                   | ((state_q == CHECK) & done_q)
+                   | ((state_q == SEND) & ~reads_done_q);
   assign read_address = column_q;
   assign idle         = (state_q == IDLE);
   assign row_sent     = ul_valid & ul_last;

@@ -68,8 +68,11 @@ for model in $models; do
     [[ -f "$model" ]] || fail "$model is missing"
 done
 
-# The kit's cell model cannot be read by the front end, so it sees a stub
-echo "module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK); endmodule" > "$out/icg_stub.v"
+# The kit's cell models cannot be read by the front end, so it sees stubs
+gates="ICGx1_ASAP7_75t_R ICGx8DC_ASAP7_75t_R"
+for gate in $gates; do
+    echo "module $gate (output GCLK, input ENA, input SE, input CLK); endmodule"
+done > "$out/icg_stub.v"
 
 # =============================================================================
 # Netlists
@@ -85,7 +88,7 @@ write_netlist() {
         sources+=("$root/$file")
     done
     TOP=$top SOURCES="${sources[*]} $models $out/icg_stub.v" NETLIST=$out/$top.v \
-        BOXES="fakeram7_64x256 fakeregfile_128x64 ICGx1_ASAP7_75t_R $boxes" \
+        BOXES="fakeram7_64x256 fakeregfile_128x64 $gates $boxes" \
         timeout 600 yosys -q -l "$out/$top.yosys.log" -c "$bench/netlist.tcl" > /dev/null 2>&1 \
         || fail "yosys could not write the $top netlist, see $out/$top.yosys.log"
 }
