@@ -735,6 +735,11 @@ at most 2.18%, within the 3% (record 011).
 
 Clock gates (``ldec_clock_gate`` around the ASAP7 ICG, test enable on
 ``scan_en``) stop the slices, permuters and write-back while an engine is idle.
+At the top, gates of the same kind clock the collector's half beat, row tag
+and skid buffer entries, the five status counters and both sides of the
+counter snapshot, each enabled by its bank's load condition or its reset. The
+port registers of the ingress, the output and the AHB read data stay on the
+ungated clocks, since their skew is judged against each other.
 
 11 Timing Budgets
 =================
