@@ -30,6 +30,8 @@ set fp_core        {1.08 1.08 151.632 143.64}
 # it, and a row above the sign memories, whose rail no strap crossed, read 5.3 mV on VSS (run 26).
 set fp_halo        {2.0 2.4}
 set fp_row_min_um  14
+# Clock gates stand beside these macro pins.
+set fp_sram_gate_pins {clk rclk wclk}
 
 # The sign memories stand back to back at the middle of the south edge, pins facing the lanes.
 set fp_macros {
@@ -130,6 +132,21 @@ set cts_apply_ndr      none
 # One strap pitch of the core grid.
 set cts_rail_end_um    2.7
 set cts_sram_pins      {clk rclk wclk}
+set cts_sram_gate      ICGx8DC_ASAP7_75t_R
+# Each macro clock pin's arrival after the registers' mean, SS and FF in ps, in release 1.3's tree at
+# this stage (run 101's 5_1_cts.odb, runs/sram_arrival.tcl). No gated pin may come later.
+set cts_sram_offset_ps {
+    u_app0.u_ram/clk    {18.0 11.8}
+    u_app1.u_ram/clk    { 1.2  1.4}
+    u_app2.u_ram/clk    {40.3 31.3}
+    u_app3.u_ram/clk    {26.3 17.5}
+    u_minima.u_ram/clk  {52.8 42.0}
+    u_v2c.u_ram/clk     {37.7 30.4}
+    u_sign0.u_ram/rclk  {45.2 29.9}
+    u_sign0.u_ram/wclk  {45.1 29.8}
+    u_sign1.u_ram/rclk  {61.3 43.6}
+    u_sign1.u_ram/wclk  {61.2 43.5}
+}
 # Setup read -1.5 ps after the tree and -62.0 ps at global route (runs 12 and 13), so it is repaired here
 # with a margin. Repair at global route had not ended its first pass after 15 minutes (run 13).
 set cts_setup_margin   50

@@ -12,24 +12,32 @@ estimate_parasitics -placement
 # Clock wires
 set_wire_rc -clock -layer $cts_wire_layer
 
-# SRAM clock pins
-# The tree builder puts macros on a tree of their own, clocked well apart from the registers. Their
-# clock pins are taken off the clock here and joined to leaves of the register tree once it is built.
+# SRAM clock gates
+# Each SRAM clock pin hangs behind a strong clock gate that stands beside it. The tree builder would put
+# the gates on a tree of their own with the macros, clocked well apart from the registers, so the gates'
+# clock pins are taken off the clock here and joined to the register tree once it is built.
 set root_net [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_pins  {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach name $cts_sram_pins {
         set iterm [$inst findITerm $name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        if {[$iterm getNet] ne $root_net} {
-            error "[$inst getName]/$name is clocked by [[$iterm getNet] getName], not by the clk port"
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match $cts_sram_gate [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]/$name is not driven by a $cts_sram_gate clock gate"
+        }
+        set gate_clock [[$driver getInst] findITerm CLK]
+        if {[$gate_clock getNet] ne $root_net} {
+            error "gate [[$driver getInst] getName] is clocked by [[$gate_clock getNet] getName], not by the clk port"
         }
         lappend sram_pins $iterm
-        $iterm disconnect
+        lappend sram_gates $gate_clock
+        $gate_clock disconnect
     }
 }
-puts "Clock tree: [llength $sram_pins] SRAM clock pins held off the tree"
+puts "Clock tree: [llength $sram_gates] SRAM clock gates held off the tree"
 
 # Tree
 # Dummy loads are left out, since the tree builder finds no master for its INVx2 load (CTS-0118)
@@ -257,38 +265,69 @@ if {![llength $leaves]} {
     error "no leaf of the clk tree reaches a register"
 }
 
-# SRAM clock hook-up
-# Each SRAM gets a tree buffer of its own, driven from the net above the nearest leaf, so that it is
-# clocked with the registers. The buffer stands beside that leaf's buffer, which the net above already
-# reaches, and drives the wire to the pins alone. At the pins it lengthened the net above past the clock
-# slew limit of a register on it (81 ps at TT), and sat at the end of a supply rail cut short by the
-# macro's halo, where it read 0.73% of static drop (run 26).
-set sram_insts {}
-foreach iterm $sram_pins { dict lappend sram_insts [$iterm getInst] $iterm }
+# SRAM gate hook-up
+# Each gate gets a tree buffer of its own, driven from a net some levels above the nearest leaf and
+# standing beside the buffer that this net already reaches, so that it drives the wire to the gate alone.
+# At the pins such a wire lengthened the net above past the clock slew limit of a register on it (81 ps
+# at TT, run 26). The gate adds about 50 ps at SS, so the level rises from the leaf's parent until the
+# macro pin arrives no later after the registers' mean, at SS and FF, than in the tree of release 1.3
+# (cts_sram_offset_ps), since a later macro clock costs hold delay on the SRAM inputs.
+proc ancestors {net} {
+    set chain {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} break
+        lappend chain [list $net $buffer]
+        set net [[$buffer findITerm A] getNet]
+    }
+    return $chain
+}
+
+proc macro_offsets {iterm} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] clock registers means
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [list [expr {([dict get $arrival clk ss] - [dict get $means ss]) * 1e12}] \
+                 [expr {([dict get $arrival clk ff] - [dict get $means ff]) * 1e12}]]
+}
+
 set buffer_master [[ord::get_db] findMaster $cts_buffer]
 set handle [open $run_dir/reports/cts_sram_clocks.txt w]
+puts $handle [format "%-22s %-18s %5s %-30s %8s %8s %8s %8s" pin buffer level net ss_ps ff_ps target_ss target_ff]
 set index 0
-dict for {inst pins} $sram_insts {
-    set box [[lindex $pins 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [nearest_driven $leaves $x $y] best best_distance
-    if {$best eq ""} {
-        error "no buffered leaf of the clk tree for [$inst getName]"
-    }
-    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-
+foreach iterm $sram_pins gate_clock $sram_gates {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $cts_sram_offset_ps $key]} { error "cts_sram_offset_ps has no target for $key" }
+    lassign [dict get $cts_sram_offset_ps $key] target_ss target_ff
+    lassign [[$gate_clock getInst] getLocation] x y
+    lassign [nearest_driven $leaves $x $y] leaf distance
+    if {$leaf eq ""} { error "no buffered leaf of the clk tree for $key" }
+    set chain [ancestors $leaf]
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
     set net    [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
-    lassign [[[$best getFirstOutput] getInst] getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
+    $gate_clock connect $net
     $buffer setPlacementStatus PLACED
-    puts $handle [format "%-16s %-18s %-28s %7.1f um" [$inst getName] clkbuf_sram_$index [$parent getName] \
-        [expr {double($best_distance) / $dbu}]]
+    # Where no level meets the target, the highest one stays.
+    set used 0
+    for {set depth 1} {$depth < [llength $chain]} {incr depth} {
+        set parent [lindex $chain $depth 0]
+        lassign [[lindex $chain [expr {$depth - 1}] 1] getLocation] beside_x beside_y
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $parent
+        $buffer setLocation $beside_x $beside_y
+        set used $depth
+        lassign [macro_offsets $iterm] offset_ss offset_ff
+        if {$offset_ss <= $target_ss && $offset_ff <= $target_ff} break
+    }
+    if {!$used} { error "the leaf above $key has no buffered parent" }
+    puts $handle [format "%-22s %-18s %5d %-30s %8.1f %8.1f %8.1f %8.1f" $key clkbuf_sram_$index $used \
+        [[[$buffer findITerm A] getNet] getName] $offset_ss $offset_ff $target_ss $target_ff]
     incr index
 }
 close $handle

@@ -268,6 +268,92 @@ tapcell \
     -tapcell_master  $kit_tap \
     -endcap_master   $kit_tap
 
+# SRAM clock gates
+# Each gate stands in the row beside its macro's clock pin, with the register of its enable (and an
+# inverter between them, if synthesis put one there) next to it on the side away from the macro, so
+# that the gate drives a short wire to the pin and its enable comes from close by. They are placed firm.
+# The row that holds y and lies nearest to the macro box on its west or east side
+proc row_beside {box y west} {
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set span [$row getBBox]
+        if {$y < [$span yMin] || $y >= [$span yMax]} continue
+        if {$west && [$span xMax] <= [$box xMin]} {
+            if {$best eq "" || [$span xMax] > [[$best getBBox] xMax]} { set best $row }
+        } elseif {!$west && [$span xMin] >= [$box xMax]} {
+            if {$best eq "" || [$span xMin] < [[$best getBBox] xMin]} { set best $row }
+        }
+    }
+    return $best
+}
+
+proc overlaps_placed {row x width} {
+    set box [$row getBBox]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} continue
+        set other [$inst getBBox]
+        if {[$other yMin] >= [$box yMax] || [$other yMax] <= [$box yMin]} continue
+        if {[$other xMin] < $x + $width && $x < [$other xMax]} { return 1 }
+    }
+    return 0
+}
+
+if {[info exists fp_sram_gate_pins]} {
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set handle [open $run_dir/reports/floorplan_sram_gates.txt w]
+    foreach inst $macros {
+        foreach name $fp_sram_gate_pins {
+            set iterm [$inst findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set gate [[[$iterm getNet] getFirstOutput] getInst]
+            set cells [list $gate]
+            set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+            while {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+                set between [$driver getInst]
+                if {[llength [$between getITerms]] > 4} { error "the enable of [$gate getName] passes through [$between getName]" }
+                lappend cells $between
+                set driver "NULL"
+                foreach input [$between getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set driver [[$input getNet] getFirstOutput] }
+                }
+            }
+            if {$driver eq "NULL"} { error "the enable of [$gate getName] comes from no register" }
+            lappend cells [$driver getInst]
+            set width 0
+            foreach cell $cells { incr width [[$cell getMaster] getWidth] }
+
+            # Outward from the macro's pin edge, the first free span of the row
+            set pin [$iterm getBBox]
+            set box [$inst getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+            set step [expr {$west ? -$site_width : $site_width}]
+            set row [row_beside $box $pin_y $west]
+            if {$row eq ""} { error "no row beside the clock pin [$inst getName]/$name" }
+            set span [$row getBBox]
+            set x [expr {$west ? [$span xMax] - $width : [$span xMin]}]
+            set origin [lindex [$row getOrigin] 0]
+            set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+            for {set tries 0} {$tries < 200 && [overlaps_placed $row $x $width]} {incr tries} { incr x $step }
+            if {$tries == 200} { error "no free span beside the clock pin [$inst getName]/$name" }
+
+            # Gate nearest the pin
+            set y [lindex [$row getOrigin] 1]
+            set at $x
+            foreach cell [expr {$west ? [lreverse $cells] : $cells}] {
+                $cell setOrient [$row getOrient]
+                $cell setLocation $at $y
+                $cell setPlacementStatus FIRM
+                incr at [[$cell getMaster] getWidth]
+            }
+            puts $handle [format "%-22s %-44s %8.3f %8.3f %6.2f um" "[$inst getName]/$name" [$gate getName] \
+                [to_um $x] [to_um $y] [to_um [expr {abs(($west ? $x + $width : $x) - $pin_x)}]]]
+        }
+    }
+    close $handle
+}
+
 # Results
 write_figures floorplan
 write_timing floorplan
