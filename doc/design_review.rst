@@ -342,7 +342,84 @@ the kit's cell sizes and the scripts, not runs. The faults are listed below.
        the spares.
      - None. The item is dropped.
 
-5 Found Sound
+5 Fourth Review: Power Recovery
+===============================
+
+The plan for release 1.4 (SRAM clock gates and gated register banks, against
+workload power goals of 62.0 mW for the engine and 380.0 mW for the top) was
+reviewed by reading the plan, the kit's views and release 1.3's reports. The
+figures in the failing cases are estimates from the kit's tables, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR4-1
+     - A register-bank gate cannot drive an SRAM clock pin. With the macro's
+       25 fF pin and about 3 fF of wire, ICGx1 gives about 246 ps of output
+       slew at TT and 399 ps at SS, against the 60 ps clock-pin limit, so all
+       ten gated pins of an engine fail. ICGx5 (55 ps at TT) leaves no room
+       for wire.
+     - serious
+     - Each SRAM wrapper uses ICGx8DC (``ldec_clock_gate`` with ``STRONG``),
+       placed by the floorplan beside the macro's clock pin. Its delay counts
+       in the tree's arrival target.
+     - The clocks and electrical checks of the engine's sign-off at both
+       revisions (record 018).
+   * - DR4-2
+     - The gate's enable has about 120 ps less than the macro's enable had.
+       To keep the macro clock no later than in release 1.3, the gate's clock
+       pin is reached about 50 ps earlier at SS, and the gate's enable setup
+       there is about 122 ps against 50 ps at the macro's ``ce_in``. An APP
+       enable decoded in the centre and routed 60 to 70 um to an edge macro
+       fails.
+     - serious
+     - Each gate's enable leaves a register beside the gate, loaded a cycle
+       ahead from the sequencer (and, for the load role, from the
+       ``ld_valid`` port).
+     - The engine's sign-off slack in both modes, with each gate's enable
+       slack in record 018.
+   * - DR4-3
+     - Registers on the APP write path cost a cycle a layer. With a register
+       after stage 4, slot 23's write moves from cycle 53 to 54, in which the
+       next layer reads the same single-port macro. Keeping that legal takes
+       55 cycles a layer and 3,523 cycles a row (3.05 Gb/s against 3.108).
+     - serious
+     - No stage is added on the write path, and idle SRAM inputs are not held
+       still, since all SRAM input pins together draw well under a gate's
+       worth of power in sign-off's model.
+     - The locked bench's row cycles and throughput at both levels
+       (3,459 cycles a row, 3.108 Gb/s).
+   * - DR4-4
+     - A gated bank with a synchronous reset misses the reset. A 16-bit
+       counter at 5 behind a gate enabled by its count enable alone, with the
+       core reset held for 4 cycles and no count, is never clocked and reads 5
+       after the reset. Equivalence compares against the same new RTL and
+       cannot see it.
+     - serious
+     - A bank with a reset is enabled by its enable or the reset (the top's
+       five status counters and the counter snapshot).
+     - The locked bench's reset tests and the four-state check at both
+       levels.
+   * - DR4-5
+     - The final revision's patch may not fit the new base. The patch edits
+       stage 3 of the write-back and the top's revision field, and the same
+       files may change in this job. With fuzz a hunk could land at an
+       offset, and the final revision's equivalence check reads a netlist of
+       the same patched copy, so it cannot see a misplaced hunk.
+     - serious
+     - The patch is applied with ``--fuzz=0``, so that a hunk that does not
+       fit stops the build. The final revision adds no register bank of its
+       own (the flagged-byte counter and its status path are base logic and
+       are gated there).
+     - The final revision's build and sign-off (record 018).
+
+6 Found Sound
 =============
 
 The layer pipeline and its 54 cycles, the use of every memory port in every

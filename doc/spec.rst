@@ -393,8 +393,9 @@ interface datasheet, Section 6.
 Configuration crosses from ``hclk`` to ``clk`` by a request and acknowledge
 handshake that loads a core shadow register, and the status counters return by
 the same kind of handshake. Every crossing path is bounded to 1.0 ns. In
-``shift`` mode the reset synchroniser and the clock gates are bypassed by
-``scan_mode`` and ``scan_en``.
+``shift`` mode the reset synchroniser and the register-bank clock gates are
+bypassed by ``scan_mode`` and ``scan_en``. The SRAM clock gates are not
+(Section 10.3).
 
 The word that crosses (the configuration and clear bit from the ``hclk`` side,
 the counter snapshot from the core) stands in a holding register that neither
@@ -733,13 +734,85 @@ top, both at the engines' supply nodes, within the top's 2.5%. The engine's
 own drop is 0.46% (VDD) and 0.39% (VSS) in its sign-off run, so the two add to
 at most 2.18%, within the 3% (record 011).
 
-Clock gates (``ldec_clock_gate`` around the ASAP7 ICG, test enable on
-``scan_en``) stop the slices, permuters and write-back while an engine is idle.
-At the top, gates of the same kind clock the collector's half beat, row tag
-and skid buffer entries, the five status counters and both sides of the
-counter snapshot, each enabled by its bank's load condition or its reset. The
-port registers of the ingress, the output and the AHB read data stay on the
-ungated clocks, since their skew is judged against each other.
+10.3 Workload Power and Clock Gates
+-----------------------------------
+
+The workload keeps every engine decoding at 8 iterations. The kit's SRAM views
+charge 1.345 pJ for each rising and each falling clock edge, whether the macro
+is enabled or not, so an SRAM clock pin that runs in every cycle costs 2.69 mW
+at 1 GHz. The engine's ten clock pins (six single-port macros and two per
+two-port macro) cost 26.9 mW that way, and by the schedule of Section 5 they
+are used in 12,456 of the 34,590 pin-cycles of a row. Sign-off adds the
+specification's fixed allowance of 4 mW for each single-port and 3 mW for each
+two-port macro (30 mW an engine), which no design change moves.
+
+Each SRAM wrapper therefore places a clock gate in front of each macro clock
+pin, one in the single-port wrapper and one on each port of the two-port
+wrapper. The gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Gate
+     - Cell
+     - Enable
+   * - ``u_app0`` to ``u_app3``
+     - ICGx8DC
+     - decode access of the slot in the next cycle, its unload reads in the
+       next cycle (a superset that leaves out the queue's space), or a beat on
+       ``ld_valid`` while the slot takes the load role in the next cycle
+   * - ``u_v2c``
+     - ICGx8DC
+     - scan 1 or scan 2 in stage 1
+   * - ``u_minima``
+     - ICGx8DC
+     - the minima write or read steps of the next cycle
+   * - ``u_sign0``, ``u_sign1`` read
+     - ICGx8DC
+     - the sign read of the next cycle
+   * - ``u_sign0``, ``u_sign1`` write
+     - ICGx8DC
+     - scan 1 of the matching parity in stage 2
+
+Each enable is formed a cycle ahead, mostly from the sequencer, and loaded into
+a register that stands beside its gate, so that the gate's enable setup (about
+120 ps at SS) is met from a short path. The next-cycle enables leave out the
+row's finish, so a gate may open for one idle cycle at the end of a row, but
+it never misses an access. The macro's own enable pins are unchanged. On the
+locked workload the gates are open in 35.1% of the pin-cycles.
+
+The gate is the strong ICGx8DC, placed in the row beside the macro's clock pin
+with its enable register next to it, because the 25 fF clock pin must see at
+most 60 ps of slew at TT, which an ICGx1 (about 250 ps) or ICGx5 cannot give.
+The clock tree hangs each gate on a BUFx12 of its own, two levels above the
+nearest leaf, so that each macro clock pin arrives no later after the
+registers' mean than in release 1.3, at SS and FF. A later macro clock would
+add hold delay on the SRAMs' inputs.
+
+The SRAMs hold no scan state, so the test enable of the SRAM gates is tied
+low. In ``shift`` mode their enable registers shift with their chains, and a
+gate may then pass random clock edges with random macro enables, which touches
+only the macro's contents.
+
+The register banks keep the gates of the same kind (``ldec_clock_gate``
+around ICGx1, test enable on ``scan_en``). The datapath gate stops the slices,
+permuters and write-back while an engine is idle, and the old-state gate loads
+the check node state. Banks of 16 bits or more with one enable are gated
+instead of taking a multiplexer on each flop: in the engine the row tags, the
+unload queue words and the unload's column registers, and at the top the
+collector's half beat, row tag and skid buffer entries, the five status
+counters and both sides of the counter snapshot. A bank with a synchronous
+reset is enabled by its load condition or the reset, so that a reset with the
+load condition low still clears it. The port registers of the engine and of
+the top stay on the ungated clocks, since their skew is judged against each
+other. The slices' minima and index registers load on a data-dependent
+condition of at most 10 bits each and keep their multiplexers. No stage is
+added on the write path to the APP memories, so the cycle counts of Section 5
+stand.
+
+The workload power of each level, with the run that measured it, is in the
+README's table and in record 018.
 
 11 Timing Budgets
 =================
@@ -939,7 +1012,9 @@ crossings' reset) and from the four-state check (``out_pass`` reset). The runs
 to the routed engine called for no other change: the engine's setup closes by
 threshold swaps on the routed database (record 006), and the broadcast of the
 rotation amount into 224 multiplexers per permuter, its worst path, stays as it
-is. The engine outline was fixed at the freeze (Section 9.1).
+is. The engine outline was fixed at the freeze (Section 9.1). The power goals
+of release 1.4 changed the RTL once more, for the clock gates of Section 10.3,
+with the faults of the design review's fourth round.
 
 The RTL matches the reference model bit for bit on every vector set, and
 ``ENGINES`` is 6 (``runs/``, record 001). The README holds the current table of

@@ -294,7 +294,9 @@ is neither free nor loading in ``ldec_load``, which a first beat reaches only
 without a credit, and the load rules forbid that.
 
 The survivors and the reasoning for each are given below. None was proved
-equivalent by the command, so each stays listed.
+equivalent by the command, so each stays listed. The testbench is locked for
+the power work of release 1.4, so the survivors that came with the clock gates
+take no new test in that release.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +323,28 @@ equivalent by the command, so each stays listed.
    * - Engine: ``done_q`` inverted for ``ul_tag_q``
      - Changes ``ul_tag`` only while ``ul_req`` is low, where the datasheet
        does not define it.
+   * - Engine: ``read_next`` of the unload stuck at 1
+     - Opens the clock gate of the unload slot's APP memory in every cycle.
+       The macro's own enable is unchanged, so no access changes and only the
+       power rises, which no bench measures.
+   * - Engine: ``step_q >= SCAN2_FIRST`` stuck at 1 in ``scan2_next``
+     - Opens the sign memories' read gates in scan 1 as well. As above, the
+       macros' enables are unchanged and only the power rises.
+   * - Top: enable register of engine 3's ``u_app2`` gate stuck at 1
+     - The gate of that APP memory stays open. As above, only the power
+       rises.
+   * - Top: bit 0 of the configuration crossing's settle count stuck at 1 in
+       ``settle_q != 0``
+     - The same settle window as the survivor above it in this list, drawn on
+       another bit: a ``CONFIG`` send after ``hresetn`` waits longer, which no
+       latency in the datasheet bounds.
+   * - Top: ``take_q`` of the status crossing stuck at 1
+     - A clear of the counters is repeated in every cycle until the next
+       snapshot is taken. A row event in those few cycles after a clear would
+       be lost, and no bench counts rows in that window. The gap does not
+       come from the clock gates, since ``take_q`` and the clear work as in
+       release 1.3. The draw reached the register only after the file's text
+       moved.
 
 The top's draw holds the change term of engine 0's stop rule stuck at 0
 (``change_fail_q`` in ``ldec_eng_ctrl``), and only the ``flip`` rows catch it.
