@@ -75,8 +75,9 @@ proc nearest_driven {nets x y} {
 # The tree builder can leave a register on a net that also drives the next level's buffers. Such a
 # register sees the long branch wire's slew and is clocked a level early: hrdata[15] read 75.9 ps of
 # clock slew at TT (limit 60, run 36). Where cts_rehang_branch_sinks is
-# set, each such register moves to the nearest leaf net of its own tree. Macros stay where the builder
-# put them, since it balances them by their own insertion delay.
+# set, each such register moves to the nearest leaf net of its own tree. Macros and clock gates stay
+# where the builder put them, since it balances them by their own insertion delay. A gate moved to a
+# leaf left its 166 registers 150 ps after the others (run 107).
 if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
     set handle [open $run_dir/reports/cts_rehung.txt w]
     set moved 0
@@ -107,7 +108,8 @@ if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
                 if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
                 set master [$inst getMaster]
-                if {[$master isBlock] || [string match BUF* [$master getName]] || ![$master isSequential]} continue
+                if {[$master isBlock] || [string match BUF* [$master getName]] || ![$master isSequential]
+                    || [string match ICG* [$master getName]]} continue
                 lassign [$inst getLocation] x y
                 lassign [nearest_driven $leaf_nets $x $y] best best_distance
                 if {$best eq ""} {
