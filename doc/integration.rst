@@ -150,6 +150,14 @@ over a crossing of its own rail's M8 and M9 straps, listed in
 0.5% in the engine and 2.5% at the top. The engine reads 0.46% (VDD) and
 0.39% (VSS), the top 1.31% and 1.72% (sign-off of top run 43).
 
+Each SRAM clock pin of the engine is driven by a clock gate beside it, open
+only in the cycles in which its port is used; the gates' test enables are tied
+low, and the engine's timing views include them. The workload power of
+release 1.4 (runs 109 to 112) is 59.2 mW for the base engine and 60.1 mW for
+the final one, and 363.0 and 368.4 mW for the two tops, within the
+specification's goals of 62.0 and 380.0 mW; the drop there reads 0.33% in the
+base engine and 1.31% at the base top (worst rail).
+
 The engine's LEF gives each M6 supply strap as segments 10.8 um long, cut
 between the top's M7 strap pairs; an integrator whose grid crosses the engine
 elsewhere gets the same metal, and a drop analysis that draws a block's
@@ -183,17 +191,16 @@ configurations check against the base layout.
 8 Sign-off State
 ================
 
-Release 1.3 is one ``make signoff`` from a clean checkout of commit 3401655
-(runs 101 to 104). The engines of both revisions are signed off (SIGNOFF PASS,
-runs 101 and 103), with every engine pin held to 320 ps and each output to its
-load budget (section 4). Both tops pass every check of the command but DRC,
-where the command flags the landings of the engine grid's vias over the SRAMs
-at the top and not in the engine's own run (section 9), and end SIGNOFF OPEN
-(runs 102 and 104); they are not signed off. The project's own checks pass on
-both revisions, among them flat timing across the engines' edges (base top:
-hold +4.9 ps at FF) and the engine output loads at the top (372 of 372 within
-budget in each top). The open items are listed in ``signoff/pending`` and in
-the README with the runs that read them.
+Release 1.4 is one ``make signoff`` from a clean checkout of commit aa3e2e8
+(runs 109 to 112). The engines of both revisions are signed off (SIGNOFF PASS,
+runs 109 and 111), with every engine pin held to 320 ps and each output to its
+load budget (section 4), and their workload power within the goal. Both tops
+pass every check of the command but DRC, where the command flags the landings
+of the engine grid's vias over the SRAMs at the top and not in the engine's
+own run (section 9), and end SIGNOFF OPEN (runs 110 and 112); they are not
+signed off. The project's own checks of the release, and what they read, are
+in record 018 and the README. The open items are listed in
+``signoff/pending`` and in the README with the runs that read them.
 
 9 DRC over the SRAMs
 ====================

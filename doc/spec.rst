@@ -816,7 +816,10 @@ top's other registers, and the tree's balancing left the output port registers
 154 ps before the mean, 48.7 ps short of setup from ``out_ready`` (record 018).
 
 The workload power of each level, with the run that measured it, is in the
-README's table and in record 018.
+README's table and in record 018. Release 1.4 (runs 109 to 112) reads 59.2 mW
+for the base engine and 60.1 mW for the final engine against the goal of
+62.0 mW, and 363.0 and 368.4 mW for the tops against 380.0 mW; the ten SRAM
+clock pins of an engine draw 9.43 mW there, against 26.90 mW ungated.
 
 11 Timing Budgets
 =================

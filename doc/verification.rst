@@ -236,28 +236,31 @@ named in parentheses pass on the same input.
      - Top ``flags``, reads while the ``last`` rows leave
 
 The final configurations' results from
-``signoff run --only lock,design,bench,mutants`` are listed below.
+``signoff run --only lock,design,bench,mutants`` are listed below, from a
+clean-clone ``.ci/run`` of commit aa3e2e8 (release 1.4's RTL).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Runs
+     - Bench
      - Mutants, all modules
      - Mutants, control logic
      - Figures
    * - ``ldec_engine``
-     - 11 of 11
-     - 30 of 30
-     - 17 of 20
+     - 14 of 14 bench items
+     - 29 of 30
+     - 16 of 20
      - ``row_cycles`` 3,459
    * - ``ldec_top``
-     - 12 of 12
+     - 16 of 16 bench items
      - 28 of 30 (1 more proved equivalent)
      - 20 of 20
      - ``user_gbps`` 3.108, ``engine_row_cycles`` 3,459
 
-The five survivors are those listed for the base revision in Section 3. The
+The seven survivors (five in the engine's draw, two in the top's) are the
+same mutants as those listed for the base revision in Section 3, drawn on the
+patched copy's files. The
 top's draw also holds the change term of engine 0's stop rule stuck at 0,
 which the ``flip`` rows of the top ``stall`` run catch as in the base. The
 threshold-0 enable is in neither draw, and the first bad input above stands
@@ -267,7 +270,8 @@ for it.
 ======================
 
 The results below are from ``signoff run --only lock,design,bench,mutants,coverage``,
-which ``make ci`` repeats at every landing.
+which ``make ci`` repeats at every landing. The figures are those of commit
+aa3e2e8, with the SRAM clock gates of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -278,15 +282,15 @@ which ``make ci`` repeats at every landing.
      - Lines
      - Branches
    * - ``ldec_engine``
-     - 30 of 30
-     - 17 of 20
-     - 392 of 392
-     - 189 of 189
+     - 29 of 30
+     - 16 of 20
+     - 408 of 408
+     - 187 of 187
    * - ``ldec_top``
-     - 28 of 30 (2 more proved equivalent)
+     - 28 of 30 (1 more proved equivalent)
      - 20 of 20
-     - 754 of 754
-     - 344 of 344
+     - 770 of 770
+     - 342 of 342
 
 The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
 One line at each level is excluded from coverage: the restart of a slot that
@@ -304,13 +308,8 @@ take no new test in that release.
 
    * - Survivor
      - Reasoning
-   * - Top: write clock of one sign memory inverted (engine 5)
-     - The write lands half a cycle early with the same address, data and
-       enable. A sign word is never read in the cycle it is written, so no
-       read sees another value. Not observable at the ports in zero-delay
-       simulation.
-   * - Top: decrement condition of the configuration crossing's settle count
-       stuck
+   * - Top: bit 0 of the configuration crossing's settle count stuck at 1 in
+       ``settle_q != 0``, the condition of its decrement
      - A ``CONFIG`` send after ``hresetn`` waits up to 7 more ``hclk``
        cycles. The datasheet bounds no such latency, so no test can fail it.
    * - Engine: ``minima_write_event`` stuck at 1
@@ -333,18 +332,6 @@ take no new test in that release.
    * - Top: enable register of engine 3's ``u_app2`` gate stuck at 1
      - The gate of that APP memory stays open. As above, only the power
        rises.
-   * - Top: bit 0 of the configuration crossing's settle count stuck at 1 in
-       ``settle_q != 0``
-     - The same settle window as the survivor above it in this list, drawn on
-       another bit: a ``CONFIG`` send after ``hresetn`` waits longer, which no
-       latency in the datasheet bounds.
-   * - Top: ``take_q`` of the status crossing stuck at 1
-     - A clear of the counters is repeated in every cycle until the next
-       snapshot is taken. A row event in those few cycles after a clear would
-       be lost, and no bench counts rows in that window. The gap does not
-       come from the clock gates, since ``take_q`` and the clear work as in
-       release 1.3. The draw reached the register only after the file's text
-       moved.
 
 The top's draw holds the change term of engine 0's stop rule stuck at 0
 (``change_fail_q`` in ``ldec_eng_ctrl``), and only the ``flip`` rows catch it.

@@ -1176,6 +1176,94 @@ last column gives the cause and the fix.
      - 10,648
      - 1,619 um2
      - 017
+   * - 105
+     - base engine with SRAM clock gates
+     - sign-off (SIGNOFF PASS, 59.2 mW)
+     - +6.3
+     - 0
+     - 29.7 / 4.8
+     - 0
+     - 0
+     - 38,010
+     - 5,137 um2
+     - 018
+   * - 106
+     - final engine with SRAM clock gates
+     - sign-off (SIGNOFF PASS, 60.1 mW)
+     - +5.2
+     - 0
+     - 34.3 / 5.4
+     - 0
+     - 0
+     - 39,440
+     - 5,271 um2
+     - 018
+   * - 107
+     - base top with gated register banks
+     - clock tree (stopped)
+     - +0.1
+     - 0
+     - 10.0 / 0.8
+     - not run
+     - not run
+     - 9,559
+     - 1,460 um2
+     - 018
+   * - 108
+     - base top, gates left in place by the rehang
+     - ECO (flow, extracted)
+     - -48.7
+     - -94.8
+     - 39.4 / -2.6
+     - 0
+     - not run
+     - 11,531
+     - 1,686 um2
+     - 018
+   * - 109
+     - release 1.4, base engine
+     - sign-off (SIGNOFF PASS, 59.2 mW)
+     - +6.3
+     - 0
+     - 29.7 / 4.8
+     - 0
+     - 0
+     - 38,223
+     - 5,137 um2
+     - 018
+   * - 110
+     - release 1.4, base top
+     - sign-off (SIGNOFF OPEN: drc, record; 363.0 mW)
+     - +27.8
+     - 0
+     - 26.5 / 12.7
+     - 0
+     - 21,831
+     - 10,514
+     - 1,605 um2
+     - 018
+   * - 111
+     - release 1.4, final engine
+     - sign-off (SIGNOFF PASS, 60.1 mW)
+     - +5.2
+     - 0
+     - 34.3 / 5.4
+     - 0
+     - 0
+     - 39,525
+     - 5,271 um2
+     - 018
+   * - 112
+     - release 1.4, final top
+     - sign-off (SIGNOFF OPEN: drc, record; 368.4 mW)
+     - +10.9
+     - 0
+     - 18.0 / 6.1
+     - 0
+     - 21,767
+     - 10,800
+     - 1,629 um2
+     - 018
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1240,3 +1328,13 @@ run 98's routed database, with the flow's extracted figures, and its
 one ``make signoff`` from a clean clone of commit 3401655 on a replaced
 machine, with sign-off's figures; the DRC count of a top is that of sign-off's
 sampled windows.
+Runs 105 and 106 are the engines of commit 7fd1956's RTL and flow with the
+SRAM clock gates, built in the work tree, with sign-off's slack and power and
+the flow's final cell counts (runs 105 and 106 then recorded their figures in
+``runs/signoff.csv``). Run 107 is the base top with gated register banks at
+the same commit, stopped after the clock tree, whose figures are the flow's
+with placement-estimated wires; run 108 is the same top with commit 27454a5's
+clock tree, through the ECO, with the flow's extracted figures.
+Runs 109 to 112 are release 1.4, one ``make signoff`` from a clean clone of
+commit aa3e2e8 on a replaced machine, with sign-off's figures and placed cell
+counts; the DRC count of a top is that of sign-off's sampled windows.

@@ -20,9 +20,26 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.3** is the run of `make signoff` from a clean checkout of commit
-3401655 (runs 101 to 104, record 017), with signoff 1.6d, and is the last
-release. **The design is not signed off as a whole.** The engines of both
+**Release 1.4** is the run of `make signoff` from a clean checkout of commit
+aa3e2e8 (runs 109 to 112, record 018), with signoff 1.6d, and is the last
+release. It adds a clock gate before each SRAM clock pin and gated register
+banks in the engine. The workload power falls to 59.2 mW (base engine) and
+60.1 mW (final engine) against the goal of 62.0 mW (release 1.3: 77.3 and
+77.9), and to 363.0 and 368.4 mW at the tops against 380.0 (471.6 and 475.5).
+Both engines end SIGNOFF PASS, both tops SIGNOFF OPEN on the DRC `tool:` row
+and the record, as in release 1.3. The release's `make signoff` failed on one
+project check besides: `make targets-final` reads the final engine's
+utilization at 45.2% against the plan's 48 +- 2% (46.1% in release 1.3), since
+the gates took out per-flop multiplexers and hold cells inside the frozen
+outline (record 018, Section 6). Every other project check passed with its bad
+case; flat timing of the base top reads +7.4 ps setup and +2.4 ps hold at FF.
+Outline, pins, SRAM and engine places and spares equal release 1.3's
+(`runs/def_compare.py`, record 018). A clean-clone `.ci/run` of aa3e2e8 passed
+in 20 minutes on the replaced machine.
+
+The rest of this section and the table below are from **release 1.3**, the
+run of `make signoff` from a clean checkout of commit 3401655 (runs 101 to
+104, record 017), except the rows marked 1.4. **The design is not signed off as a whole.** The engines of both
 revisions end SIGNOFF PASS (runs 101 and 103) with their ports judged against
 the specification's slew limit and load budgets. Both tops pass every check of
 the command but DRC and the record and end SIGNOFF OPEN (runs 102 and 104, 28
@@ -35,7 +52,7 @@ the top among them.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
-The picture shows the final revision's top from the layout of release 1.3
+The picture shows the final revision's top from the layout of release 1.4
 (482.3 x 325.9 um, `make figures`): the six engines, the spine with its cells
 and wiring between the two rows, the ingress pins on the west edge and the
 output pins on the east, and the AHB, clock, reset and scan pins on the north
@@ -65,7 +82,9 @@ project's checks on its databases, runs 101 to 104, commit 3401655).
 | Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.30% / 0.31%; top 1.31% / 1.71% (VDD / VSS); 2.02% in all | engine 0.26% / 0.31%; top 1.32% / 1.72%; 2.03% in all | sign-off, ir |
 | Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 301.5 ps, top 311.7 ps at most | engine 295.9 ps, top 306.9 ps at most | sign-off, electrical |
 | Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within; `st_busy` 15.44 of 20 fF | 372 of 372 within; `st_busy` 14.92 of 20 fF | `make engine-loads engine-loads-final` |
-| Workload power | none set | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
+| Workload power, 1.3 | none set then | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
+| Workload power, 1.4 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 363.0 mW | engine 60.1 mW, top 368.4 mW | sign-off, power, runs 109 to 112 (record 018) |
+| Engine utilization, 1.4 | base near 44%, final 48% | 44.1% | 45.2%, a miss (band 48 +- 2%) | `make targets targets-final`, release 1.4 |
 | DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,860 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
@@ -118,6 +137,11 @@ Closed in release 1.2 (records 014 to 016):
   it.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
+- Final engine utilization (release 1.4): 45.2% against the plan's
+  48 +- 2%, so `make signoff` fails on `targets-final` (record 018).
+- The top's register banks keep their multiplexers: gated (runs 107 and
+  108), their registers came 50 to 150 ps after the others and the ECO ended
+  48.7 ps short of setup at the output port registers (record 018, Section 4).
 - Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
   M4.W.3 in release 1.3, every one on the grid's via landings inside the
   SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
