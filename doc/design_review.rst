@@ -402,9 +402,8 @@ figures in the failing cases are estimates from the kit's tables, not runs.
        after the reset. Equivalence compares against the same new RTL and
        cannot see it.
      - serious
-     - A bank with a reset is enabled by its enable or the reset. The gated
-       banks of release 1.4 (in the engine) have no reset, and the top's
-       counters, which have one, keep their multiplexers in that release.
+     - A bank with a reset is enabled by its enable or the reset (the top's
+       five status counters and the counter snapshot).
      - The locked bench's reset tests and the four-state check at both
        levels.
    * - DR4-5

@@ -798,22 +798,31 @@ only the macro's contents.
 The register banks keep the gates of the same kind (``ldec_clock_gate``
 around ICGx1, test enable on ``scan_en``). The datapath gate stops the slices,
 permuters and write-back while an engine is idle, and the old-state gate loads
-the check node state. In the engine, banks of 16 bits or more with one enable
-are gated instead of taking a multiplexer on each flop: the row tags, the
-unload queue words and the unload's column registers. None of them has a
-reset. A gated bank with a synchronous reset must be enabled by its load
-condition or the reset, so that a reset with the load condition low still
-clears it. The engine's port registers stay on the ungated clock, since their
-skew is judged against each other. The slices' minima and index registers
-load on a data-dependent condition of at most 10 bits each and keep their
-multiplexers. No stage is added on the write path to the APP memories, so the
-cycle counts of Section 5 stand.
+the check node state. Banks of 16 bits or more with one enable are gated
+instead of taking a multiplexer on each flop: in the engine the row tags, the
+unload queue words and the unload's column registers, and at the top the
+collector's half beat, row tag and skid buffer entries, the five status
+counters and both sides of the counter snapshot. A bank with a synchronous
+reset is enabled by its load condition or the reset, so that a reset with the
+load condition low still clears it. The port registers of the engine and of
+the top stay on the ungated clocks, since their skew is judged against each
+other. The slices' minima and index registers load on a data-dependent
+condition of at most 10 bits each and keep their multiplexers. No stage is
+added on the write path to the APP memories, so the cycle counts of Section 5
+stand.
 
-The top's banks (the collector's half beat, row tag and skid buffer entries,
-the five status counters and the two sides of the counter snapshot) keep their
-multiplexers in release 1.4. Gated, they came about 50 to 150 ps after the
-top's other registers, and the tree's balancing left the output port registers
-154 ps before the mean, 48.7 ps short of setup from ``out_ready`` (record 018).
+At the top, the tree builder would take each bank gate, with the subtree
+behind it, for a macro whose insertion delay the register tree must meet, and
+it added four levels to every ungated register: the registers' mean rose from
+700.9 to 842.0 ps at SS, and after the ECO the output port registers stood
+154 ps before the mean, 48.7 ps short of setup from ``out_ready`` (run 108,
+record 018). The top's clock tree stage therefore takes the bank gates off
+their clock before the tree is built. Each gate then gets a trunk buffer and
+a leaf buffer for each group of at most 12 of its registers, and its own tree
+buffer, which climbs from the parent of the nearest leaf until the gate's
+registers arrive no later than the other registers' mean at SS; the nearer of
+the last two levels stays. The hclk tree is two levels deep, so the snapshot's
+gate may hang on the hclk port's net itself, without a buffer.
 
 The workload power of each level, with the run that measured it, is in the
 README's table and in record 018. Release 1.4 (runs 109 to 112) reads 59.2 mW

@@ -225,6 +225,9 @@ set cts_cluster_size        12
 set cts_cluster_diameter_um 25
 set cts_buffer_distance_um  60
 set cts_rehang_branch_sinks 1
+# Register bank gates hang from the tree after it is built (run 108: built with it, they put every
+# register branch four levels deeper).
+set cts_bank_gate ICGx1_ASAP7_75t_R
 # Each engine's clock pin gets a buffer of its own: on the builder's shared branch net it saw 150 ps of
 # slew at SS, and flat timing read -11.8 ps inside engine 4 (run 41). With the buffers a trial read
 # +11.5 ps inside the engines (record 011).

@@ -8,6 +8,7 @@ module ldec_collect #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Unload side, merged by the spine
   input  logic [ENGINES-1:0] request,
@@ -137,39 +138,76 @@ module ldec_collect #(
     end
   end
 
+  logic half_clk;
+  logic row_clk;
+
+  // Half beat gate
+  ldec_clock_gate u_half_gate (
+    .clk         (clk),
+    .enable      (beat_valid_q && !half_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_data_q <= beat_data_q;
+    half_side_q <= beat_side_q;
+  end
+
+  // Row tag gate
+  ldec_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (beat_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
   // The tag and pass of the row being received stay valid until its first
   // pair has left the buffer, because the buffer is far shorter than a row.
-  always_ff @(posedge clk) begin
-    if (beat_valid_q && !half_valid_q) begin
-      half_data_q <= beat_data_q;
-      half_side_q <= beat_side_q;
-    end
-    if (beat_valid_q) begin
-      row_tag_q  <= beat_tag_q;
-      row_pass_q <= beat_pass_q;
-    end
+  always_ff @(posedge row_clk) begin
+    row_tag_q  <= beat_tag_q;
+    row_pass_q <= beat_pass_q;
   end
 
   // ---------------------------------------------------------------------------
   // Skid buffer
   // ---------------------------------------------------------------------------
 
-  logic [63:0] pair_data_q  [PAIRS];
-  logic [7:0]  pair_side_q  [PAIRS];
-  logic        pair_last_q  [PAIRS];
-  logic        pair_first_q [PAIRS];
-  logic [1:0]  write_q;
-  logic [1:0]  read_q;
-  logic [2:0]  count_q;
-  logic        pop;
+  logic [PAIRS-1:0][63:0] pair_data;
+  logic [PAIRS-1:0][7:0]  pair_side;
+  logic [PAIRS-1:0]       pair_last;
+  logic [PAIRS-1:0]       pair_first;
+  logic [1:0]             write_q;
+  logic [1:0]             read_q;
+  logic [2:0]             count_q;
+  logic                   pop;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      pair_data_q[write_q]  <= {beat_data_q, half_data_q};
-      pair_side_q[write_q]  <= {beat_side_q, half_side_q};
-      pair_last_q[write_q]  <= beat_last_q;
-      pair_first_q[write_q] <= row_first_q;
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic        pair_clk;
+    logic [63:0] data_q;
+    logic [7:0]  side_q;
+    logic        last_q;
+    logic        first_q;
+
+    // Pair entry gate
+    ldec_clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (push && (write_q == 2'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      data_q  <= {beat_data_q, half_data_q};
+      side_q  <= {beat_side_q, half_side_q};
+      last_q  <= beat_last_q;
+      first_q <= row_first_q;
     end
+
+    assign pair_data[p]  = data_q;
+    assign pair_side[p]  = side_q;
+    assign pair_last[p]  = last_q;
+    assign pair_first[p] = first_q;
   end
 
   // A pop moves the read pointer and the count one cycle late, through
@@ -238,8 +276,8 @@ module ldec_collect #(
       out_pass_q  <= 1'b0;
     end else if (pop) begin
       out_valid_q <= 1'b1;
-      out_last_q  <= pair_last_q[head];
-      if (pair_first_q[head]) begin
+      out_last_q  <= pair_last[head];
+      if (pair_first[head]) begin
         out_pass_q <= row_pass_q;
       end
     end else if (out_ready) begin
@@ -250,9 +288,9 @@ module ldec_collect #(
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      out_data_q <= pair_data_q[head];
-      out_side_q <= pair_side_q[head];
-      if (pair_first_q[head]) begin
+      out_data_q <= pair_data[head];
+      out_side_q <= pair_side[head];
+      if (pair_first[head]) begin
         out_tag_q <= row_tag_q;
       end
     end
@@ -300,13 +338,25 @@ module ldec_collect #(
   logic [31:0] rows_pass_q;
   logic [31:0] rows_fail_q;
   logic [31:0] flagged_bytes_q;
+  logic        counter_clear;
+  logic        counter_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
+  assign counter_clear = !rst_n || clear_counters;
+
+  // Counter gate
+  ldec_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (sent_q || counter_clear),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_clear) begin
       rows_pass_q     <= '0;
       rows_fail_q     <= '0;
       flagged_bytes_q <= '0;
-    end else if (sent_q) begin
+    end else begin
       if (sent_last_q && sent_pass_q) begin
         rows_pass_q <= rows_pass_q + 32'd1;
       end

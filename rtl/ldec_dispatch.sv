@@ -8,6 +8,7 @@ module ldec_dispatch #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Beats from the ingress
   input  logic               beat_valid,
@@ -135,11 +136,25 @@ module ldec_dispatch #(
   // ---------------------------------------------------------------------------
 
   logic [31:0] rows_in_q;
+  logic        row_done;
+  logic        counter_clear;
+  logic        counter_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
+  assign row_done      = beat_valid && beat_last;
+  assign counter_clear = !rst_n || clear_counters;
+
+  // Counter gate
+  ldec_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (row_done || counter_clear),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_clear) begin
       rows_in_q <= '0;
-    end else if (beat_valid && beat_last) begin
+    end else begin
       rows_in_q <= rows_in_q + 32'd1;
     end
   end

@@ -6,6 +6,7 @@
 module ldec_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Input port
   input  logic         in_valid,
@@ -154,11 +155,23 @@ module ldec_ingress (
   // ---------------------------------------------------------------------------
 
   logic [31:0] rows_cut_q;
+  logic        counter_clear;
+  logic        counter_clk;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear_counters) begin
+  assign counter_clear = !rst_n || clear_counters;
+
+  // Counter gate
+  ldec_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (cut || counter_clear),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (counter_clear) begin
       rows_cut_q <= '0;
-    end else if (cut) begin
+    end else begin
       rows_cut_q <= rows_cut_q + 32'd1;
     end
   end

@@ -6,6 +6,8 @@
 module ldec_status_cross #(
   parameter int ENGINES = 6
 ) (
+  input  logic               scan_en,
+
   // hclk side
   input  logic               hclk,
   input  logic               hresetn,
@@ -44,6 +46,8 @@ module ldec_status_cross #(
   logic [2:0]       settle_q;
   logic             primed_q;
   logic             cycle;
+  logic             snapshot_load;
+  logic             snapshot_clk;
   logic             clear_request_q;
   logic             clear_sent_q;
   logic             clear_tail_q;
@@ -90,13 +94,27 @@ module ldec_status_cross #(
   // later ones load the snapshot.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      primed_q   <= 1'b0;
-      snapshot_q <= '0;
+      primed_q <= 1'b0;
     end else if (cycle) begin
       primed_q <= 1'b1;
-      if (primed_q) begin
-        snapshot_q <= hold_q;
-      end
+    end
+  end
+
+  assign snapshot_load = cycle && primed_q;
+
+  // Snapshot gate
+  ldec_clock_gate u_snapshot_gate (
+    .clk         (hclk),
+    .enable      (snapshot_load || !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!hresetn) begin
+      snapshot_q <= '0;
+    end else begin
+      snapshot_q <= hold_q;
     end
   end
 
@@ -121,7 +139,7 @@ module ldec_status_cross #(
   // A snapshot load takes a held word that was stable at the two hclk edges
   // before it
   snapshot_stable: assert property (
-    @(posedge hclk) cycle && primed_q |-> hold_q == $past(hold_q) && hold_q == $past(hold_q, 2)
+    @(posedge hclk) snapshot_load |-> hold_q == $past(hold_q) && hold_q == $past(hold_q, 2)
   );
 
   assign {snapshot_busy, snapshot_rows_in, snapshot_rows_pass, snapshot_rows_fail,
@@ -135,6 +153,7 @@ module ldec_status_cross #(
   logic take;
   logic take_q;
   logic clear_taken_q;
+  logic hold_clk;
 
   ldec_sync u_request_sync (
     .clk (clk),
@@ -149,18 +168,22 @@ module ldec_status_cross #(
 
   assign take = request_sync != acknowledge_q;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      hold_q <= {busy, rows_in, rows_pass, rows_fail, rows_cut, flagged_bytes};
-    end
+  // Hold gate
+  ldec_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_q <= {busy, rows_in, rows_pass, rows_fail, rows_cut, flagged_bytes};
   end
 
   // The clear acts a cycle after the capture, so the answering snapshot is
   // the last one from before the clear.
-  always_ff @(posedge clk) begin
-    if (take) begin
-      clear_taken_q <= clear_hold_q;
-    end
+  always_ff @(posedge hold_clk) begin
+    clear_taken_q <= clear_hold_q;
   end
 
   always_ff @(posedge clk) begin

@@ -85,6 +85,7 @@ module ldec_top #(
   ldec_ingress u_ingress (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_first       (in_first),
     .in_retry       (in_retry),
@@ -109,6 +110,7 @@ module ldec_top #(
   ) u_dispatch (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_first     (beat_first),
     .beat_new       (beat_new),
@@ -244,6 +246,7 @@ module ldec_top #(
   ) u_collect (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .request        (request),
     .merge_valid    (merge_valid),
     .merge_last     (merge_last),
@@ -336,6 +339,7 @@ module ldec_top #(
   ldec_status_cross #(
     .ENGINES (ENGINES)
   ) u_status_cross (
+    .scan_en                (scan_en),
     .hclk                   (hclk),
     .hresetn                (hresetn),
     .clear_write            (clear_write),

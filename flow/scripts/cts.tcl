@@ -39,6 +39,34 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $sram_gates] SRAM clock gates held off the tree"
 
+# Register bank gates
+# The tree builder takes a bank gate, with the subtree that it builds behind it, for a macro whose
+# insertion delay the register tree must meet, and pads every register branch to it: with eleven bank
+# gates at the top it added four levels to every ungated register, the registers' mean rose from 700.9
+# to 842.0 ps at SS, and the output port registers stood 154 ps before the mean after the ECO, 48.7 ps
+# short of setup from out_ready (run 108). Where cts_bank_gate is set, each gate of that cell is taken
+# off its clock port's net here; once the tree without it is built, the gate gets a tree buffer of its
+# own, its subtree is built, and the buffer climbs from the nearest leaf's parent until the gate's
+# registers arrive no later than the other registers' mean at SS.
+set bank_gates {}
+if {[info exists cts_bank_gate]} {
+    foreach inst [$block getInsts] {
+        if {![string match $cts_bank_gate [[$inst getMaster] getName]]} continue
+        set gate_clock [$inst findITerm CLK]
+        set net [$gate_clock getNet]
+        if {$net eq "NULL"} { error "bank gate [$inst getName] has no clock" }
+        set ports [$net getBTerms]
+        if {[llength $ports] != 1} {
+            error "bank gate [$inst getName] is clocked by [$net getName], not by a clock port"
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} { error "bank gate [$inst getName] drives nothing" }
+        lappend bank_gates [list $gate_clock $net [[lindex $ports 0] getName] $gated]
+        $gate_clock disconnect
+    }
+    puts "Clock tree: [llength $bank_gates] register bank gates held off the tree"
+}
+
 # Tree
 # Dummy loads are left out, since the tree builder finds no master for its INVx2 load (CTS-0118)
 # with two corners loaded.
@@ -246,23 +274,38 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
 
 # Register tree leaves
 # Only buffers are followed from the root, so clock gates and everything behind them stay out.
-set leaves {}
-set nets [list $root_net]
-while {[llength $nets]} {
-    set net  [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match BUF* [$master getName]]} {
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && $net ni $leaves} {
-            lappend leaves $net
+# The input pins below root that are not tree buffers, each as {net instance}, through the buffers.
+proc tree_sinks {root} {
+    set found {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            } else {
+                lappend found [list $net $inst]
+            }
         }
     }
+    return $found
 }
+proc tree_leaves {root} {
+    set found {}
+    foreach sink [tree_sinks $root] {
+        lassign $sink net inst
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] && $net ni $found} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+set leaves [tree_leaves $root_net]
 if {![llength $leaves]} {
     error "no leaf of the clk tree reaches a register"
 }
@@ -333,6 +376,200 @@ foreach iterm $sram_pins gate_clock $sram_gates {
     incr index
 }
 close $handle
+
+# Bank gate hook-up
+# The gate's buffer stands beside the buffer that its input net already reaches, as an SRAM gate's
+# does. The other registers' mean is read once, before any gate is hung, at each clock.
+
+
+# Instance names of the registers behind a gated net, through its tree's buffers.
+proc gated_registers {net} {
+    set found {}
+    foreach sink [tree_sinks $net] { dict set found [[lindex $sink 1] getName] 1 }
+    return $found
+}
+
+# The mean arrival at SS and FF, in ps, of the registers of clock that are named in names, or of all of
+# them where names is empty.
+proc registers_mean {clock names} {
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure $clock] name registers means
+    set sum {ss 0.0 ff 0.0}
+    set count 0
+    dict for {pin corners} $registers {
+        if {[dict size $names]} {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![dict exists $names [$inst getName]]} continue
+        }
+        foreach corner {ss ff} { dict set sum $corner [expr {[dict get $sum $corner] + [dict get $corners $corner]}] }
+        incr count
+    }
+    if {!$count} { error "no register of $clock is behind the gate" }
+    return [list [expr {[dict get $sum ss] / $count * 1e12}] [expr {[dict get $sum ff] / $count * 1e12}]]
+}
+
+proc build_bank_subtree {block gated master name size} {
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} { error "[$gated getName] drives no register" }
+    set groups [list $sinks]
+    set leaves {}
+    while {[llength $groups]} {
+        set group  [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        if {[llength $group] <= $size} { lappend leaves $group; continue }
+        set points {}
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+    }
+    set trunk     [odb::dbInst_create $block $master ${name}_trunk]
+    set trunk_net [odb::dbNet_create $block ${name}_trunk]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $gated
+    [$trunk findITerm Y] connect $trunk_net
+    set sum_x 0
+    set sum_y 0
+    set index 0
+    foreach group $leaves {
+        set leaf [odb::dbInst_create $block $master ${name}_leaf_$index]
+        set net  [odb::dbNet_create $block ${name}_leaf_$index]
+        $net setSigType CLOCK
+        [$leaf findITerm A] connect $trunk_net
+        [$leaf findITerm Y] connect $net
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] ix iy
+            incr x $ix
+            incr y $iy
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set x [expr {$x / [llength $group]}]
+        set y [expr {$y / [llength $group]}]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        incr sum_x $x
+        incr sum_y $y
+        incr index
+    }
+    $trunk setLocation [expr {$sum_x / $index}] [expr {$sum_y / $index}]
+    $trunk setPlacementStatus PLACED
+    return $index
+}
+
+if {[llength $bank_gates]} {
+    set buffer_master [[ord::get_db] findMaster $cts_buffer]
+    set ungated_means {}
+    foreach gate $bank_gates {
+        lassign $gate gate_clock root clock gated
+        if {![dict exists $ungated_means $clock]} {
+            dict set ungated_means $clock [registers_mean $clock {}]
+        }
+    }
+    # Each gate first hangs from the nearest leaf's parent, so that the builder sees it clocked.
+    set hung {}
+    set index 0
+    foreach gate $bank_gates {
+        lassign $gate gate_clock root clock gated
+        lassign [[$gate_clock getInst] getLocation] x y
+        lassign [nearest_driven [tree_leaves $root] $x $y] leaf distance
+        if {$leaf eq ""} { error "no buffered leaf of the $clock tree for [[$gate_clock getInst] getName]" }
+        set chain [ancestors $leaf]
+        if {[llength $chain] < 2} { error "the leaf above [[$gate_clock getInst] getName] has no buffered parent" }
+        # The clock port's own net is the highest level: hclk's tree is two levels deep.
+        lappend chain [list $root NULL]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_bank_$index]
+        set net    [odb::dbNet_create $block clknet_bank_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $gate_clock connect $net
+        [$buffer findITerm A] connect [lindex $chain 1 0]
+        lassign [[lindex $chain 0 1] getLocation] beside_x beside_y
+        $buffer setLocation $beside_x $beside_y
+        $buffer setPlacementStatus PLACED
+        lappend hung [list $gate $buffer $chain]
+        incr index
+    }
+    # The gates' subtrees: a trunk buffer behind the gate and a leaf buffer for each group of at most
+    # cts_cluster_size registers, the groups cut in halves across their longer side, as the builder's
+    # own subtrees behind the gates were two levels deep (run 108). The builder's second call with
+    # -clk_nets stopped on its buffer characterization (CTS-0065).
+    set index 0
+    foreach gate $bank_gates {
+        lassign $gate gate_clock root clock gated
+        build_bank_subtree $block $gated $buffer_master clkbuf_bank_$index $cts_cluster_size
+        incr index
+    }
+    set_propagated_clock [all_clocks]
+    set handle [open $run_dir/reports/cts_bank_gates.txt w]
+    puts $handle [format "%-50s %-6s %5s %5s %8s %8s %8s %8s" gate clock level sinks ss_ps ff_ps first_ss first_ff]
+    foreach item $hung {
+        lassign $item gate buffer chain
+        lassign $gate gate_clock root clock gated
+        set names [gated_registers $gated]
+        lassign [dict get $ungated_means $clock] mean_ss mean_ff
+        set first ""
+        set trials {}
+        for {set depth 1} {$depth < [llength $chain]} {incr depth} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [lindex $chain $depth 0]
+            lassign [[lindex $chain [expr {$depth - 1}] 1] getLocation] beside_x beside_y
+            $buffer setLocation $beside_x $beside_y
+            lassign [registers_mean $clock $names] gate_ss gate_ff
+            set offset_ss [expr {$gate_ss - $mean_ss}]
+            set offset_ff [expr {$gate_ff - $mean_ff}]
+            if {$first eq ""} { set first [list $offset_ss $offset_ff] }
+            lappend trials [list $depth $offset_ss $offset_ff]
+            if {$offset_ss <= 0} break
+        }
+        # Where even the port's net leaves the gate late, the gate goes on that net without its buffer.
+        if {[lindex $trials end 1] > 0} {
+            [$buffer findITerm A] disconnect
+            $gate_clock disconnect
+            $gate_clock connect $root
+            lassign [registers_mean $clock $names] gate_ss gate_ff
+            lappend trials [list 0 [expr {$gate_ss - $mean_ss}] [expr {$gate_ff - $mean_ff}]]
+            $gate_clock disconnect
+            $gate_clock connect [[$buffer findITerm Y] getNet]
+        }
+        # The level nearer the mean of the last two stays; level 0 is the port's net without the buffer.
+        set best [lindex $trials end]
+        if {[llength $trials] > 1 && abs([lindex $trials end-1 1]) < abs([lindex $best 1])} {
+            set best [lindex $trials end-1]
+        }
+        lassign $best depth offset_ss offset_ff
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        if {$depth} {
+            $input connect [lindex $chain $depth 0]
+            lassign [[lindex $chain [expr {$depth - 1}] 1] getLocation] beside_x beside_y
+            $buffer setLocation $beside_x $beside_y
+        } else {
+            set net [[$buffer findITerm Y] getNet]
+            $gate_clock disconnect
+            $gate_clock connect $root
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+        puts $handle [format "%-50s %-6s %5d %5d %8.1f %8.1f %8.1f %8.1f" [[$gate_clock getInst] getName] $clock \
+            $depth [dict size $names] $offset_ss $offset_ff {*}$first]
+    }
+    close $handle
+    puts "Clock tree: [llength $bank_gates] register bank gates hung from the tree"
+}
 
 # Only the SRAM hook-up adds unbalanced wires. At the top, buffers that this put into the built hclk tree
 # left 10 port registers 129 ps after the mean (run 28), so it runs only where SRAMs were hooked up.
