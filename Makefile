@@ -480,10 +480,28 @@ test-drc-coverage:
 	grep -q "M4.W.3 outside every SRAM at (50.4330, 95.0400)" build/drc_coverage/bad_case.txt
 	! $(DRC_COVERAGE) --top ldec_engine --gds build/ldec_engine/final.gds --runs $(BAD_RUN) build/drc_coverage/no_run
 
+# Sign-off's power leaves out the SRAMs' bus inputs (record 019): the workload power with them added,
+# against each level's power goal.
+SRAM_INPUT_POWER = python3 checks/sram_input_power.py --engine-limits signoff/ldec_engine.limits.toml
+.PHONY: power-inputs power-inputs-final test-power-inputs
+power-inputs:
+	$(SRAM_INPUT_POWER) --engine $(SIGNOFF_OUT)/ldec_engine --top $(SIGNOFF_OUT)/ldec_top \
+	    --top-limits signoff/ldec_top.limits.toml --out build/power_inputs/base
+
+power-inputs-final:
+	$(SRAM_INPUT_POWER) --engine $(SIGNOFF_OUT)/ldec_engine_final --top $(SIGNOFF_OUT)/ldec_top_final \
+	    --top-limits signoff/ldec_top.limits.toml --out build/power_inputs/final
+
+test-power-inputs:
+	! python3 checks/sram_input_power.py --engine $(SIGNOFF_OUT)/ldec_engine \
+	    --engine-limits tests/cases/sram_input_power/tight.limits.toml --out build/power_inputs/bad_case
+	grep -q "goal 50.0 mW FAIL$$" build/power_inputs/bad_case/report.txt
+
 OWN_CHECKS := fourstate test-fourstate scan-shift test-scan-shift flat-timing test-flat-timing targets test-targets \
               drc-macro-pins test-drc-macro-pins drc-trace test-drc-trace drc-coverage test-drc-coverage \
               engine-loads test-engine-loads fourstate-final scan-shift-final flat-timing-final targets-final \
-              drc-macro-pins-final drc-trace-final drc-coverage-final engine-loads-final
+              drc-macro-pins-final drc-trace-final drc-coverage-final engine-loads-final \
+              power-inputs test-power-inputs power-inputs-final
 
 # =============================================================================
 # Full build, sign-off and hand-off

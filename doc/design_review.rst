@@ -419,6 +419,66 @@ figures in the failing cases are estimates from the kit's tables, not runs.
        are gated there).
      - The final revision's build and sign-off (record 018).
 
+Three more faults came out of the runs of this work rather than out of the
+review. DR4-6 has a fix in the flow; DR4-7 and DR4-8 are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR4-6
+     - The tree builder takes a bank gate, with the subtree it builds behind
+       it, for a macro whose insertion delay the register tree must meet.
+       With the top's eleven bank gates it added four levels to every
+       ungated register (mean 842.0 ps at SS against 700.9), and after the
+       ECO the output port registers stood 154 ps before the mean, 48.7 ps
+       short of setup from ``out_ready`` (run 108).
+     - serious
+     - The top's tree stage takes the bank gates off their clock before the
+       builder runs and hangs their registers on the clock in their place,
+       so that the builder sees the ungated design's sinks. It then puts the
+       registers back behind their gates, takes out the tree buffers left
+       without a load, builds each gate's two-level subtree itself and hangs
+       the gate from the built tree where its registers arrive no later than
+       the others' mean (specification, Section 10.3). With the registers
+       held off as well (commit 1e6705b), the builder left 148 registers of
+       the final top 130 to 200 ps late (release run 119).
+     - The top's tree stage (``reports/cts_bank_gates.txt``) and the top's
+       sign-off at both revisions (record 019).
+   * - DR4-7
+     - The final engine's utilization band does not survive the gates. The
+       outline was fixed at RTL freeze for an estimated 5,552 um2 of cells
+       (48%), and release 1.3's final engine read 46.1%, inside 48 +- 2% by
+       0.1 point. The gates replace per-flop multiplexers and take hold
+       cells out inside the frozen outline, and the final engine reads 45.2%
+       (release 1.4, run 111).
+     - minor (die cost)
+     - None in this work: the outline, pins and SRAM places stay, and
+       padding the logic to reach the band would add power for no function.
+       ``make targets-final`` keeps the plan's band and fails, and the miss
+       is listed in the README and the record.
+     - ``make targets-final`` (records 018 and 019).
+   * - DR4-8
+     - Sign-off's power leaves the SRAMs' bus inputs out. The kit's views
+       give each address, data and mask bit 0.013 pJ a toggle, in
+       ``internal_power`` groups of the bus, and sign-off's instance table
+       charges each macro for its clock and single-bit inputs only. At the
+       workload's toggle rates the bus inputs come to about 4.8 mW an engine
+       (record 018), which would take the engine over its 62.0 mW goal. DR4-3
+       dropped holding idle inputs still on sign-off's figure.
+     - serious
+     - ``make power-inputs`` adds the bus inputs, reckoned from sign-off's
+       activity and the kit's energy, to sign-off's power and holds the sum to
+       the goals of both levels; it stands in for the power goal and fails
+       while the sum is over. Holding idle SRAM inputs still is the next
+       attempt.
+     - ``make power-inputs power-inputs-final`` (record 019).
+
 6 Found Sound
 =============
 

@@ -817,7 +817,11 @@ it added four levels to every ungated register: the registers' mean rose from
 700.9 to 842.0 ps at SS, and after the ECO the output port registers stood
 154 ps before the mean, 48.7 ps short of setup from ``out_ready`` (run 108,
 record 018). The top's clock tree stage therefore takes the bank gates off
-their clock before the tree is built. Each gate then gets a trunk buffer and
+their clock before the tree is built, and hangs their registers on the clock
+port's net in their place, so that the builder sees the same sinks as in an
+ungated design. Once the tree is built, the registers go back behind their
+gates and the tree buffers left without a load are taken out. Each gate then
+gets a trunk buffer and
 a leaf buffer for each group of at most 12 of its registers, and its own tree
 buffer, which climbs from the parent of the nearest leaf until the gate's
 registers arrive no later than the other registers' mean at SS; the nearer of

@@ -45,9 +45,13 @@ puts "Clock tree: [llength $sram_gates] SRAM clock gates held off the tree"
 # gates at the top it added four levels to every ungated register, the registers' mean rose from 700.9
 # to 842.0 ps at SS, and the output port registers stood 154 ps before the mean after the ECO, 48.7 ps
 # short of setup from out_ready (run 108). Where cts_bank_gate is set, each gate of that cell is taken
-# off its clock port's net here; once the tree without it is built, the gate gets a tree buffer of its
-# own, its subtree is built, and the buffer climbs from the nearest leaf's parent until the gate's
-# registers arrive no later than the other registers' mean at SS.
+# off its clock port's net here, and its registers hang on that net in its place, so that the builder
+# sees the sinks of the ungated design: with the registers held off too, it built the final top's west
+# spine from a level-3 buffer at the die edge, and 148 registers stood 130 to 200 ps after the mean
+# (release run 119). Once the tree is built, the registers go back behind their gate, the tree
+# buffers left without a load are taken out, the gate gets a tree buffer of its own and its subtree is
+# built, and the buffer climbs from the nearest leaf's parent until the gate's registers arrive no
+# later than the other registers' mean at SS.
 set bank_gates {}
 if {[info exists cts_bank_gate]} {
     foreach inst [$block getInsts] {
@@ -61,8 +65,16 @@ if {[info exists cts_bank_gate]} {
         }
         set gated [[$inst findITerm GCLK] getNet]
         if {$gated eq "NULL"} { error "bank gate [$inst getName] drives nothing" }
-        lappend bank_gates [list $gate_clock $net [[lindex $ports 0] getName] $gated]
+        set registers {}
+        foreach iterm [$gated getITerms] {
+            if {[[$iterm getMTerm] getIoType] eq "INPUT"} { lappend registers $iterm }
+        }
+        lappend bank_gates [list $gate_clock $net [[lindex $ports 0] getName] $gated $registers]
         $gate_clock disconnect
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
     puts "Clock tree: [llength $bank_gates] register bank gates held off the tree"
 }
@@ -469,7 +481,40 @@ proc build_bank_subtree {block gated master name size} {
     return $index
 }
 
+# Tree buffers whose output drives nothing, taken out until none is left.
+proc prune_empty_buffers {block} {
+    set removed 0
+    while {1} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getIoType] eq "INPUT"} { incr loads }
+            }
+            if {!$loads} { lappend found [list $inst $net] }
+        }
+        if {![llength $found]} { return $removed }
+        foreach item $found {
+            lassign $item inst net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+}
+
 if {[llength $bank_gates]} {
+    foreach gate $bank_gates {
+        lassign $gate gate_clock root clock gated registers
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+    }
+    puts "Clock tree: [prune_empty_buffers $block] tree buffers left without a load taken out"
     set buffer_master [[ord::get_db] findMaster $cts_buffer]
     set ungated_means {}
     foreach gate $bank_gates {
