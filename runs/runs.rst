@@ -1264,6 +1264,105 @@ last column gives the cause and the fix.
      - 10,800
      - 1,629 um2
      - 018
+   * - 113
+     - base top, ungated banks (c3d9458), on the committed engine views
+     - clock tree (stopped)
+     - +1.3
+     - 0
+     - 34.6 / 0.3
+     - not run
+     - not run
+     - 9,326
+     - 1,454 um2
+     - 019
+   * - 114
+     - base top, gated banks built with the tree (as run 108)
+     - clock tree (stopped)
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - not kept
+     - 019
+   * - 115
+     - base top, bank gates and registers held off the builder (1e6705b)
+     - clock tree (stopped)
+     - +4.8
+     - 0
+     - 15.3 / 9.3
+     - not run
+     - not run
+     - 9,086
+     - 1,407 um2
+     - 019
+   * - 116
+     - release attempt of 1e6705b, base engine
+     - sign-off (SIGNOFF PASS, 59.2 mW)
+     - +6.3
+     - 0
+     - 29.7 / 4.8
+     - 0
+     - 0
+     - 38,223
+     - 5,137 um2
+     - 019
+   * - 117
+     - release attempt of 1e6705b, base top
+     - global route; routed, stopped in the ECO
+     - +9.7
+     - 0
+     - 34.9 / 4.7
+     - 0
+     - 0 (router)
+     - 10,207
+     - 1,540 um2
+     - 019
+   * - 118
+     - release attempt of 1e6705b, final engine
+     - sign-off (SIGNOFF PASS, 60.1 mW)
+     - +5.2
+     - 0
+     - 34.3 / 5.4
+     - 0
+     - 0
+     - 39,525
+     - 5,271 um2
+     - 019
+   * - 119
+     - release attempt of 1e6705b, final top
+     - clock tree; stopped in global route
+     - -27.1
+     - -81.5
+     - 3.9 / -31.6
+     - not run
+     - not run
+     - 9,512
+     - 1,454 um2
+     - 019
+   * - 120
+     - base top of e368753, registers seen by the builder
+     - clock tree (later stages in record 019)
+     - +1.2
+     - 0
+     - 29.5 / 10.0
+     - not run
+     - not run
+     - 9,028
+     - 1,407 um2
+     - 019
+   * - 121
+     - final top of e368753
+     - clock tree (later stages in record 019)
+     - +0.7
+     - 0
+     - 23.7 / 9.9
+     - not run
+     - not run
+     - 9,109
+     - 1,419 um2
+     - 019
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1338,3 +1437,11 @@ clock tree, through the ECO, with the flow's extracted figures.
 Runs 109 to 112 are release 1.4, one ``make signoff`` from a clean clone of
 commit aa3e2e8 on a replaced machine, with sign-off's figures and placed cell
 counts; the DRC count of a top is that of sign-off's sampled windows.
+Runs 113 to 115 are tree stages of the base top on a replaced machine, built
+from the committed engine views and stopped after the tree, with the flow's
+placement-estimated figures after repair (run 114's figures were overwritten
+by the next run and not kept; its tree stage equalled run 108's). Runs 116 to
+119 are a ``make signoff`` from a clean clone of commit 1e6705b, stopped when
+run 119's tree proved wrong; the engines' figures are sign-off's and the tops'
+the flow's. Runs 120 and 121 are the tops of commit e368753 on the engines of
+runs 116 and 118 (record 019).

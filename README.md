@@ -37,6 +37,27 @@ Outline, pins, SRAM and engine places and spares equal release 1.3's
 (`runs/def_compare.py`, record 018). A clean-clone `.ci/run` of aa3e2e8 passed
 in 20 minutes on the replaced machine.
 
+**Since release 1.4** (record 019, not yet released):
+- The top's register banks are gated again (commit 1e6705b), with a tree
+  stage that keeps the gates and their registers from padding the register
+  tree (commit e368753). At the tree stage the base and final tops read
+  register skew 96.4 and 70.6 ps at SS (ungated 103.1 ps) with the port
+  registers at the mean (runs 120 and 121). A `make signoff` of 1e6705b
+  (runs 116 to 119) was stopped: its engines ended SIGNOFF PASS with release
+  1.4's figures, its base top routed clean, and its final top's tree left 148
+  registers 130 to 200 ps late, which e368753 mends. No release of these
+  commits has run.
+- **Sign-off's power leaves the SRAMs' bus inputs out.** The kit's views
+  charge each address, data and mask bit 0.013 pJ a toggle, and sign-off's
+  instance table charges each macro for its clock and single-bit inputs only.
+  Reckoned from sign-off's own activity, the bus inputs add 4.83 mW to the
+  base engine and 4.87 mW to the final engine (runs 116 and 118), so the
+  engines read 64.02 and 64.97 mW against the 62.0 mW goal, and each top
+  about 29 mW more than sign-off's figure, over 380.0 mW. The power goals are
+  therefore met only on sign-off's figure. `make power-inputs` and
+  `make power-inputs-final` stand in and fail, and the `tool:` rows
+  `power-inputs` and `power-inputs-final` in `signoff/pending` say so.
+
 The rest of this section and the table below are from **release 1.3**, the
 run of `make signoff` from a clean checkout of commit 3401655 (runs 101 to
 104, record 017), except the rows marked 1.4. **The design is not signed off as a whole.** The engines of both
@@ -84,6 +105,7 @@ project's checks on its databases, runs 101 to 104, commit 3401655).
 | Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within; `st_busy` 15.44 of 20 fF | 372 of 372 within; `st_busy` 14.92 of 20 fF | `make engine-loads engine-loads-final` |
 | Workload power, 1.3 | none set then | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
 | Workload power, 1.4 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 363.0 mW | engine 60.1 mW, top 368.4 mW | sign-off, power, runs 109 to 112 (record 018) |
+| Workload power with the SRAMs' bus inputs | the same | engine 64.02 mW, a miss (59.20 + 4.83) | engine 64.97 mW, a miss (60.10 + 4.87) | `make power-inputs power-inputs-final` on runs 116 and 118 (record 019) |
 | Engine utilization, 1.4 | base near 44%, final 48% | 44.1% | 45.2%, a miss (band 48 +- 2%) | `make targets targets-final`, release 1.4 |
 | DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,860 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
@@ -137,11 +159,17 @@ Closed in release 1.2 (records 014 to 016):
   it.
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
+- Power goals with the SRAMs' bus inputs, which sign-off leaves out: engines
+  64.02 and 64.97 mW against 62.0 mW, tops over 380.0 mW (record 019,
+  Section 5; `tool:` rows `power-inputs` and `power-inputs-final`). Holding
+  idle SRAM inputs still is the next attempt; a reckoning puts its saving at
+  about 2.8 mW an engine, which would leave the final engine near 62.2 mW.
 - Final engine utilization (release 1.4): 45.2% against the plan's
-  48 +- 2%, so `make signoff` fails on `targets-final` (record 018).
-- The top's register banks keep their multiplexers: gated (runs 107 and
-  108), their registers came 50 to 150 ps after the others and the ECO ended
-  48.7 ps short of setup at the output port registers (record 018, Section 4).
+  48 +- 2%, so `make signoff` fails on `targets-final` (record 018). The
+  outline is frozen and the gates shrank the logic; padding is not a fix
+  (design review DR4-7).
+- The top's gated banks (commits 1e6705b and e368753) have reached sign-off
+  in no release; release 1.4's tops have ungated banks.
 - Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
   M4.W.3 in release 1.3, every one on the grid's via landings inside the
   SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
