@@ -833,6 +833,11 @@ README's table and in record 018. Release 1.4 (runs 109 to 112) reads 59.2 mW
 for the base engine and 60.1 mW for the final engine against the goal of
 62.0 mW, and 363.0 and 368.4 mW for the tops against 380.0 mW; the ten SRAM
 clock pins of an engine draw 9.43 mW there, against 26.90 mW ungated.
+Sign-off's power leaves the SRAMs' bus inputs out (0.013 pJ for each toggle
+of an address, data or mask bit in the kit's views): reckoned from its own
+activity they add 4.83 mW to the base engine and 4.87 mW to the final engine
+(record 019), which takes both levels over their goals. ``make power-inputs``
+holds the sums to the goals.
 
 11 Timing Budgets
 =================

@@ -397,6 +397,14 @@ below. Their results from the sign-off build are in the README.
        (specification, Section 11.1), for every copy of the engine.
      - budgets below every measured load
        (``tests/cases/engine_loads/tight.sdc``)
+   * - ``make power-inputs``
+     - Sign-off's workload power of the engine and the top, with the SRAMs'
+       bus inputs added: each bus bit's toggle density in sign-off's activity
+       times the kit's energy per toggle, for each engine at the top. Holds
+       the sums to the power goals of the limits. It stands in for the part
+       of the power that sign-off leaves out, and fails on release 1.4's
+       design (record 019).
+     - a 50 mW engine goal (``tests/cases/sram_input_power``)
    * - ``make drc-macro-pins``
      - Every M4.W.3 marker of the top's sign-off DRC lies inside an SRAM
        outline of one of the engines.

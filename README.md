@@ -225,7 +225,8 @@ revision in every flow target), runs `signoff run` on each of the four
 configurations as soon as its layout is done (a top after its engine's run),
 draws two further DRC seeds for each engine and one for each top beside those
 runs, and then runs the project's checks (`make fourstate scan-shift
-flat-timing targets drc-macro-pins drc-trace drc-coverage engine-loads` with
+flat-timing targets drc-macro-pins drc-trace drc-coverage engine-loads
+power-inputs` with
 their bad cases on the base, and the `-final` targets of each on the final
 revision). It fails unless every configuration ends SIGNOFF PASS and every
 check passes; the verdicts are in `build/signoff_status/`. Release 1.3 ran
