@@ -217,7 +217,8 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone passed in 11 minutes at commit 15e4300, with an empty HOME.
+clean clone passed in 23 minutes at commit acffda9 (gated top banks), with an
+empty HOME, on 2026-12-22 while two top layouts ran beside it.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
