@@ -136,9 +136,48 @@ top and 70.6 ps in the final top, against 103.1 ps ungated (run 113).
 ========================
 
 Runs 120 and 121 took the tops of commit e368753 from the tree stage through
-global and detailed route, the ECO and finishing, on the engines of runs 116
-and 118. Their later figures are not in this record yet; they are to be
-added from those runs or from the next release.
+global and detailed route, the two ECO passes and finishing, on the engines
+of runs 116 and 118 (the base top redid its floorplan only because the
+engine's abstract folder held more files than the committed views; its
+database came out the same and the later stages did not rerun). The flow's
+figures, extracted after each ECO pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base top (run 120)
+     - Final top (run 121)
+   * - global route, after repair
+     - +9.3 ps; +40.6 / +23.6 ps; no overflow
+     - +2.6 ps; +27.3 / +22.0 ps; no overflow
+   * - detailed route
+     - 0 DRC, 0 antenna nets
+     - 0 DRC, 0 antenna nets
+   * - ECO pass 1, before
+     - -32.4 ps (TNS -105.7); -9.1 / -18.1 ps
+     - -7.5 ps (TNS -11.1); +41.7 / -1.9 ps
+   * - ECO pass 2, after
+     - +34.1 ps; +40.3 / +5.5 ps; 3 pins over the slew limit
+     - +16.7 ps; +35.1 / +6.0 ps; none
+   * - finished
+     - 10,281 cells, 1,558.7 um2, SLVT 1.8%
+     - 10,357 cells, 1,566.8 um2, SLVT 0.5%
+
+The base top's ECO left three input port nets over the 320 ps slew limit,
+``hwdata[8]``, ``hwdata[9]`` and ``hwdata[12]`` (587.7, 429.1 and 336.7 ps
+at their input buffers), and ``hrdata[24]`` at 331.6 ps: the placer put the
+input buffers of ``hwdata`` in the spine's centre, about 150 um from their
+pins, and the ECO's repeater planner left those nets unplanned
+(``slew_pins_unplanned`` 4). The same buffers stood there in run 117. Before
+the ECO, the snapshot gate, hung on the ``hclk`` port's net without a buffer,
+read 497.9 ps of slew at its clock pin, and ``clkbuf_0_hclk`` 495.2 ps on the
+same net: that level 0 loads the port's net with the wire to the gate, and
+the ECO's repeaters on the clock's port wire then carry it. Both are faults
+of this change to mend before a release.
+
+Sign-off of runs 120 and 121 was started at 23:10 on 2026-12-22; its
+verdicts are not in this record yet.
 
 5 The SRAMs' Bus Inputs
 =======================
@@ -201,6 +240,8 @@ next attempt on the goal; it has not been built.
   (``make targets-final``, release 1.4 run 111; design review DR4-7).
 - No clean ``make signoff`` of commit e368753 or later has run; release 1.4
   (record 018) stands as the last release.
+- The base top of e368753 ends its ECO with four pins over the slew limit, and
+  the snapshot gate's level 0 loads the ``hclk`` port's net (Section 4).
 - The tops' DRC and record rows stay open on the ``tool:`` row.
 - The enable duty (35.0%) against the schedule's (36.0%) and the base top's
   flat hold path were not traced further.

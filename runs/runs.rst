@@ -1343,25 +1343,25 @@ last column gives the cause and the fix.
      - 019
    * - 120
      - base top of e368753, registers seen by the builder
-     - clock tree (later stages in record 019)
-     - +1.2
+     - ECO and finish (flow, extracted); sign-off not in the record
+     - +34.1
      - 0
-     - 29.5 / 10.0
-     - not run
-     - not run
-     - 9,028
-     - 1,407 um2
+     - 40.3 / 5.5
+     - 0
+     - 0 (router)
+     - 10,281
+     - 1,559 um2
      - 019
    * - 121
      - final top of e368753
-     - clock tree (later stages in record 019)
-     - +0.7
+     - ECO and finish (flow, extracted); sign-off not in the record
+     - +16.7
      - 0
-     - 23.7 / 9.9
-     - not run
-     - not run
-     - 9,109
-     - 1,419 um2
+     - 35.1 / 6.0
+     - 0
+     - 0 (router)
+     - 10,357
+     - 1,567 um2
      - 019
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the

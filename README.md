@@ -45,7 +45,12 @@ in 20 minutes on the replaced machine.
   registers at the mean (runs 120 and 121). A `make signoff` of 1e6705b
   (runs 116 to 119) was stopped: its engines ended SIGNOFF PASS with release
   1.4's figures, its base top routed clean, and its final top's tree left 148
-  registers 130 to 200 ps late, which e368753 mends. No release of these
+  registers 130 to 200 ps late, which e368753 mends. The tops of e368753,
+  built on those engines, end their ECO at +34.1 / +16.7 ps setup and
+  +5.5 / +6.0 ps hold at FF with no routing DRC (flow, runs 120 and 121), but
+  the base top leaves `hwdata[8]`, `hwdata[9]`, `hwdata[12]` and `hrdata[24]`
+  over the 320 ps slew limit, and the snapshot gate's place on the `hclk`
+  port's net loads that net (record 019, Section 4). No release of these
   commits has run.
 - **Sign-off's power leaves the SRAMs' bus inputs out.** The kit's views
   charge each address, data and mask bit 0.013 pJ a toggle, and sign-off's
