@@ -173,8 +173,14 @@ pins, and the ECO's repeater planner left those nets unplanned
 the ECO, the snapshot gate, hung on the ``hclk`` port's net without a buffer,
 read 497.9 ps of slew at its clock pin, and ``clkbuf_0_hclk`` 495.2 ps on the
 same net: that level 0 loads the port's net with the wire to the gate, and
-the ECO's repeaters on the clock's port wire then carry it. Both are faults
-of this change to mend before a release.
+the ECO's repeaters on the clock's port wire then carry it: ``hclk`` took
+three repeaters down the channel at x = 161.8 um (``eco_changes.txt``), and
+the ECO then kept the four data nets for want of "a path with its repeaters
+in rows". That the ``hclk`` repeaters took the channel rows that those nets
+needed is a reading of the two reports, not a checked cause. Both are faults
+of this change to mend before a release; taking level 0 out of the snapshot
+gate's choices is the first thing to try, with the ``hclk`` port registers'
+offset from the mean then to be read.
 
 Sign-off of runs 120 and 121 was started at 23:10 on 2026-12-22; its
 verdicts are not in this record yet.
