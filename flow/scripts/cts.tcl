@@ -445,8 +445,11 @@ proc build_bank_subtree {block gated master name size} {
         set half [expr {[llength $sorted] / 2}]
         lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
     }
+    # The nets take names of their own: a net named as its driver was a Verilog wire and an instance of
+    # one name, and sign-off's extraction annotated none of the 97 (run 120).
+    set net_name  [string map {clkbuf_ clknet_} $name]
     set trunk     [odb::dbInst_create $block $master ${name}_trunk]
-    set trunk_net [odb::dbNet_create $block ${name}_trunk]
+    set trunk_net [odb::dbNet_create $block ${net_name}_trunk]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $gated
     [$trunk findITerm Y] connect $trunk_net
@@ -455,7 +458,7 @@ proc build_bank_subtree {block gated master name size} {
     set index 0
     foreach group $leaves {
         set leaf [odb::dbInst_create $block $master ${name}_leaf_$index]
-        set net  [odb::dbNet_create $block ${name}_leaf_$index]
+        set net  [odb::dbNet_create $block ${net_name}_leaf_$index]
         $net setSigType CLOCK
         [$leaf findITerm A] connect $trunk_net
         [$leaf findITerm Y] connect $net
