@@ -182,8 +182,21 @@ of this change to mend before a release; taking level 0 out of the snapshot
 gate's choices is the first thing to try, with the ``hclk`` port registers'
 offset from the mean then to be read.
 
-Sign-off of runs 120 and 121 was started at 23:10 on 2026-12-22; its
-verdicts are not in this record yet.
+Sign-off of runs 120 and 121 (signoff 1.6d, started at 23:10 on
+2026-12-22) failed the ``parasitics`` check at both tops: 97 of 10,719 loaded
+nets had no parasitics, every one a trunk or leaf net of the bank gates'
+subtrees. The tree stage had named each such net as the buffer that drives
+it, so that the netlist held a wire and an instance of one name, and the
+extraction annotated none of them. Commit 7d3d991 gives the nets ``clknet_``
+names of their own. The base top also failed ``electrical`` on the slew of
+``input32/A`` (``hwdata[8]``, 587.7 ps at SS), ``input33/A`` (429.1 ps) and
+a third pin, as the ECO had left them. The other checks that had ended by
+23:57 passed at both tops: design, slack (39 items), corners, clocks (16
+items, with port skew), constrained, sdc, exceptions, macros, bench,
+coverage, routing, lvs and mutants (survivors ``u_app2.enable_q``,
+``settle_q[0]`` and ``u_status_cross.take_q``), and, at the final top,
+electrical. Its timing, clocks and power figures rest on a netlist whose
+bank-gate nets carried no wire, so they are not taken as results here.
 
 5 The SRAMs' Bus Inputs
 =======================
