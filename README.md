@@ -50,8 +50,10 @@ in 20 minutes on the replaced machine.
   +5.5 / +6.0 ps hold at FF with no routing DRC (flow, runs 120 and 121), but
   the base top leaves `hwdata[8]`, `hwdata[9]`, `hwdata[12]` and `hrdata[24]`
   over the 320 ps slew limit, and the snapshot gate's place on the `hclk`
-  port's net loads that net (record 019, Section 4). No release of these
-  commits has run.
+  port's net loads that net (record 019, Section 4). Their sign-off failed
+  `parasitics`: the 97 nets of the gates' subtrees were named as their
+  drivers and got no extraction, which commit 7d3d991 mends. No release of
+  these commits has run.
 - **Sign-off's power leaves the SRAMs' bus inputs out.** The kit's views
   charge each address, data and mask bit 0.013 pJ a toggle, and sign-off's
   instance table charges each macro for its clock and single-bit inputs only.
