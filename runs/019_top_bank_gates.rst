@@ -195,8 +195,10 @@ a third pin, as the ECO had left them. The other checks that had ended by
 items, with port skew), constrained, sdc, exceptions, macros, bench,
 coverage, routing, lvs and mutants (survivors ``u_app2.enable_q``,
 ``settle_q[0]`` and ``u_status_cross.take_q``), and, at the final top,
-electrical. Its timing, clocks and power figures rest on a netlist whose
-bank-gate nets carried no wire, so they are not taken as results here.
+electrical. Both runs were stopped at 00:13 on 2026-12-23 in their DRC, with
+power, ir, drc and record not ended, to give the machine to the tops of
+7d3d991. Their timing and clock figures rest on a netlist whose bank-gate
+nets carried no wire, so they are not taken as results here.
 
 5 The SRAMs' Bus Inputs
 =======================
