@@ -826,7 +826,7 @@ a leaf buffer for each group of at most 12 of its registers, and its own tree
 buffer, which climbs from the parent of the nearest leaf until the gate's
 registers arrive no later than the other registers' mean at SS; the nearer of
 the last two levels stays. The hclk tree is two levels deep, so the snapshot's
-gate may hang on the hclk port's net itself, without a buffer.
+gate may climb to the hclk port's net, always through its own buffer.
 
 The workload power of each level, with the run that measured it, is in the
 README's table and in record 018. Release 1.4 (runs 109 to 112) reads 59.2 mW

@@ -583,35 +583,18 @@ if {[llength $bank_gates]} {
             lappend trials [list $depth $offset_ss $offset_ff]
             if {$offset_ss <= 0} break
         }
-        # Where even the port's net leaves the gate late, the gate goes on that net without its buffer.
-        if {[lindex $trials end 1] > 0} {
-            [$buffer findITerm A] disconnect
-            $gate_clock disconnect
-            $gate_clock connect $root
-            lassign [registers_mean $clock $names] gate_ss gate_ff
-            lappend trials [list 0 [expr {$gate_ss - $mean_ss}] [expr {$gate_ff - $mean_ff}]]
-            $gate_clock disconnect
-            $gate_clock connect [[$buffer findITerm Y] getNet]
-        }
-        # The level nearer the mean of the last two stays; level 0 is the port's net without the buffer.
+        # The level nearer the mean of the last two stays. The gate never goes on the port's net without
+        # its buffer: there the wire to the snapshot's gate took hclk's port net to 497.9 ps of slew (run 120).
         set best [lindex $trials end]
         if {[llength $trials] > 1 && abs([lindex $trials end-1 1]) < abs([lindex $best 1])} {
             set best [lindex $trials end-1]
         }
         lassign $best depth offset_ss offset_ff
         set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        if {$depth} {
-            $input connect [lindex $chain $depth 0]
-            lassign [[lindex $chain [expr {$depth - 1}] 1] getLocation] beside_x beside_y
-            $buffer setLocation $beside_x $beside_y
-        } else {
-            set net [[$buffer findITerm Y] getNet]
-            $gate_clock disconnect
-            $gate_clock connect $root
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-        }
+        $input disconnect
+        $input connect [lindex $chain $depth 0]
+        lassign [[lindex $chain [expr {$depth - 1}] 1] getLocation] beside_x beside_y
+        $buffer setLocation $beside_x $beside_y
         puts $handle [format "%-50s %-6s %5d %5d %8.1f %8.1f %8.1f %8.1f" [[$gate_clock getInst] getName] $clock \
             $depth [dict size $names] $offset_ss $offset_ff {*}$first]
     }
