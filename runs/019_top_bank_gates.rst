@@ -200,6 +200,42 @@ power, ir, drc and record not ended, to give the machine to the tops of
 7d3d991. Their timing and clock figures rest on a netlist whose bank-gate
 nets carried no wire, so they are not taken as results here.
 
+Runs 122 and 123 rebuilt the tops from the tree stage with commit 7d3d991's
+net names and without the unbuffered level 0 (commit 54253b0), on the same
+engines. The snapshot gate then hangs from the hclk port's net through its
+buffer, 80.3 ps (base) and 130.0 ps (final) after the hclk registers' mean at
+SS, and ``hclk`` took no repeaters. The clk tree came out as in runs 120 and
+121 (skew 96.4 and 70.6 ps).
+Sign-off, run with
+``--only parasitics,electrical,slack,clocks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base top (run 122)
+     - Final top (run 123)
+   * - parasitics
+     - pass (3 of 3)
+     - pass (3 of 3)
+   * - slack
+     - pass; setup +28.6 ps, hold +6.9 ps
+     - pass; setup +19.7 ps, hold +11.5 ps
+   * - clocks (port skew, clock-pin slew)
+     - pass (16 of 16)
+     - pass (16 of 16)
+   * - electrical
+     - fail: ``input26/A`` 661.3 ps, ``input33/A`` 546.3 ps, ``input32/A``
+       at SS (``hwdata[12]``, ``[9]``, ``[8]``)
+     - fail: ``hrdata[29]`` 334.7 ps at SS
+
+The ECO again kept ``hwdata[8]``, ``[9]``, ``[12]`` and six ``hrdata`` nets
+for want of "a path with its repeaters in rows", with no ``hclk`` repeater in
+any channel, so the reading above, that the ``hclk`` repeaters took those
+rows, is wrong. Why the planner finds no path for the AHB data nets of the
+gated tops, where release 1.4's tops had none over the limit, was not found.
+The other checks of the configuration were not run on runs 122 and 123.
+
 5 The SRAMs' Bus Inputs
 =======================
 
@@ -261,8 +297,9 @@ next attempt on the goal; it has not been built.
   (``make targets-final``, release 1.4 run 111; design review DR4-7).
 - No clean ``make signoff`` of commit e368753 or later has run; release 1.4
   (record 018) stands as the last release.
-- The base top of e368753 ends its ECO with four pins over the slew limit, and
-  the snapshot gate's level 0 loads the ``hclk`` port's net (Section 4).
+- The gated tops end their ECO with AHB data nets over the slew limit: three
+  ``hwdata`` input nets in the base top, ``hrdata[29]`` in the final top
+  (runs 122 and 123, Section 4); the cause was not found.
 - The tops' DRC and record rows stay open on the ``tool:`` row.
 - The enable duty (35.0%) against the schedule's (36.0%) and the base top's
   flat hold path were not traced further.

@@ -1363,6 +1363,28 @@ last column gives the cause and the fix.
      - 10,357
      - 1,567 um2
      - 019
+   * - 122
+     - base top of 54253b0 (named nets, no unbuffered level), engines of run 116
+     - sign-off parasitics, electrical, slack, clocks only (electrical fails: 3 hwdata pins)
+     - +28.6
+     - 0
+     - not read / 6.9
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - 019
+   * - 123
+     - final top of 54253b0, engines of run 118
+     - sign-off parasitics, electrical, slack, clocks only (electrical fails: hrdata[29])
+     - +19.7
+     - 0
+     - not read / 11.5
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - 019
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1444,4 +1466,5 @@ by the next run and not kept; its tree stage equalled run 108's). Runs 116 to
 119 are a ``make signoff`` from a clean clone of commit 1e6705b, stopped when
 run 119's tree proved wrong; the engines' figures are sign-off's and the tops'
 the flow's. Runs 120 and 121 are the tops of commit e368753 on the engines of
-runs 116 and 118 (record 019).
+runs 116 and 118, and runs 122 and 123 those of commit 54253b0, whose hold
+figure is sign-off's worst over its corners (record 019).

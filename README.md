@@ -52,8 +52,13 @@ in 20 minutes on the replaced machine.
   over the 320 ps slew limit, and the snapshot gate's place on the `hclk`
   port's net loads that net (record 019, Section 4). Their sign-off failed
   `parasitics`: the 97 nets of the gates' subtrees were named as their
-  drivers and got no extraction, which commit 7d3d991 mends. No release of
-  these commits has run.
+  drivers and got no extraction, which commit 7d3d991 mends. With that and
+  commit 54253b0, sign-off's parasitics, slack and clocks checks pass at both
+  tops (runs 122 and 123: setup +28.6 / +19.7 ps, hold +6.9 / +11.5 ps), and
+  electrical fails on AHB data nets that the ECO could not plan repeaters
+  for: three `hwdata` inputs in the base top, `hrdata[29]` (334.7 ps) in the
+  final top. The other checks were not run on them. No release of these
+  commits has run.
 - **Sign-off's power leaves the SRAMs' bus inputs out.** The kit's views
   charge each address, data and mask bit 0.013 pJ a toggle, and sign-off's
   instance table charges each macro for its clock and single-bit inputs only.
@@ -175,8 +180,9 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   48 +- 2%, so `make signoff` fails on `targets-final` (record 018). The
   outline is frozen and the gates shrank the logic; padding is not a fix
   (design review DR4-7).
-- The top's gated banks (commits 1e6705b and e368753) have reached sign-off
-  in no release; release 1.4's tops have ungated banks.
+- The top's gated banks (commits 1e6705b to 54253b0) have reached sign-off
+  in no release; release 1.4's tops have ungated banks. The gated tops' ECO
+  leaves AHB data nets over the slew limit (record 019, Section 4).
 - Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
   M4.W.3 in release 1.3, every one on the grid's via landings inside the
   SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
