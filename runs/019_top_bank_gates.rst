@@ -21,7 +21,8 @@ Runs 113 to 115 are tree stages of the base top built on a replaced machine
 from the committed engine views, stopped after the tree. Runs 116 to 119 are
 a ``make signoff`` from a clean clone of commit 1e6705b, stopped when the
 final top's tree proved wrong (Section 3). Runs 120 and 121 are the tops of
-commit e368753, built on the engines of runs 116 and 118 (Section 4). Figures
+commit e368753, built on the engines of runs 116 and 118, and runs 122 and
+123 those of commit 54253b0 (Section 4). Figures
 are the flow's at the tree stage (placement-estimated wires, after repair)
 unless sign-off is named.
 
@@ -63,6 +64,13 @@ unless sign-off is named.
      - final top of e368753
      - tree stage: mean 706.3 ps, skew 70.6 ps; 657 delay cells; setup
        +0.7 ps, hold +23.7 / +9.9 ps (later stages in Section 4)
+   * - 122
+     - base top of 54253b0 (named nets, gate always through its buffer)
+     - sign-off (parasitics, electrical, slack, clocks only): +28.6 ps,
+       +6.9 ps; electrical fails on three ``hwdata`` inputs
+   * - 123
+     - final top of 54253b0
+     - the same: +19.7 ps, +11.5 ps; electrical fails on ``hrdata[29]``
 
 2 Bank Gates at the Top
 =======================
