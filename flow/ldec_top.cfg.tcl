@@ -166,6 +166,13 @@ set place_cap_margin         20
 set place_setup_margin       0
 set place_slvt_max_pct       32
 set scan_band_um             20.0
+# Port buffers stay at their pins through global placement. With the register banks gated, each
+# hwdata bit's loads are three gates in the spine, and the placer drew its buffer there, 150 um from
+# the north pin; the external driver then drove the whole wire, input26/A read 720 ps of slew before
+# the ECO, and no repeater path from the pin through the rows was found (run 122). hrdata[29]'s buffer
+# sat in the spine likewise and its pin read 334.7 ps after the ECO (run 123).
+set input_buffers_at_pins    1
+set output_buffers_at_pins   1
 # Nets longer than this get repeaters in the channels and the spine. A repeater that lands over an
 # engine may travel far to the nearest row (the default of 27 um left one unplaced in run 27, and
 # another in run 37).
