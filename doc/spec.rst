@@ -523,6 +523,14 @@ points lie in rows (records 012 and 013). The top's SDC holds every pin to the
 320 ps slew limit, the engines' input pins and the ports included, which the
 engine's views and the port budgets leave without one.
 
+Every port of the top has a buffer of its own, held at its pin through global
+placement and then legalised at the nearest free site, so that the wire that
+the external driver or load sees stays short and the buffer drives the wire to
+the spine. Placed freely, the buffers of the AHB data ports followed their
+loads to the spine, 150 um from their north pins, where the gated register
+banks leave each ``hwdata`` bit three loads, and the ports' own wires read up
+to 720 ps of slew (run 122).
+
 ``clk`` enters at the north edge over the channel nearest its centre, runs down
 that channel to the spine, and then along it to each engine's clock pin at the
 middle of its port edge. The registers' branch of the tree starts beside the

@@ -307,6 +307,7 @@ set eco_port_offset_pct 3.5
 set eco_resize          1
 set eco_hold_margin     5
 set eco_hold_block_margin 10
+set eco_hold_port_offset  1
 # Each engine output's load budget is the engine SDC's set_load, which the engine's sign-off assumed.
 # A net over 90% of its budget gets a buffer at the engine pin, where the path keeps 30 ps of setup
 # slack above the margin: in the base top of release run 96, engine 3's ul_pass read 11.29 fF against

@@ -481,6 +481,11 @@ if {[info exists eco_block_load_sdc]} {
 # netlist does: from a block, +5.6 ps in the base top's sign-off against -1.3 ps in flat timing (run
 # 88); into one, engine_ld_llr[548] into engine 0's ld_llr[100] at +2.5 ps through the view against
 # -2.7 ps flat, an endpoint that neither pass took at the 5 ps margin (release run 96).
+# Where eco_hold_port_offset is set, an endpoint whose worst path starts at an input port also takes the
+# distance at FF by which its clock's budget reference stands after the mean. The SDC takes the register
+# nearest the mean at every corner loaded, and a session of FF alone, as sign-off's, one nearer the FF
+# mean, which moves the port's arrival earlier: in the final top of run 125 hclk's reference stood
+# 29.5 ps apart, and haddr[8] into write_address_q[6] read +19.6 ps here and -10.0 ps in sign-off.
 source flow/scripts/delay_cells.tcl
 set endpoints {}
 if {[info exists eco_hold_cells]} {
@@ -505,6 +510,39 @@ if {[info exists eco_hold_cells]} {
             lappend found [get_full_name $endpoint] [get_property $path slack]
         }
         foreach {name slack} $found {
+            dict set margins $name [list $name $slack [get_property [get_pins $name] slack_max] $margin]
+        }
+    }
+    if {[info exists eco_hold_port_offset] && $eco_hold_port_offset} {
+        set offsets {}
+        foreach clock [all_clocks] {
+            lassign [::clock_arrival::measure $clock] name registers means
+            if {![dict exists $means ff]} continue
+            set offset 0.0
+            foreach key [array names ::clock_arrival::chosen "$name,*"] {
+                set pin $::clock_arrival::chosen($key)
+                if {![dict exists $registers $pin ff]} { error "budget reference $key has no arrival at FF" }
+                set offset [expr {max($offset, ([dict get $registers $pin ff] - [dict get $means ff]) * 1e12)}]
+            }
+            dict set offsets $name $offset
+            puts [format "Hold: %s budget reference %.1f ps after the mean at FF" $name $offset]
+        }
+        set widest [tcl::mathfunc::max 0.0 {*}[dict values $offsets]]
+        set found {}
+        foreach path [find_timing_paths -path_delay min -slack_max [expr {$eco_hold_margin + $widest}] \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set start [get_property $path startpoint]
+            set endpoint [get_property $path endpoint]
+            if {[get_property $endpoint is_port] || ![get_property $start is_port]} continue
+            if {[get_property $start direction] ne "input"} continue
+            set clock [get_name [get_property $path startpoint_clock]]
+            if {![dict exists $offsets $clock]} continue
+            set margin [expr {$eco_hold_margin + [dict get $offsets $clock]}]
+            if {[get_property $path slack] >= $margin} continue
+            lappend found [get_full_name $endpoint] [get_property $path slack] $margin
+        }
+        foreach {name slack margin} $found {
+            if {[dict exists $margins $name] && [lindex [dict get $margins $name] 3] >= $margin} continue
             dict set margins $name [list $name $slack [get_property [get_pins $name] slack_max] $margin]
         }
     }
