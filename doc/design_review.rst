@@ -419,8 +419,9 @@ figures in the failing cases are estimates from the kit's tables, not runs.
        are gated there).
      - The final revision's build and sign-off (record 018).
 
-Three more faults came out of the runs of this work rather than out of the
-review. DR4-6 has a fix in the flow; DR4-7 and DR4-8 are open.
+Five more faults came out of the runs of this work rather than out of the
+review. DR4-6, DR4-9 and DR4-10 have fixes in the flow; DR4-7 and DR4-8 are
+open.
 
 .. list-table::
    :header-rows: 1
@@ -476,8 +477,33 @@ review. DR4-6 has a fix in the flow; DR4-7 and DR4-8 are open.
        activity and the kit's energy, to sign-off's power and holds the sum to
        the goals of both levels; it stands in for the power goal and fails
        while the sum is over. Holding idle SRAM inputs still is the next
-       attempt.
-     - ``make power-inputs power-inputs-final`` (record 019).
+       attempt. It was built in run 132 (record 020) with each bus ANDed
+       with its port's enable register, and failed in detailed placement:
+       the enable registers' new loads put a buffer chain inside the clock
+       gates' fixed cells, and the AND gate took 95 ps of a write path left
+       at +0.3 ps. The goal stays missed on this figure after three attempts.
+     - ``make power-inputs power-inputs-final`` (records 019 and 020).
+   * - DR4-9
+     - With the top's banks gated, each ``hwdata`` bit drives three gates in
+       the spine, and global placement drew its port buffer there, 150 um
+       from its north pin. The port's own wire, driven from outside the
+       block, read up to 720 ps of slew, and the ECO's repeater planner found
+       no path from the pin through the rows (runs 122 and 123).
+     - serious
+     - Every port buffer of the top is held at its pin through global
+       placement, as the engine's outputs are (specification, Section 9.2).
+     - The top's sign-off, electrical (runs 124 and 127, release 1.5).
+   * - DR4-10
+     - The port budgets count from the register nearest the clock's mean
+       over the corners loaded. The ECO loads SS and FF, sign-off one corner,
+       so at FF sign-off's hclk reference stood 29.3 ps earlier than the
+       ECO's, and an input path that the ECO read at +19.6 ps of hold failed
+       sign-off by 10.0 ps (run 125).
+     - serious
+     - The ECO gives each endpoint whose worst hold path starts at an input
+       port the distance at FF between its clock's reference and the mean,
+       on top of its margin (commit 787b7b1).
+     - The top's sign-off, slack (run 127, record 020).
 
 6 Found Sound
 =============

@@ -845,7 +845,11 @@ Sign-off's power leaves the SRAMs' bus inputs out (0.013 pJ for each toggle
 of an address, data or mask bit in the kit's views): reckoned from its own
 activity they add 4.83 mW to the base engine and 4.87 mW to the final engine
 (record 019), which takes both levels over their goals. ``make power-inputs``
-holds the sums to the goals.
+holds the sums to the goals. The buses are driven in every cycle, idle or
+not. Holding them at zero while the port is idle, by an AND with the port's
+enable register, failed in detailed placement and cost the APP write data
+95 ps of a path left at +0.3 ps (run 132, record 020), so the buses stay
+ungated.
 
 11 Timing Budgets
 =================

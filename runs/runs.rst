@@ -1385,6 +1385,105 @@ last column gives the cause and the fix.
      - not read
      - not read
      - 019
+   * - 124
+     - base top of 272bf0b (port buffers at their pins), engines of run 116
+     - sign-off parasitics, electrical, slack, clocks only (all pass)
+     - +11.9
+     - 0
+     - 20.8 / 4.7
+     - 0
+     - 0 (router)
+     - 9,945
+     - 1,494 um2
+     - 020
+   * - 125
+     - final top of 272bf0b, engines of run 118
+     - sign-off parasitics, electrical, slack, clocks only (slack fails: hold at FF from haddr[8])
+     - +23.1
+     - 0
+     - 24.3 / -10.0
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - 020
+   * - 126
+     - base top of 787b7b1 (hold offset at input ports), ECO on run 124's routed database
+     - sign-off parasitics, electrical, slack, clocks only (all pass; equal to run 124)
+     - +11.9
+     - 0
+     - 20.8 / 4.7
+     - 0
+     - 0 (router)
+     - 9,945
+     - 1,494 um2
+     - 020
+   * - 127
+     - final top of 787b7b1, ECO on run 125's routed database
+     - sign-off parasitics, electrical, slack, clocks only (all pass)
+     - +22.6
+     - 0
+     - 24.3 / 5.1
+     - 0
+     - 0 (router)
+     - 10,353
+     - 1,563 um2
+     - 020
+   * - 128
+     - release 1.5 (272bf0b), base engine
+     - sign-off: SIGNOFF PASS
+     - +6.3
+     - 0
+     - 29.7 / 4.8
+     - 0
+     - 0
+     - 38,223
+     - 5,137 um2
+     - 020
+   * - 129
+     - release 1.5, base top
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +11.9
+     - 0
+     - 20.8 / 4.7
+     - 0
+     - 21,817 (M4.W.3, sampled)
+     - 9,994
+     - 1,496 um2
+     - 020
+   * - 130
+     - release 1.5, final engine
+     - sign-off: SIGNOFF PASS
+     - +5.2
+     - 0
+     - 34.3 / 5.4
+     - 0
+     - 0
+     - 39,525
+     - 5,271 um2
+     - 020
+   * - 131
+     - release 1.5, final top
+     - sign-off: SIGNOFF FAIL (slack: hold at FF); open: drc, record
+     - +23.1
+     - 0
+     - 24.3 / -10.0
+     - 0
+     - 21,603 (M4.W.3, sampled)
+     - 10,400
+     - 1,565 um2
+     - 020
+   * - 132
+     - base engine of 272bf0b with idle SRAM buses held at zero (not committed)
+     - detailed placement failed: 8 overlaps beside the SRAM clock gates
+     - -45.1 (global placement)
+     - -45.9
+     - 18.9 / -5.2
+     - not reached
+     - not reached
+     - 36,362
+     - 4,908 um2
+     - 020
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1468,3 +1567,14 @@ run 119's tree proved wrong; the engines' figures are sign-off's and the tops'
 the flow's. Runs 120 and 121 are the tops of commit e368753 on the engines of
 runs 116 and 118, and runs 122 and 123 those of commit 54253b0, whose hold
 figure is sign-off's worst over its corners (record 019).
+Runs 124 and 125 are the tops of commit 272bf0b on the engines of runs 116 and
+118, and runs 126 and 127 the ECO of commit 787b7b1 on
+their routed databases; their figures are sign-off's from runs of the
+parasitics, electrical, slack and clocks checks only, with the flow's final
+cell counts (record 020).
+Runs 128 to 131 are release 1.5, one ``make signoff`` from a clean clone of
+commit 272bf0b, with sign-off's figures and placed cell counts; the DRC count
+of a top is that of sign-off's sampled windows. Run 132 is the base engine
+with the wrappers' buses ANDed with their enable registers, in a work tree of
+its own, stopped by its failed detailed placement; its figures are the flow's
+at global placement with ideal clocks (record 020).

@@ -20,59 +20,54 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.4** is the run of `make signoff` from a clean checkout of commit
-aa3e2e8 (runs 109 to 112, record 018), with signoff 1.6d, and is the last
-release. It adds a clock gate before each SRAM clock pin and gated register
-banks in the engine. The workload power falls to 59.2 mW (base engine) and
-60.1 mW (final engine) against the goal of 62.0 mW (release 1.3: 77.3 and
-77.9), and to 363.0 and 368.4 mW at the tops against 380.0 (471.6 and 475.5).
-Both engines end SIGNOFF PASS, both tops SIGNOFF OPEN on the DRC `tool:` row
-and the record, as in release 1.3. The release's `make signoff` failed on one
-project check besides: `make targets-final` reads the final engine's
-utilization at 45.2% against the plan's 48 +- 2% (46.1% in release 1.3), since
-the gates took out per-flop multiplexers and hold cells inside the frozen
-outline (record 018, Section 6). Every other project check passed with its bad
-case; flat timing of the base top reads +7.4 ps setup and +2.4 ps hold at FF.
-Outline, pins, SRAM and engine places and spares equal release 1.3's
-(`runs/def_compare.py`, record 018). A clean-clone `.ci/run` of aa3e2e8 passed
-in 20 minutes on the replaced machine.
+**Release 1.5** is the run of `make signoff` from a clean checkout of commit
+272bf0b (runs 128 to 131, record 020), with signoff 1.6d, and is the last
+release. It gates the top's register banks again, with a tree stage that
+keeps the gates from padding the register tree (record 019), and holds the
+top's port buffers at their pins, without which the AHB data ports' own
+wires ran to the spine and failed the slew limit. The engines equal release
+1.4's and end SIGNOFF PASS (59.20 and 60.10 mW against the goal of
+62.0 mW). The tops read 361.70 and 367.11 mW against 380.0 mW (1.4: 363.0
+and 368.4), the top's own logic 6.52 and 6.54 mW where it drew 7.8 mW with
+ungated banks. The base top ends SIGNOFF OPEN on the DRC `tool:` row and the
+record, as in releases 1.3 and 1.4, at +11.9 ps setup and +4.7 ps hold. The
+final top ends SIGNOFF FAIL on one hold path at FF, from `haddr[8]` into
+`u_ahb_regs.write_address_q[6]` at -10.0 ps, where the ECO had read
++19.6 ps; its 27 other checks pass besides the DRC and record rows. Outline,
+pins, engine places and spares equal release 1.4's (`runs/def_compare.py`,
+record 020). The project's checks of this release had not ended when this
+README was written; the release's `make signoff` cannot pass, since the final
+top failed and `targets-final`, `power-inputs` and `power-inputs-final` fail
+on figures that this release did not change.
 
-**Since release 1.4** (record 019, not yet released):
-- The top's register banks are gated again (commit 1e6705b), with a tree
-  stage that keeps the gates and their registers from padding the register
-  tree (commit e368753). At the tree stage the base and final tops read
-  register skew 96.4 and 70.6 ps at SS (ungated 103.1 ps) with the port
-  registers at the mean (runs 120 and 121). A `make signoff` of 1e6705b
-  (runs 116 to 119) was stopped: its engines ended SIGNOFF PASS with release
-  1.4's figures, its base top routed clean, and its final top's tree left 148
-  registers 130 to 200 ps late, which e368753 mends. The tops of e368753,
-  built on those engines, end their ECO at +34.1 / +16.7 ps setup and
-  +5.5 / +6.0 ps hold at FF with no routing DRC (flow, runs 120 and 121), but
-  the base top leaves `hwdata[8]`, `hwdata[9]`, `hwdata[12]` and `hrdata[24]`
-  over the 320 ps slew limit, and the snapshot gate's place on the `hclk`
-  port's net loads that net (record 019, Section 4). Their sign-off failed
-  `parasitics`: the 97 nets of the gates' subtrees were named as their
-  drivers and got no extraction, which commit 7d3d991 mends. With that and
-  commit 54253b0, sign-off's parasitics, slack and clocks checks pass at both
-  tops (runs 122 and 123: setup +28.6 / +19.7 ps, hold +6.9 / +11.5 ps), and
-  electrical fails on AHB data nets that the ECO could not plan repeaters
-  for: three `hwdata` inputs in the base top, `hrdata[29]` (334.7 ps) in the
-  final top. The other checks were not run on them. No release of these
-  commits has run.
-- **Sign-off's power leaves the SRAMs' bus inputs out.** The kit's views
-  charge each address, data and mask bit 0.013 pJ a toggle, and sign-off's
-  instance table charges each macro for its clock and single-bit inputs only.
-  Reckoned from sign-off's own activity, the bus inputs add 4.83 mW to the
-  base engine and 4.87 mW to the final engine (runs 116 and 118), so the
-  engines read 64.02 and 64.97 mW against the 62.0 mW goal, and each top
-  about 29 mW more than sign-off's figure, over 380.0 mW. The power goals are
-  therefore met only on sign-off's figure. `make power-inputs` and
-  `make power-inputs-final` stand in and fail, and the `tool:` rows
-  `power-inputs` and `power-inputs-final` in `signoff/pending` say so.
+**Since release 1.5**, commit 787b7b1 mends the final top's hold miss. The
+port budgets count from the register nearest the clock's mean over the
+corners that a session has loaded, and the ECO, with SS and FF loaded, took
+an hclk register 29.3 ps later at FF than sign-off's FF session did. The ECO
+now gives every endpoint whose hold path starts at an input port that
+distance on top of its margin. Built from the same routed database, the
+final top of 787b7b1 (run 127) passes
+sign-off's parasitics, electrical, slack and clocks checks at +22.6 ps setup
+and +5.1 ps hold. A full sign-off run of it was stopped in its DRC to free
+the machine for the release; the 25 checks that had ended all passed, and
+mutants, drc, levels, goals, faults and record did not run. The base top's reference stands
+1.0 ps from its mean, and its ECO is unchanged (run 126). No release of
+787b7b1 has run.
+
+The power goals are met on sign-off's figure only. **Sign-off's power leaves
+the SRAMs' bus inputs out**, which the kit's views charge 0.013 pJ a toggle
+and the datapath drives in every cycle. Reckoned from sign-off's own
+activity, they add 4.83 and 4.87 mW to the engines (64.02 and 64.97 mW) and
+six times that to the tops (390.66 and 396.33 mW in release 1.5; record 019). Holding idle buses at zero, the third
+attempt on the goal, failed in detailed placement and cost the APP write
+data 95 ps (run 132, record 020). `make power-inputs` and
+`make power-inputs-final` stand in and fail, and the `tool:` rows
+`power-inputs` and `power-inputs-final` in `signoff/pending` give the
+figures.
 
 The rest of this section and the table below are from **release 1.3**, the
 run of `make signoff` from a clean checkout of commit 3401655 (runs 101 to
-104, record 017), except the rows marked 1.4. **The design is not signed off as a whole.** The engines of both
+104, record 017), except the rows marked 1.4 and 1.5. **The design is not signed off as a whole.** The engines of both
 revisions end SIGNOFF PASS (runs 101 and 103) with their ports judged against
 the specification's slew limit and load budgets. Both tops pass every check of
 the command but DRC and the record and end SIGNOFF OPEN (runs 102 and 104, 28
@@ -85,7 +80,7 @@ the top among them.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
-The picture shows the final revision's top from the layout of release 1.4
+The picture shows the final revision's top from the layout of release 1.5 (run 131)
 (482.3 x 325.9 um, `make figures`): the six engines, the spine with its cells
 and wiring between the two rows, the ingress pins on the west edge and the
 output pins on the east, and the AHB, clock, reset and scan pins on the north
@@ -118,12 +113,25 @@ project's checks on its databases, runs 101 to 104, commit 3401655).
 | Workload power, 1.3 | none set then | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
 | Workload power, 1.4 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 363.0 mW | engine 60.1 mW, top 368.4 mW | sign-off, power, runs 109 to 112 (record 018) |
 | Workload power with the SRAMs' bus inputs | the same | engine 64.02 mW, a miss (59.20 + 4.83) | engine 64.97 mW, a miss (60.10 + 4.87) | `make power-inputs power-inputs-final` on runs 116 and 118 (record 019) |
+| Workload power, 1.5 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 361.7 mW | engine 60.1 mW, top 367.1 mW | sign-off, power, runs 128 to 131 (record 020) |
+| Top setup and hold, 1.5 | no violation | +11.9 ps, +4.7 ps (FF) | +23.1 ps, -10.0 ps at FF, a miss; +22.6 ps, +5.1 ps with commit 787b7b1 (run 127) | top sign-off, slack |
+| Top port register skew, 1.5 | clk within 50 ps, hclk within 125 ps of the mean | clk 32.8 ps, hclk 120.0 ps (SS) | hclk 114.1 ps (SS) | top sign-off, clocks |
+| Top DRC, 1.5 | clean | 21,817 M4.W.3 markers on grid via landings inside SRAMs | 21,603 | top sign-off, drc |
 | Engine utilization, 1.4 | base near 44%, final 48% | 44.1% | 45.2%, a miss (band 48 +- 2%) | `make targets targets-final`, release 1.4 |
 | DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,860 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
 ## Closed and open
+
+Closed in release 1.5 (records 019 and 020):
+- Gated register banks at the top. The eleven bank gates are kept off the
+  tree builder and hung from the built tree where their registers arrive at
+  the mean; both tops reach sign-off with them, and the top's own logic draws
+  6.52 mW where it drew 7.8 mW (design review DR4-6).
+- AHB data ports over the slew limit. The top's port buffers are held at
+  their pins through global placement, and no pin of either top is over the
+  320 ps limit in release 1.5 (DR4-9).
 
 Closed in release 1.3 (record 017):
 - Hold across the engines' edges. The top's ECO gives 10 ps of hold margin
@@ -173,16 +181,17 @@ Closed in release 1.2 (records 014 to 016):
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 - Power goals with the SRAMs' bus inputs, which sign-off leaves out: engines
   64.02 and 64.97 mW against 62.0 mW, tops over 380.0 mW (record 019,
-  Section 5; `tool:` rows `power-inputs` and `power-inputs-final`). Holding
-  idle SRAM inputs still is the next attempt; a reckoning puts its saving at
-  about 2.8 mW an engine, which would leave the final engine near 62.2 mW.
+  Section 5; `tool:` rows `power-inputs` and `power-inputs-final`). Three
+  attempts have missed the goal on this figure: the SRAM clock gates and the
+  gated banks, which meet it on sign-off's figure, and idle buses held at
+  zero, which failed in placement (record 020, Section 5).
 - Final engine utilization (release 1.4): 45.2% against the plan's
   48 +- 2%, so `make signoff` fails on `targets-final` (record 018). The
   outline is frozen and the gates shrank the logic; padding is not a fix
   (design review DR4-7).
-- The top's gated banks (commits 1e6705b to 54253b0) have reached sign-off
-  in no release; release 1.4's tops have ungated banks. The gated tops' ECO
-  leaves AHB data nets over the slew limit (record 019, Section 4).
+- The final top of release 1.5 fails sign-off's hold at FF by 10.0 ps
+  (`haddr[8]`); commit 787b7b1 mends it, and no release of that commit has
+  run (record 020, Section 3).
 - Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
   M4.W.3 in release 1.3, every one on the grid's via landings inside the
   SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
