@@ -76,7 +76,7 @@ driven by the BUFx4 that the SDC puts outside the block, and read 720.3 ps at
 the first place within a third of its 120 um step where a cell can stand, and
 the pins above the engine columns lie further than that from a channel, so it
 planned nothing. The top's ``hrdata`` buffers likewise sat in the spine, up to
-170 um from their pins.
+160 um from their pins (run 123).
 
 The top now holds every port's buffer at its pin through global placement
 (``input_buffers_at_pins`` and ``output_buffers_at_pins``, as the engine has
