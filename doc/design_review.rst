@@ -503,7 +503,8 @@ open.
      - The ECO gives each endpoint whose worst hold path starts at an input
        port the distance at FF between its clock's reference and the mean,
        on top of its margin (commit 787b7b1).
-     - The top's sign-off, slack (run 127, record 020).
+     - The top's sign-off, slack (run 127, record 020; release 1.6 run 136,
+       record 021).
 
 6 Found Sound
 =============

@@ -1484,6 +1484,50 @@ last column gives the cause and the fix.
      - 36,362
      - 4,908 um2
      - 020
+   * - 133
+     - release 1.6 (3459667), base engine
+     - sign-off: SIGNOFF PASS
+     - +6.3
+     - 0
+     - 29.7 / 4.8
+     - 0
+     - 0
+     - 38,223
+     - 5,137 um2
+     - 021
+   * - 134
+     - release 1.6, base top
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +11.9
+     - 0
+     - 20.8 / 4.7
+     - 0
+     - 21,817 (M4.W.3, sampled)
+     - 9,994
+     - 1,496 um2
+     - 021
+   * - 135
+     - release 1.6, final engine
+     - sign-off: SIGNOFF PASS
+     - +5.2
+     - 0
+     - 34.3 / 5.4
+     - 0
+     - 0
+     - 39,525
+     - 5,271 um2
+     - 021
+   * - 136
+     - release 1.6, final top
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +22.6
+     - 0
+     - 24.3 / 5.1
+     - 0
+     - 21,603 (M4.W.3, sampled)
+     - 10,402
+     - 1,565 um2
+     - 021
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1578,3 +1622,6 @@ of a top is that of sign-off's sampled windows. Run 132 is the base engine
 with the wrappers' buses ANDed with their enable registers, in a work tree of
 its own, stopped by its failed detailed placement; its figures are the flow's
 at global placement with ideal clocks (record 020).
+Runs 133 to 136 are release 1.6, one ``make signoff`` from a clean clone of
+commit 3459667, with sign-off's figures and placed cell counts; the DRC count
+of a top is that of sign-off's sampled windows (record 021).

@@ -20,109 +20,107 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.5** is the run of `make signoff` from a clean checkout of commit
-272bf0b (runs 128 to 131, record 020), with signoff 1.6d, and is the last
-release. It gates the top's register banks again, with a tree stage that
-keeps the gates from padding the register tree (record 019), and holds the
-top's port buffers at their pins, without which the AHB data ports' own
-wires ran to the spine and failed the slew limit. The engines equal release
-1.4's and end SIGNOFF PASS (59.20 and 60.10 mW against the goal of
-62.0 mW). The tops read 361.70 and 367.11 mW against 380.0 mW (1.4: 363.0
-and 368.4), the top's own logic 6.52 and 6.54 mW where it drew 7.8 mW with
-ungated banks. The base top ends SIGNOFF OPEN on the DRC `tool:` row and the
-record, as in releases 1.3 and 1.4, at +11.9 ps setup and +4.7 ps hold. The
-final top ends SIGNOFF FAIL on one hold path at FF, from `haddr[8]` into
-`u_ahb_regs.write_address_q[6]` at -10.0 ps, where the ECO had read
-+19.6 ps; its 27 other checks pass besides the DRC and record rows. Outline,
-pins, engine places and spares equal release 1.4's (`runs/def_compare.py`,
-record 020). The project's checks of this release had not ended when this
-README was written; the release's `make signoff` cannot pass, since the final
-top failed and `targets-final`, `power-inputs` and `power-inputs-final` fail
-on figures that this release did not change.
+**Release 1.6** is the run of `make signoff` from a clean checkout of commit
+3459667 (runs 133 to 136, record 021), with signoff 1.6d, and is the last
+release. It differs from release 1.5 only in the top's ECO, which now gives
+each endpoint whose hold path starts at an input port the distance at FF by
+which its clock's budget reference stands after the mean (commit 787b7b1,
+design review DR4-10); in release 1.5 the final top failed sign-off's hold at
+FF by 10.0 ps on `haddr[8]`.
 
-**Since release 1.5**, commit 787b7b1 mends the final top's hold miss. The
-port budgets count from the register nearest the clock's mean over the
-corners that a session has loaded, and the ECO, with SS and FF loaded, took
-an hclk register 29.3 ps later at FF than sign-off's FF session did. The ECO
-now gives every endpoint whose hold path starts at an input port that
-distance on top of its margin. Built from the same routed database, the
-final top of 787b7b1 (run 127) passes
-sign-off's parasitics, electrical, slack and clocks checks at +22.6 ps setup
-and +5.1 ps hold. A full sign-off run of it was stopped in its DRC to free
-the machine for the release; the 25 checks that had ended all passed, and
-mutants, drc, levels, goals, faults and record did not run. The base top's reference stands
-1.0 ps from its mean, and its ECO is unchanged (run 126). No release of
-787b7b1 has run.
+| Level | Verdict (signoff 1.6d) | Workload power, goal 62.0 / 380.0 mW | Setup SS / hold FF |
+|---|---|---|---|
+| Base engine (run 133) | SIGNOFF PASS | 59.20 mW | +6.3 / +4.8 ps |
+| Final engine (run 135) | SIGNOFF PASS | 60.10 mW | +5.2 / +5.4 ps |
+| Base top (run 134) | SIGNOFF OPEN (drc, record) | 361.70 mW | +11.9 / +4.7 ps |
+| Final top (run 136) | SIGNOFF OPEN (drc, record) | 367.11 mW | +22.6 / +5.1 ps |
 
-The power goals are met on sign-off's figure only. **Sign-off's power leaves
-the SRAMs' bus inputs out**, which the kit's views charge 0.013 pJ a toggle
-and the datapath drives in every cycle. Reckoned from sign-off's own
-activity, they add 4.83 and 4.87 mW to the engines (64.02 and 64.97 mW) and
-six times that to the tops (390.66 and 396.33 mW in release 1.5; record 019). Holding idle buses at zero, the third
-attempt on the goal, failed in detailed placement and cost the APP write
-data 95 ps (run 132, record 020). `make power-inputs` and
-`make power-inputs-final` stand in and fail, and the `tool:` rows
-`power-inputs` and `power-inputs-final` in `signoff/pending` give the
-figures.
+The engines' and the base top's layouts equal release 1.5's (DEFs byte for
+byte); the final top's outline, pins, engine places and spares equal it
+(`runs/def_compare.py`). The project's checks in the release passed and
+rejected their bad cases, besides `targets-final`, `power-inputs` and
+`power-inputs-final`, which fail on the figures below: flat timing across the
+engines' edges reads +7.4 and +6.1 ps setup and +4.7 and +5.1 ps hold at FF,
+all 372 engine outputs of each top lie within their load budgets, every scan
+chain shifts, and no control output is unknown after reset. The release ran
+from 07:32 to 13:25.
 
-The rest of this section and the table below are from **release 1.3**, the
-run of `make signoff` from a clean checkout of commit 3401655 (runs 101 to
-104, record 017), except the rows marked 1.4 and 1.5. **The design is not signed off as a whole.** The engines of both
-revisions end SIGNOFF PASS (runs 101 and 103) with their ports judged against
-the specification's slew limit and load budgets. Both tops pass every check of
-the command but DRC and the record and end SIGNOFF OPEN (runs 102 and 104, 28
-checks pass each). The DRC markers all lie on the engine grid's via landings
-inside the SRAMs, which the top's run reads without the SRAMs' rails (a `tool:`
-row, see below), and the record, which only a passing run writes, waits on
-that row. Every project check passes on both revisions and rejects its bad
-case, flat timing across the engines' edges and the engine output loads at
-the top among them.
+**The design is not signed off as a whole.** Three things keep it open:
+- Top DRC (a `tool:` row at both revisions). Every one of the 21,817 and
+  21,603 markers of M4.W.3 lies on the M4 landing of an engine grid via
+  inside an SRAM outline. The engine's run draws the SRAMs as their LEF pins,
+  whose rails lie under the landings; the top's run reads the engine's GDS,
+  where the SRAM cells are empty. `make drc-macro-pins` and `make drc-trace`
+  stand in and reject their bad cases. The tops' record rows wait on it.
+- **Sign-off's power leaves the SRAMs' bus inputs out**, which the kit's
+  views charge 0.013 pJ a toggle and the datapath drives in every cycle.
+  Reckoned from sign-off's own activity, they take the engines to 64.02 and
+  64.97 mW and the tops to 390.66 and 396.33 mW, each over its goal (record
+  019, Section 5). Three attempts have missed the goal on this figure: the
+  SRAM clock gates and the gated banks, which meet it on sign-off's figure,
+  and idle buses held at zero, which failed in placement and cost the APP
+  write data 95 ps (run 132, record 020). `make power-inputs` and
+  `make power-inputs-final` stand in and fail; the `tool:` rows
+  `power-inputs` and `power-inputs-final` in `signoff/pending` give the
+  figures.
+- The final engine's utilization reads 45.2% against the plan's 48 +- 2%, so
+  `make targets-final` fails (design review DR4-7). The outline is frozen and
+  the gates shrank the logic; padding is not a fix.
+
+The release's `make signoff` therefore ends failed, on `power-inputs`,
+`power-inputs-final` and `targets-final` and on the two tops' OPEN verdicts.
 
 ![Final top](runs/pictures/top_final_revision.png)
 
-The picture shows the final revision's top from the layout of release 1.5 (run 131)
+The picture shows the final revision's top from the layout of release 1.6 (run 136)
 (482.3 x 325.9 um, `make figures`): the six engines, the spine with its cells
 and wiring between the two rows, the ingress pins on the west edge and the
 output pins on the east, and the AHB, clock, reset and scan pins on the north
 edge, whose nets run down the two channels between the engine columns.
 
-Every figure in the table below comes from release 1.3 (sign-off and the
-project's checks on its databases, runs 101 to 104, commit 3401655).
+Every figure in the table below comes from release 1.6 (sign-off and the
+project's checks in its `make signoff`, runs 133 to 136, commit 3459667),
+except where a row names another release.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
 | Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | 3,459 cycles | engine sign-off, bench |
 | Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | 3.108 Gb/s | top sign-off, bench |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% at both levels | sign-off, coverage |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 30, 17; top 28, 20 | engine 30, 17; top 28, 20 | sign-off, mutants |
-| Engine setup and hold, SS and FF, both modes | no violation | +5.9 ps, +5.0 ps | +5.8 ps, +9.2 ps | engine sign-off, slack |
-| Top setup and hold | no violation | +15.1 ps, +8.4 ps | +7.4 ps, +7.9 ps | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup +5.9 ps, hold +4.9 ps (FF) | setup +7.4 ps, hold +7.9 ps (FF) | `make flat-timing flat-timing-final` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 29, 16; top 27 (1 proved equivalent), 20 | engine 29, 16; top 27 (1 proved equivalent), 20 | sign-off, mutants |
+| Engine setup and hold, SS and FF, both modes | no violation | +6.3 ps, +4.8 ps | +5.2 ps, +5.4 ps | engine sign-off, slack |
+| Top setup and hold | no violation | +11.9 ps, +4.7 ps | +22.6 ps, +5.1 ps (release 1.5: -10.0 ps) | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +7.4 ps, hold +4.7 ps (FF) | setup +6.1 ps, hold +5.1 ps (FF) | `make flat-timing flat-timing-final` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
-| Engine utilization, without spares | base near 44%, final 48% | 45.1% (plan band 44 +- 2%) | 46.1% (band 48 +- 2%) | `make targets targets-final` |
-| Spare cells | a cluster within about 20 um of every point of the logic area | engine 20 clusters, 17.4 um at most, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | engine 20 clusters, 17.3 um, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | `make targets targets-final` |
-| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 248,138 (6 x 39,604 + 10,514) | 253,438 (6 x 40,465 + 10,648) | sign-off, placement |
-| SLVT share | at most 32% | engine 11.1%, top 0.8% | engine 9.4%, top 1.5% | `make targets targets-final` |
-| Port register skew | within 50 ps of the mean | engine 30.5 ps; top 43.3 ps (SS) | engine 25.3 ps; top 44.7 ps (SS) | sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps | engine 26.0 ps, top 20.5 ps | engine 19.9 ps, top 23.4 ps | sign-off, clocks |
-| Top channels | at most 10 um | 6.05 um | 6.05 um | floorplan |
+| Engine utilization, without spares | base near 44%, final 48% | 44.1% (plan band 44 +- 2%) | 45.2%, a miss (plan band 48 +- 2%; design review DR4-7) | `make targets targets-final` |
+| Spare cells | a cluster within about 20 um of every point of the logic area | engine 20 clusters, 17.5 um at most, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | engine 20 clusters, 17.3 um, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | `make targets targets-final` |
+| Placed cells | about 238,000 (6 engines, corrected from 212,000) | 239,332 (6 x 38,223 + 9,994) | 247,552 (6 x 39,525 + 10,402) | sign-off, placement |
+| SLVT share | at most 32% | engine 9.2%, top 1.3% | engine 11.2%, top 0.7% | `make targets targets-final` |
+| Port register skew | clk within 50 ps of the mean, hclk within 125 ps | engine 22.7 ps; top clk 32.8 ps, hclk 120.0 ps (SS) | engine 22.5 ps; top clk 31.6 ps, hclk 114.1 ps (SS) | sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | engine 19.8 ps, top 46.6 ps | engine 23.6 ps, top 28.6 ps | sign-off, clocks |
+| Top channels | at most 10 um | 6.05 um | 6.05 um | floorplan (outline unchanged since release 1.3) |
 | Layers | engine M1 to M6, top to M7, M8 and M9 power | as specified | as specified | sign-off, routing; `make targets` |
-| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.30% / 0.31%; top 1.31% / 1.71% (VDD / VSS); 2.02% in all | engine 0.26% / 0.31%; top 1.32% / 1.72%; 2.03% in all | sign-off, ir |
-| Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 301.5 ps, top 311.7 ps at most | engine 295.9 ps, top 306.9 ps at most | sign-off, electrical |
-| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within; `st_busy` 15.44 of 20 fF | 372 of 372 within; `st_busy` 14.92 of 20 fF | `make engine-loads engine-loads-final` |
-| Workload power, 1.3 | none set then | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power (by kind in record 017) |
-| Workload power, 1.4 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 363.0 mW | engine 60.1 mW, top 368.4 mW | sign-off, power, runs 109 to 112 (record 018) |
-| Workload power with the SRAMs' bus inputs | the same | engine 64.02 mW, a miss (59.20 + 4.83) | engine 64.97 mW, a miss (60.10 + 4.87) | `make power-inputs power-inputs-final` on runs 116 and 118 (record 019) |
-| Workload power, 1.5 | engine at most 62.0 mW, top at most 380.0 mW | engine 59.2 mW, top 361.7 mW | engine 60.1 mW, top 367.1 mW | sign-off, power, runs 128 to 131 (record 020) |
-| Top setup and hold, 1.5 | no violation | +11.9 ps, +4.7 ps (FF) | +23.1 ps, -10.0 ps at FF, a miss; +22.6 ps, +5.1 ps with commit 787b7b1 (run 127) | top sign-off, slack |
-| Top port register skew, 1.5 | clk within 50 ps, hclk within 125 ps of the mean | clk 32.8 ps, hclk 120.0 ps (SS) | hclk 114.1 ps (SS) | top sign-off, clocks |
-| Top DRC, 1.5 | clean | 21,817 M4.W.3 markers on grid via landings inside SRAMs | 21,603 | top sign-off, drc |
-| Engine utilization, 1.4 | base near 44%, final 48% | 44.1% | 45.2%, a miss (band 48 +- 2%) | `make targets targets-final`, release 1.4 |
-| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checker pass, DRC reads 21,860 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,888 markers | sign-off, drc, lvs, routing |
+| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.33% / 0.28%; top 1.00% / 1.31% (VDD / VSS); 1.59% in all | engine 0.29% / 0.29%; top 1.02% / 1.33%; 1.62% in all | sign-off, ir; "in all" adds the engine's and the top's worst drop on one rail |
+| Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 291.8 ps, top 301.8 ps at most | engine 301.0 ps, top 276.5 ps at most | sign-off, electrical |
+| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within; `st_busy` 16.64 and `ul_valid` 16.66 of 20 fF | 372 of 372 within; `st_busy` 16.67 of 20 fF | `make engine-loads engine-loads-final` |
+| Workload power | engine at most 62.0 mW, top at most 380.0 mW | engine 59.20 mW, top 361.70 mW | engine 60.10 mW, top 367.11 mW | sign-off, power |
+| Workload power with the SRAMs' bus inputs | the same | engine 64.02 mW, top 390.66 mW, misses (59.20 + 4.83 mW an engine) | engine 64.97 mW, top 396.33 mW, misses (60.10 + 4.87 mW an engine) | `make power-inputs power-inputs-final` |
+| Workload power before the gates (release 1.3) | none set then | engine 77.3 mW, top 471.6 mW | engine 77.9 mW, top 475.5 mW | sign-off, power, record 017 |
+| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checks pass, DRC reads 21,817 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: as the base, 21,603 markers | sign-off, drc, lvs, routing |
 | Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 and 28 pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
 ## Closed and open
+
+Closed in release 1.6 (record 021):
+- Hold at the top's input ports. The port budgets count from the register
+  nearest the clock's mean over the corners a session has loaded, and the
+  ECO, with SS and FF loaded, took an hclk register 29.3 ps later at FF than
+  sign-off's FF session. The ECO now adds that distance to the hold margin of
+  each endpoint whose worst hold path starts at an input port. The final top
+  passes sign-off's slack at +22.6 ps setup and +5.1 ps hold (release 1.5:
+  -10.0 ps hold at FF from `haddr[8]`), and the base top is unchanged
+  (design review DR4-10).
 
 Closed in release 1.5 (records 019 and 020):
 - Gated register banks at the top. The eleven bank gates are kept off the
@@ -185,23 +183,28 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
   attempts have missed the goal on this figure: the SRAM clock gates and the
   gated banks, which meet it on sign-off's figure, and idle buses held at
   zero, which failed in placement (record 020, Section 5).
-- Final engine utilization (release 1.4): 45.2% against the plan's
+- Final engine utilization (releases 1.4 to 1.6): 45.2% against the plan's
   48 +- 2%, so `make signoff` fails on `targets-final` (record 018). The
   outline is frozen and the gates shrank the logic; padding is not a fix
   (design review DR4-7).
-- The final top of release 1.5 fails sign-off's hold at FF by 10.0 ps
-  (`haddr[8]`); commit 787b7b1 mends it, and no release of that commit has
-  run (record 020, Section 3).
-- Top DRC at both revisions (a `tool:` row): 21,860 and 21,888 markers of
-  M4.W.3 in release 1.3, every one on the grid's via landings inside the
-  SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
+- Top DRC at both revisions (a `tool:` row): 21,817 and 21,603 markers of
+  M4.W.3 in release 1.6 (21,860 and 21,888 in release 1.3), every one on the
+  grid's via landings inside the SRAMs. The engine's run draws the SRAMs as their LEF pins, whose rails lie
   under the landings; the top's run reads the engine's GDS, where the SRAM
   cells are empty. `make drc-macro-pins` and `make drc-trace` stand in and
   have bad cases. The tops' records wait on it. signoff 1.6d judged the rows
-  again in release 1.3 with the same result.
-- DRC coverage: sign-off and the further seeds drew 531 of the base top's
-  1,617 windows and 530 of the final top's, and 97 and 96 of the engines'
-  240; the rest are unchecked (record 017, Section 6).
+  again in releases 1.3 to 1.6 with the same result.
+- DRC coverage: sign-off and the further seeds drew 528 of the base top's
+  1,617 windows and 523 of the final top's, and 98 and 99 of the engines'
+  240 (release 1.6, `make drc-coverage drc-coverage-final`); the rest are
+  unchecked.
+- The hclk port registers of the base top stand 120.0 ps before the hclk
+  mean at SS, 5.0 ps inside the clocks check's 125 ps (release 1.6, run
+  134). The snapshot bank's 166 gated registers arrive late and draw the
+  mean away from the AHB block's port registers (record 020, Section 4).
+- The base top's register skew at the tree stage is 132.3 ps (96.4 ps before
+  the port buffers were held at their pins), mostly from the reset
+  synchroniser and spare flops at the north edge (record 020, Section 2).
 - A probe found that one wrong bit at full scale among saturated bits can
   lead to the complement codeword with pass set (`doc/verification.rst`,
   Section 5). No change of the number formats has been decided.
@@ -239,8 +242,8 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone passed in 23 minutes at commit acffda9 (gated top banks), with an
-empty HOME, on 2026-12-22 while two top layouts ran beside it.
+clean clone of commit 3459667, release 1.6's commit, passed it in 17 minutes
+(1,022 s) with an empty HOME on this machine.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
@@ -252,8 +255,8 @@ flat-timing targets drc-macro-pins drc-trace drc-coverage engine-loads
 power-inputs` with
 their bad cases on the base, and the `-final` targets of each on the final
 revision). It fails unless every configuration ends SIGNOFF PASS and every
-check passes; the verdicts are in `build/signoff_status/`. Release 1.3 ran
-from 00:35 to 03:31 (record 017), with the further DRC seeds.
+check passes; the verdicts are in `build/signoff_status/`. Release 1.6 ran
+from 07:32 to 13:25 (record 021), with the further DRC seeds.
 `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
