@@ -242,8 +242,9 @@ revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
 check with its bad case. `.ci/run` installs what it needs and calls it; a
-clean clone of commit 3459667, release 1.6's commit, passed it in 17 minutes
-(1,022 s) with an empty HOME on this machine.
+clean clone of commit 35c6983 (release 1.6's records) passed it in 14 minutes
+with an empty HOME on this machine, and one of commit 3459667, release 1.6's
+commit, in 17 minutes.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
