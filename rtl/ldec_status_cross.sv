@@ -49,6 +49,7 @@ module ldec_status_cross #(
   logic             snapshot_load;
   logic             snapshot_clk;
   logic             clear_request_q;
+  logic             clear_send;
   logic             clear_sent_q;
   logic             clear_tail_q;
   logic [WIDTH-1:0] snapshot_q;
@@ -68,6 +69,9 @@ module ldec_status_cross #(
   // cover the round trip through both synchronisers while clk is at least as
   // fast as hclk, so the core has stored its last answer before the exchange
   // starts again. The clear bit is held data and changes only with a request.
+  // hresetn leaves it as it is, so a request that hresetn withdraws arrives at
+  // the core with the clear bit of the request before it; the core therefore
+  // acts on the clear bit only when the toggle has turned to 1.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       settle_q <= 3'd7;
@@ -84,9 +88,14 @@ module ldec_status_cross #(
     end
   end
 
+  // A clear rides only on a request that turns the toggle to 1. hresetn turns
+  // the toggle to 0, so the core can tell a withdrawn request from a new one
+  // and never repeats a clear that it has already taken.
+  assign clear_send = clear_request_q && !request_q;
+
   always_ff @(posedge hclk) begin
     if (cycle) begin
-      clear_hold_q <= clear_request_q;
+      clear_hold_q <= clear_send;
     end
   end
 
@@ -118,17 +127,18 @@ module ldec_status_cross #(
     end
   end
 
-  // Clear: requested, sent with a request, then one more snapshot, because
-  // the snapshot that answers the clearing request was taken before the clear.
+  // Clear: requested, sent with the next request that turns the toggle to 1,
+  // then one more snapshot, because the snapshot that answers the clearing
+  // request was taken before the clear.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       clear_request_q <= 1'b0;
       clear_sent_q    <= 1'b0;
       clear_tail_q    <= 1'b0;
     end else begin
-      clear_request_q <= (clear_request_q && !cycle) || clear_write;
+      clear_request_q <= (clear_request_q && !(cycle && clear_send)) || clear_write;
       if (cycle) begin
-        clear_sent_q <= clear_request_q;
+        clear_sent_q <= clear_send;
         clear_tail_q <= clear_sent_q;
       end
     end
@@ -181,7 +191,9 @@ module ldec_status_cross #(
   end
 
   // The clear acts a cycle after the capture, so the answering snapshot is
-  // the last one from before the clear.
+  // the last one from before the clear. acknowledge_q then holds the toggle
+  // value that the take answered, and only a request that turned it to 1
+  // carries a clear.
   always_ff @(posedge hold_clk) begin
     clear_taken_q <= clear_hold_q;
   end
@@ -190,6 +202,6 @@ module ldec_status_cross #(
     take_q <= take;
   end
 
-  assign clear_counters = take_q && clear_taken_q;
+  assign clear_counters = take_q && clear_taken_q && acknowledge_q;
 
 endmodule
