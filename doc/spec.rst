@@ -101,7 +101,8 @@ and places the user bits in the lowest free positions.
 The number formats follow the reference document's case study (Section IV: a
 7-bit LLR and a 6-bit R value), with the APP held in an 8-bit lane. The Q
 message is held to 6 bits so that a check message never exceeds the APP range
-by more than the update can restore (Section 3.1).
+by more than the update can restore (Section 3.1), and the APP range holds a
+channel value plus four full check messages (Section 3.2).
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,7 @@ by more than the update can restore (Section 3.1).
    * - Channel LLR
      - 6-bit two's complement
    * - APP LLR L
-     - 7-bit saturating (-63 to 63) in an 8-bit lane whose bit 7 is the weak
-       flag
+     - 8-bit saturating (-127 to 127)
    * - Q message
      - 6-bit saturating (-31 to 31), feeding the minima only
    * - Check state
@@ -128,20 +128,36 @@ by more than the update can restore (Section 3.1).
 3.1 Message Width
 -----------------
 
-With 7-bit Q messages, R reached 47 while a confident APP sat at 63. In the
-next iteration Q fell to 63 - 47 = 16, R' to 12, and a weight-2 column took two
-deltas of -35, so 63 - 70 = -7 flipped a correct bit. A noiseless codeword at
-full scale passed after one iteration and failed after two with early stop
+With 7-bit Q messages, R reached 47 while a confident APP sat at its limit. In
+the next iteration Q fell to 63 - 47 = 16, R' to 12, and a weight-2 column took
+two deltas of -35, so 63 - 70 = -7 flipped a correct bit. A noiseless codeword
+at full scale passed after one iteration and failed after two with early stop
 disabled. With Q saturated at 31, R is at most 23, a saturated APP always gives
 Q = 31 and R' = 23, and the saturated state is stable. The model test
 ``test_dr12_saturated_codeword_holds_without_stop`` holds this case.
 
-3.2 Loading and Decisions
+3.2 APP Range
+-------------
+
+A bit lies in four checks, so its APP value is its channel value plus four
+messages of at most 23, which reaches -32 - 92 = -124. The 8-bit range of
++-127 holds that sum, so the APP of an unmasked bit never saturates and
+Q = L - R_old always subtracts a message that L holds. With a 7-bit APP of
++-63 most values saturated in iteration 0 of a full-scale row, the combined
+update of a weight-2 column then took away stored messages that the clipped L
+had never held, and one wrong bit at -31 among bits at +31 (bit 997 or 1950,
+for example) drove the whole row to the complement codeword, which passes the
+syndrome check. The model tests ``test_full_scale_wrong_bit_at_every_position``
+and ``test_channel_values_never_saturate`` hold this case, and the ``fullscale``
+vector set carries it to the testbenches. A masked lane loads at 63 and can
+still reach the limit, which only keeps a pinned bit at full confidence.
+
+3.3 Loading and Decisions
 -------------------------
 
 A masked lane of a retry row loads at +63 or -63 with the sign of its channel
 LLR, and every other lane loads its LLR sign-extended. Saturation is
-sat(x) = min(63, max(-63, x)). The hard decision is 1 when L < 0.
+sat(x) = min(127, max(-127, x)). The hard decision is 1 when L < 0.
 
 4 Decoding Algorithm
 ====================
@@ -219,11 +235,12 @@ The engine contains the units listed below.
    * - ``ldec_cnu_slice`` (32)
      - R regeneration, Q, running minima, signs, R' and deltas, row parity
    * - ``ldec_writeback``
-     - APP sum and saturation, hard-decision change, weak flag (final revision)
+     - APP sum and saturation, hard-decision change
    * - ``ldec_load``
      - Load slot writes from the ``ld_`` port
    * - ``ldec_unload``
-     - Final syndrome pass, then unload slot reads to the ``ul_`` port
+     - Final syndrome pass, then unload slot reads to the ``ul_`` port, weak
+       flags (final revision)
 
 5.2 Memories
 ------------
@@ -984,17 +1001,16 @@ engine output stood within its budget (the largest share ``st_busy``, 15.44 of
 12 Final Revision
 =================
 
-In the final revision the write-back marks every bit whose new APP value is
-weak. Stage 3 compares the unsaturated sum L + D0 + D1 with plus and minus the
-row's ``threshold`` beside the saturation, so that the stage is no deeper, and
-writes the flag into bit 7 of the lane together with L_new. Threshold 63 flags
-every bit outright, since a saturated sum lies outside that window while its
-L_new of 63 is weak. Every block column is written in every iteration, so the
-flags left in the slot are those of the last iteration executed. The unload ORs
-the eight flags of each byte onto ``ul_side``, the collector carries them to
-``out_side``, and ``FLAGGED_BYTES`` counts the flagged bytes that leave the
-top. The base revision already carries these ports, the OR, the counter and the
-register, and its write-back writes the flag as 0.
+In the final revision the unload marks every bit whose APP value is weak, that
+is at most the row's ``threshold`` in magnitude, as it reads the row's words.
+The engine keeps each slot's threshold, latched when the row starts decoding,
+so a row leaves with its own threshold while the next one decodes. The APP
+value of a bit is that of its last write, and every block column is written in
+every iteration, so the flags are those of the last iteration executed. The
+unload ORs the eight flags of each byte onto ``ul_side``, the collector carries
+them to ``out_side``, and ``FLAGGED_BYTES`` counts the flagged bytes that leave
+the top. The base revision already carries these ports, the OR, the counter
+and the register, and its unload reads every flag as 0.
 
 The two revisions differ as listed below.
 
@@ -1007,7 +1023,7 @@ The two revisions differ as listed below.
      - Final revision
    * - Weak flag of a bit
      - 0
-     - 1 when ``threshold`` is not 0 and abs(L_new) <= ``threshold``
+     - 1 when ``threshold`` is not 0 and abs(L) <= ``threshold``
    * - ``ul_side``, ``out_side``
      - 0
      - OR of the weak flags of each byte
@@ -1018,12 +1034,12 @@ The two revisions differ as listed below.
      - 0x01
      - 0x02
 
-The comparison includes equality because the 6-bit threshold reaches only 63,
-the magnitude of a saturated bit, and it excludes threshold 0 so that 0 turns
-the flags off instead of flagging every byte that holds a zero APP value.
-Threshold 0 therefore flags no byte, and 63 flags every byte. ``threshold``
-resets to 12 in both revisions and is latched with ``max_iter`` and
-``early_stop`` when a row starts decoding.
+The comparison includes equality so that threshold 63 reaches the magnitude at
+which a masked lane loads, and it excludes threshold 0 so that 0 turns the
+flags off instead of flagging every byte that holds a zero APP value. Threshold
+0 therefore flags no byte. A bit can end anywhere up to 127, so no threshold
+flags every byte by itself. ``threshold`` resets to 12 in both revisions and is
+latched with ``max_iter`` and ``early_stop`` when a row starts decoding.
 
 The flags do not depend on the stop rule or on the pass result. A row that
 stops early carries the flags of the iteration that stopped it, and a row that
@@ -1048,7 +1064,7 @@ before the freeze came from the second review of the plan (DR-15, the
 crossings' reset) and from the four-state check (``out_pass`` reset). The runs
 to the routed engine called for no other change: the engine's setup closes by
 threshold swaps on the routed database (record 006), and the broadcast of the
-rotation amount into 224 multiplexers per permuter, its worst path, stays as it
+rotation amount into 256 multiplexers per permuter, its worst path, stays as it
 is. The engine outline was fixed at the freeze (Section 9.1). The power goals
 of release 1.4 changed the RTL once more, for the clock gates of Section 10.3,
 with the faults of the design review's fourth round.

@@ -5,7 +5,7 @@
 
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -236,6 +236,52 @@
+@@ -260,6 +260,53 @@
      return signed(word, magnitude), np.ones(model.ROW_BITS, dtype=bool), True
  
  
@@ -37,9 +37,10 @@
 +
 +
 +def build_lone(rng, index):
-+    # Strong bits and one wrong bit near full scale. Two iterations bring the
-+    # wrong bit back to 61 (or 62 from 30) and every other bit to 63. Row k
-+    # places it in byte k mod 4 of an even or odd block column.
++    # Strong bits and one wrong bit near full scale. Rows are drawn until two
++    # iterations bring the wrong bit back to 61 (or 62 from 30) and every other
++    # bit above 61. Row k places it in byte k mod 4 of an even or odd block
++    # column.
 +    magnitude = LLR_LIMIT if index < LONE_FLAGGED else LLR_LIMIT - 1
 +    while True:
 +        word = random_codeword(rng)
@@ -58,7 +59,7 @@
  def build_flip(rng, index):
      # Rows are drawn until an iteration before the last reads every check
      # satisfied while its write-back still turns a hard decision.
-@@ -246,6 +292,24 @@
+@@ -270,6 +317,24 @@
              return llr, None, False
  
  
@@ -83,7 +84,7 @@
  # -----------------------------------------------------------------------------
  # Set definitions
  # -----------------------------------------------------------------------------
-@@ -266,6 +330,14 @@
+@@ -292,6 +357,14 @@
  MASKED_WEAK      = 4
  PAIRS_FLOOR      = 20
  PAIRS_COLUMNS    = 2
@@ -98,7 +99,7 @@
  FLIP_LIMIT       = 8
  
  SETS = [
-@@ -309,6 +381,15 @@
+@@ -335,6 +408,15 @@
       "build": build_pairs,
       "content": f"{PAIRS_FLOOR} to {LLR_LIMIT}, {PAIRS_COLUMNS} block columns at 0 to {ERASED_MAGNITUDE} "
                  f"and {PAIRS_COLUMNS} at 0 to {LLR_LIMIT}, random signs"},
@@ -114,7 +115,7 @@
      {"name": "flip", "number": 17, "rows": 4, "max_iter": FLIP_LIMIT, "early_stop": 1, "threshold": 12,
       "build": build_flip,
       "content": "as saturate, every parity zero in an iteration that turns a hard decision"},
-@@ -448,6 +529,13 @@
+@@ -477,6 +559,13 @@
          })
      if entry["name"] == "one_iter" and not all(row["pass"] and row["iterations"] == 1 for row in rows):
          raise RuntimeError("one_iter: a row is not corrected in one iteration")
@@ -128,7 +129,7 @@
      if entry["name"] == "flip":
          for row in rows:
              log = iteration_log(row["llr"], row["mask"], row["retry"], entry["max_iter"], entry["early_stop"])
-@@ -593,6 +681,23 @@
+@@ -628,6 +717,23 @@
          "minimum, and its magnitude takes every value from 1 to 30 over the rows. Early stop is",
          "off, so every row runs 8 iterations.",
          "",
@@ -140,7 +141,7 @@
 +        f"A lone row holds correct bits at {PAIRS_FLOOR} to {LLR_LIMIT} and one wrong bit at {LLR_LIMIT}, "
 +        "in byte k mod 4 of",
 +        "an even (rows 0 to 3) or odd (rows 4 to 7) block column. The row passes after two",
-+        f"iterations with every other bit at 63 and the wrong bit at {LONE_THRESHOLD}, so threshold "
++        f"iterations with every other bit above {LONE_THRESHOLD} and the wrong bit at {LONE_THRESHOLD}, so threshold "
 +        f"{LONE_THRESHOLD} flags exactly",
 +        f"its byte. In rows 8 and 9 the wrong bit is at {LLR_LIMIT - 1} and ends at {LONE_THRESHOLD + 1}, "
 +        "so no byte is flagged.",
@@ -154,7 +155,7 @@
          "rule must not end the row in that iteration, whose word is no longer a codeword.",
 --- a/model/ldec_model.py
 +++ b/model/ldec_model.py
-@@ -282,7 +282,9 @@
+@@ -283,7 +283,9 @@
  
  
  def byte_flags(app, threshold):
@@ -178,7 +179,7 @@
      return hard, not CODE.syndrome(hard).any(), iterations, flags
  
  
-@@ -376,6 +376,15 @@
+@@ -411,6 +411,15 @@
              hard = model.decode_row(row["llr"], None, False, stalls[0], False, 0)[0]
              self.assertTrue(CODE.syndrome(hard).any())
  
@@ -194,7 +195,7 @@
      def test_pinned_rows_stall_on_one_offset(self):
          config, rows = gen_vectors.read_set(CASES_DIR, "pinned")
          self.assertEqual(len(rows), 32)
-@@ -411,6 +420,125 @@
+@@ -446,6 +455,136 @@
  
  
  # -----------------------------------------------------------------------------
@@ -211,17 +212,24 @@
 +            flags = model.decode_row(row["llr"], row["mask"], row["retry"], 4, True, 0)[3]
 +            self.assertFalse(flags.any(), row["tag"])
 +
-+    def test_threshold_63_flags_every_byte(self):
++    def test_threshold_63_flags_bits_up_to_63(self):
 +        app = np.full(model.ROW_BITS, 63, dtype=np.int64)
 +        app[::3] = -63
 +        self.assertTrue(model.byte_flags(app, 63).all())
 +        self.assertFalse(model.byte_flags(app, 62).any())
++        app[:] = 64
++        app[1::4] = -127
++        self.assertFalse(model.byte_flags(app, 63).any())
++        # Masked bits load at 63 and grow with their messages
 +        word = random_codeword(random.Random(31))
 +        mask = np.ones(model.ROW_BITS, dtype=bool)
-+        hard, passed, _, flags = model.decode_row(clean_llr(word, 31), mask, True, 8, True, 63)
++        trace = []
++        hard, passed, _, flags = model.decode_row(clean_llr(word, 31), mask, True, 8, True, 63, trace=trace)
 +        self.assertTrue(passed)
 +        np.testing.assert_array_equal(hard, word)
-+        self.assertEqual(int(flags.sum()), model.ROW_BYTES)
++        np.testing.assert_array_equal(flags, model.byte_flags(trace[-1]["app"], 63))
++        self.assertGreater(int(np.abs(trace[-1]["app"]).min()), 63)
++        self.assertFalse(flags.any())
 +
 +    def test_bit_at_threshold_is_weak(self):
 +        for threshold in (1, 12, 40, 62):
@@ -257,12 +265,16 @@
 +        self.assertEqual((results[1][1], results[1][2]), (False, 8))
 +        self.assertTrue(results[1][3].any())
 +
-+    def test_full_threshold_sets_flag_every_byte(self):
++    def test_full_threshold_sets_flag_weak_bits_only(self):
 +        for name in gen_vectors.SET_NAMES:
 +            config, rows = gen_vectors.read_set(CASES_DIR, name)
 +            if config["threshold"] == 63:
 +                for row in rows:
-+                    self.assertTrue(row["flags"].all(), (name, row["tag"]))
++                    trace = []
++                    model.decode_row(row["llr"], row["mask"], row["retry"], config["max_iter"],
++                                     config["early_stop"], 63, trace=trace)
++                    np.testing.assert_array_equal(row["flags"], model.byte_flags(trace[-1]["app"], 63))
++                self.assertFalse(all(row["flags"].all() for row in rows), name)
 +
 +    def test_zero_rows_end_with_zero_app(self):
 +        config, rows = gen_vectors.read_set(CASES_DIR, "zero")
@@ -320,6 +332,100 @@
  # Vector files
  # -----------------------------------------------------------------------------
  
+--- a/rtl/ldec_eng_ctrl.sv
++++ b/rtl/ldec_eng_ctrl.sv
+@@ -254,7 +254,6 @@
+   logic [7:0] next_table_index;
+   logic [3:0] iteration_limit_q;
+   logic       early_stop_q;
+-  logic [5:0] threshold_q;
+   logic       last_step;
+ 
+   assign last_step = (step_q == LAST_STEP);
+@@ -290,7 +289,6 @@
+       table_index_q     <= 8'd0;
+       iteration_limit_q <= ((cfg_max_iter == 4'd0) || (cfg_max_iter > ITERATION_LIMIT)) ? ITERATION_LIMIT : cfg_max_iter;
+       early_stop_q      <= cfg_early_stop;
+-      threshold_q       <= cfg_threshold;
+     end else if (running_q) begin
+       step_q        <= last_step ? 6'd0 : step_q + 6'd1;
+       table_index_q <= next_table_index;
+@@ -303,7 +301,28 @@
+     end
+   end
+ 
+-  assign threshold       = threshold_q;
++  // thresholds of the rows in the slots, for the unload's weak flags
++  logic [5:0] row_threshold [0:3];
++
++  for (genvar slot = 0; slot < 4; slot++) begin : g_threshold
++    logic       threshold_clk;
++    logic [5:0] slot_threshold_q;
++
++    ldec_clock_gate u_threshold_gate (
++      .clk         (clk),
++      .enable      (decode_start & (decode_slot_q == 2'(slot))),
++      .test_enable (scan_en),
++      .gated_clk   (threshold_clk)
++    );
++
++    always_ff @(posedge threshold_clk) begin
++      slot_threshold_q <= cfg_threshold;
++    end
++
++    assign row_threshold[slot] = slot_threshold_q;
++  end
++
++  assign threshold       = row_threshold[unload_slot_q];
+   assign datapath_enable = running_q;
+ 
+   // ===========================================================================
+--- a/rtl/ldec_engine.sv
++++ b/rtl/ldec_engine.sv
+@@ -92,9 +92,7 @@
+   logic [3:0]  load_role;
+   logic [3:0]  decode_role;
+   logic        datapath_enable;
+-  /* verilator lint_off UNUSEDSIGNAL */
+   logic [5:0]  threshold;
+-  /* verilator lint_on UNUSEDSIGNAL */
+ 
+   logic        decode_app_enable;
+   logic        decode_app_write;
+@@ -339,19 +337,22 @@
+     .read_data   (app_read_data[3])
+   );
+ 
+-  logic [31:0]  app_hard [0:3];
+-  logic [31:0]  app_weak [0:3];
++  logic [255:0] unload_word;
+ 
+-  // hard decisions and weak flags for the unload, no flags in the base revision
+-  for (genvar slot = 0; slot < 4; slot++) begin : g_app_flags
+-    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+-      assign app_hard[slot][lane] = app_read_data[slot][8*lane+7];
+-      assign app_weak[slot][lane] = 1'b0;
+-    end
+-  end
++  assign unload_word = app_read_data[unload_slot];
++
++  // Hard decisions and weak flags for the unload. A bit is weak when |L| is
++  // at most the row's threshold, and threshold 0 flags nothing.
++  for (genvar lane = 0; lane < 32; lane++) begin : g_unload_lane
++    logic signed [7:0] value;
++    logic signed [7:0] limit;
+ 
+-  assign unload_hard = app_hard[unload_slot];
+-  assign unload_weak = app_weak[unload_slot];
++    assign value = unload_word[8*lane +: 8];
++    assign limit = {2'b00, threshold};
++
++    assign unload_hard[lane] = value[7];
++    assign unload_weak[lane] = (|threshold) & (value[7] ? (value >= -limit) : (value <= limit));
++  end
+ 
+   // ===========================================================================
+   // Stage 1 words and permuters
 --- a/rtl/ldec_top.sv
 +++ b/rtl/ldec_top.sv
 @@ -46,7 +46,7 @@
@@ -331,48 +437,6 @@
  
    // ---------------------------------------------------------------------------
    // Core reset
---- a/rtl/ldec_writeback.sv
-+++ b/rtl/ldec_writeback.sv
-@@ -12,9 +12,7 @@
- 
-   // stage 3: APP word as scan 1 read it, 7 bits per lane
-   input  logic [223:0] v2c_data,
--  /* verilator lint_off UNUSEDSIGNAL */
-   input  logic [5:0]   threshold,
--  /* verilator lint_on UNUSEDSIGNAL */
- 
-   // stage 4: APP write
-   output logic [255:0] app_data,
-@@ -23,6 +21,17 @@
- 
-   localparam logic signed [8:0] APP_LIMIT = 9'sd63;
- 
-+  // weak window of the row's threshold
-+  logic              flag_enable;
-+  logic              flag_all;
-+  logic signed [8:0] weak_high;
-+  logic signed [8:0] weak_low;
-+
-+  assign flag_enable = |threshold;
-+  assign flag_all    = &threshold;
-+  assign weak_high   = {3'b000, threshold};
-+  assign weak_low    = -weak_high;
-+
-   logic [7:0]  delta_sum_q [0:31];
-   logic [6:0]  app_new     [0:31];
-   logic        weak_flag   [0:31];
-@@ -56,8 +65,9 @@
-       end
-     end
- 
--    // weak flag, written 0 in the base revision
--    assign weak_flag[lane] = 1'b0;
-+    // Weak flag: the sum is compared beside the saturation rather than after it,
-+    // to keep stage 3 no deeper. A saturated sum is weak only at threshold 63.
-+    assign weak_flag[lane] = flag_enable & (flag_all | ((total <= weak_high) & (total >= weak_low)));
- 
-     always_ff @(posedge clk) begin
-       lane_q[lane]   <= {weak_flag[lane], app_new[lane]};
 --- a/tb/ldec_engine_tb.sv
 +++ b/tb/ldec_engine_tb.sv
 @@ -86,6 +86,7 @@
@@ -408,7 +472,7 @@
        end
      end
    endtask
-@@ -603,6 +607,68 @@
+@@ -612,6 +616,63 @@
      if (rows_done == done) fail("reset test: no row after the last reset");
    endtask
  
@@ -435,18 +499,13 @@
 +    config_threshold = 6'd0;
 +    run_back_to_back(ERASED, 0, 4);
 +
-+    // Threshold 63 flags every byte. A row that stops after one iteration ends
-+    // with sums beyond full scale, and a masked row with every bit at 63.
-+    use_config(AWGN_HIGH);
-+    config_threshold = 6'd63;
-+    run_back_to_back(AWGN_HIGH, 0, 4);
-+    use_config(MASKED);
-+    config_threshold = 6'd63;
-+    run_back_to_back(MASKED, 0, 2);
-+    use_config(ZERO);
-+    config_threshold = 6'd63;
-+    run_measured(set_row(ZERO, 0));
-+    run_back_to_back(ZERO, 1, 2);
++    // Threshold 63 flags the bytes of bits with |L| up to 63. Pinned rows load
++    // every bit at 63 and fail after two iterations.
++    if (set_threshold(SATURATE) != 63 || set_threshold(PINNED) != 63)
++      fail("saturate and pinned vectors are not made with threshold 63");
++    test_sets(SATURATE, 1, 0);
++    use_config(PINNED);
++    run_back_to_back(PINNED, 0, 6);
 +
 +    // One weak bit, in each byte of a beat in turn
 +    test_sets(LONE, 2, 2);
@@ -477,7 +536,7 @@
    // ---------------------------------------------------------------------------
    // Main sequence
    // ---------------------------------------------------------------------------
-@@ -675,6 +741,7 @@
+@@ -684,6 +745,7 @@
        "stall":    watchdog_cycles = 90000;
        "flow":     watchdog_cycles = 40000;
        "reset":    watchdog_cycles = 40000;
@@ -485,7 +544,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(test_name);
-@@ -705,6 +772,7 @@
+@@ -715,6 +777,7 @@
        "stall":    test_stall();
        "flow":     test_flow();
        "reset":    test_reset();
@@ -499,36 +558,38 @@
    localparam int WINDOW_CYCLES    = 200;
    localparam int ROW_CYCLE_LIMIT  = 3600;
    localparam int USER_BITS        = 1792;
--  localparam int SETS             = 14;
+-  localparam int SETS             = 15;
 -  localparam int MAX_ROWS         = 192;
-+  localparam int SETS             = 17;
++  localparam int SETS             = 18;
 +  localparam int MAX_ROWS         = 224;
    localparam int MAX_FAILURES     = 20;
  
    // ---------------------------------------------------------------------------
-@@ -37,7 +37,10 @@
+@@ -37,8 +37,11 @@
    localparam int ERASED    = 10;
    localparam int MASKED    = 11;
    localparam int PAIRS     = 12;
 -  localparam int FLIP      = 13;
+-  localparam int FULLSCALE = 14;
 +  localparam int ZERO      = 13;
 +  localparam int LONE      = 14;
 +  localparam int LAST      = 15;
 +  localparam int FLIP      = 16;
++  localparam int FULLSCALE = 17;
  
    function automatic string set_name(int set);
      case (set)
-@@ -54,6 +57,9 @@
+@@ -55,6 +58,9 @@
        ERASED:    return "erased";
        MASKED:    return "masked";
        PAIRS:     return "pairs";
 +      ZERO:      return "zero";
 +      LONE:      return "lone";
 +      LAST:      return "last";
-       default:   return "flip";
+       FLIP:      return "flip";
+       default:   return "fullscale";
      endcase
-   endfunction
-@@ -98,12 +104,15 @@
+@@ -100,12 +106,15 @@
    // ---------------------------------------------------------------------------
    // A missing file only draws a warning from the simulator, so every word is
    // preset to a value that a complete file overwrites, and the presets are
@@ -547,19 +608,18 @@
        int    rows;
  
        cfg_buffer[0] = '1;
-@@ -212,6 +221,24 @@
+@@ -225,6 +234,23 @@
      return final_revision ? out_words[row * BEATS + column][35:32] : 4'h0;
    endfunction
  
 +  // Threshold 0 flags no byte and 63 every byte, whatever the row. Any other
 +  // threshold has side bits only in the row's own set.
 +  function automatic bit side_known(int row, int threshold);
-+    return !final_revision || threshold == 0 || threshold == 63 || threshold == int'(set_threshold(row_set(row)));
++    return !final_revision || threshold == 0 || threshold == int'(set_threshold(row_set(row)));
 +  endfunction
 +
 +  function automatic logic [3:0] side_at(int row, int column, int threshold);
 +    if (!final_revision || threshold == 0) return 4'h0;
-+    if (threshold == 63) return 4'hf;
 +    return side_bits(row, column);
 +  endfunction
 +
@@ -701,7 +761,7 @@
      source_queue.push_back(entry);
      rows_sent++;
      if (cut_beats == 0) rows_queued++;
-@@ -1431,6 +1471,296 @@
+@@ -1442,6 +1482,300 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -711,6 +771,10 @@
 +  // row), or at either of two for a row that may start decoding on either
 +  // side of a configuration change.
 +  task automatic queue_flag_row(int row, int threshold, int alt_threshold = -1);
++    if (threshold >= 0 && !side_known(row, threshold))
++      fail($sformatf("row %0d: no side bits known at threshold %0d", row, threshold));
++    if (alt_threshold >= 0 && !side_known(row, alt_threshold))
++      fail($sformatf("row %0d: no side bits known at threshold %0d", row, alt_threshold));
 +    queue_row(row);
 +    source_queue[$].check_side     = 1'b1;
 +    source_queue[$].side_threshold = threshold;
@@ -751,8 +815,6 @@
 +  endtask
 +
 +  task automatic test_flags();
-+    logic [31:0] zero_full = cfg_register(ZERO) | 32'h0000_3f00;
-+    logic [31:0] high_full = cfg_register(AWGN_HIGH) | 32'h0000_3f00;
 +    int          base;
 +    longint      last_value = 0;
 +
@@ -770,17 +832,19 @@
 +    check_counters("threshold 0");
 +    expect_register(FLAGGED_ADDR, 32'(base), "FLAGGED_BYTES after rows at threshold 0");
 +
-+    // Threshold 63 flags every byte, 256 a row
++    // Threshold 63 flags the bytes of bits with |L| up to 63
++    if (set_threshold(SATURATE) != 63 || set_threshold(PINNED) != 63)
++      fail("saturate and pinned vectors are not made with threshold 63");
 +    base = count_flagged;
-+    write_config(zero_full);
-+    for (int index = 0; index < set_rows[ZERO]; index++) queue_flag_row(set_row(ZERO, index), 63);
-+    for (int index = 0; index < 6; index++) queue_flag_row(set_row(ERASED, index), 63);
++    write_config(cfg_register(SATURATE));
++    for (int index = 0; index < set_rows[SATURATE]; index++) queue_flag_row(set_row(SATURATE, index), 63);
 +    wait_done();
-+    write_config(high_full);
-+    for (int index = 0; index < 8; index++) repeat (engines) queue_flag_row(set_row(AWGN_HIGH, index), 63);
++    write_config(cfg_register(PINNED));
++    for (int index = 0; index < 2 * engines; index++) queue_flag_row(set_row(PINNED, index), 63);
 +    wait_done();
 +    check_counters("threshold 63");
-+    expect_register(FLAGGED_ADDR, 32'(base + 4 * BEATS * (set_rows[ZERO] + 6 + 8 * engines)),
++    expect_register(FLAGGED_ADDR,
++                    32'(base + set_flagged(SATURATE, set_rows[SATURATE]) + set_flagged(PINNED, 2 * engines)),
 +                    "FLAGGED_BYTES after rows at threshold 63");
 +
 +    // One weak bit flags one byte, on each out_side bit in turn
@@ -915,7 +979,7 @@
 +  // hclk cycle after it a CONFIG write sets threshold 63 and FLAGGED_BYTES
 +  // shows the count from before the reset or zero.
 +  task automatic test_flag_core_reset();
-+    logic [31:0] full    = cfg_register(LONE) | 32'h0000_3f00;
++    logic [31:0] full    = cfg_register(SATURATE);
 +    int          dropped = rows_dropped;
 +    real         lag_ns  = COUNT_LAG_CLK * period_ns + 10 * HCLK_NS;
 +    int          earlier[$];
@@ -946,18 +1010,18 @@
 +    // The source ends the dropped row, then every engine decodes at 63
 +    gap_percent = 0;
 +    while (sending) @(posedge clk);
-+    for (int index = 0; index < engines; index++) queue_flag_row(set_row(LONE, index), 63);
++    for (int index = 0; index < engines; index++) queue_flag_row(set_row(SATURATE, index), 63);
 +    wait_done();
 +    check_counters("after rst_n alone with flagged rows in flight");
-+    expect_register(FLAGGED_ADDR, 32'(4 * BEATS * engines), "FLAGGED_BYTES after rst_n and one row an engine");
++    expect_register(FLAGGED_ADDR, 32'(set_flagged(SATURATE, engines)), "FLAGGED_BYTES after rst_n and one row an engine");
 +  endtask
 +
 +  // hresetn alone with a row half sent and a flagged row decoding in every
-+  // other engine. Those rows keep threshold 61, the half sent one may start
-+  // at 61 or at the 63 written in the first cycle after the reset, and later
-+  // rows decode at 63. The counters carry on.
++  // other engine. Every row keeps threshold 61, and the half sent one may
++  // start at the iteration limit of 8 or at the 7 written in the first cycle
++  // after the reset, which a lone row never reaches. The counters carry on.
 +  task automatic test_flag_ahb_reset();
-+    logic [31:0] full   = cfg_register(LONE) | 32'h0000_3f00;
++    logic [31:0] full   = (cfg_register(LONE) & ~32'hf) | 32'h7;
 +    real         lag_ns = COUNT_LAG_CLK * period_ns + 10 * HCLK_NS;
 +    real         reset_ns;
 +    logic [15:0] last_tag;
@@ -968,7 +1032,7 @@
 +    wait_quiet();
 +    gap_percent = 20;
 +    queue_set(LONE, 0, engines - 1);
-+    queue_flag_row(set_row(LONE, engines - 1), -1, 63);
++    queue_flag_row(set_row(LONE, engines - 1), -1);
 +    last_tag = source_queue[$].tag;
 +    while (!(sending && job.tag == last_tag && send_beat >= 30)) @(posedge clk);
 +
@@ -989,7 +1053,7 @@
 +    wait_config();
 +    gap_percent = 0;
 +    wait_done();
-+    for (int index = 0; index < engines; index++) queue_flag_row(set_row(LONE, index), 63);
++    for (int index = 0; index < engines; index++) queue_flag_row(set_row(LONE, index), -1);
 +    wait_done();
 +    check_counters("after hresetn alone with flagged rows in flight");
 +  endtask
@@ -998,7 +1062,7 @@
    // Main sequence
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1509,6 +1839,7 @@
+@@ -1520,6 +1854,7 @@
        "registers":         watchdog_cycles = 40000;
        "stall":             watchdog_cycles = 120000;
        "sets":              watchdog_cycles = 200000;
@@ -1006,7 +1070,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(test_name);
-@@ -1545,6 +1876,7 @@
+@@ -1556,6 +1891,7 @@
        "registers":         test_registers();
        "stall":             test_stall();
        "sets":              test_sets();

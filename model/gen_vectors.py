@@ -193,6 +193,30 @@ def build_masked(rng, index):
     return llr, mask, True
 
 
+def build_fullscale(rng, index):
+    # Rows 0 to 3: the all-zero codeword at +31 with bit 997 or 1950 at -31,
+    # plain and then as retries with every other lane masked. Rows 4 on: a
+    # random codeword at -32 / +31 with one bit at the opposite full scale,
+    # in one of the block columns where such a bit once ended the row as the
+    # complement codeword.
+    if index < 4:
+        word = np.zeros(model.ROW_BITS, dtype=np.uint8)
+        wrong = FULLSCALE_BITS[index % 2]
+    else:
+        word = random_codeword(rng)
+        column = FULLSCALE_COLUMNS[index % 2]
+        wrong = model.LANES * column + rng.randrange(model.LANES)
+    llr = np.where(word == 1, -LLR_LIMIT - 1, LLR_LIMIT).astype(np.int64)
+    llr[wrong] = -LLR_LIMIT - 1 if word[wrong] == 0 else LLR_LIMIT
+    if index < 4:
+        llr[wrong] = -LLR_LIMIT
+    if index in (2, 3):
+        mask = np.ones(model.ROW_BITS, dtype=bool)
+        mask[wrong] = False
+        return llr, mask, True
+    return llr, None, False
+
+
 def build_pairs(rng, index):
     word = random_codeword(rng)
     llr = signed(word, np.array([rng.randint(PAIRS_FLOOR, LLR_LIMIT) for _ in range(model.ROW_BITS)]))
@@ -250,6 +274,8 @@ def build_flip(rng, index):
 # Set definitions
 # -----------------------------------------------------------------------------
 
+FULLSCALE_BITS    = (997, 1950)
+FULLSCALE_COLUMNS = (31, 60)
 HIGH_EBN0        = (6.0, 7.0, 8.0, 9.0)
 MID_EBN0         = 4.0
 FULL_EBN0        = 5.0
@@ -312,6 +338,9 @@ SETS = [
     {"name": "flip", "number": 17, "rows": 4, "max_iter": FLIP_LIMIT, "early_stop": 1, "threshold": 12,
      "build": build_flip,
      "content": "as saturate, every parity zero in an iteration that turns a hard decision"},
+    {"name": "fullscale", "number": 18, "rows": 10, "max_iter": 8, "early_stop": 1, "threshold": 12,
+     "build": build_fullscale,
+     "content": "full-scale codeword, one wrong bit at the opposite full scale"},
 ]
 SET_NAMES = [entry["name"] for entry in SETS]
 
@@ -458,6 +487,14 @@ def make_set(entry):
             log = iteration_log(row["llr"], row["mask"], True, entry["max_iter"], entry["early_stop"])
             if row["pass"] or row["iterations"] != entry["max_iter"] or not stalled(log[0]):
                 raise RuntimeError(f"pinned: row {row['tag']:04x} does not stall in its first iteration")
+    if entry["name"] == "fullscale":
+        for row in rows:
+            word = (row["llr"] < 0).astype(np.uint8)
+            wrong = np.flatnonzero(CODE.syndrome(word)).size
+            if not row["pass"] or CODE.syndrome(row["hard"]).any() or wrong == 0:
+                raise RuntimeError(f"fullscale: row {row['tag']:04x} is not corrected")
+            if int(np.sum(row["hard"] != word)) != 1:
+                raise RuntimeError(f"fullscale: row {row['tag']:04x} does not leave as its codeword")
     return rows
 
 
@@ -563,9 +600,8 @@ def readme_text(summaries):
         "Every lane of a masked row is masked except its wrong bits, so every correct bit loads",
         "at +-63. Rows 0 and 1 hold one wrong bit at -1 in a block column without a circulant in",
         "layer 0, and rows 2 to 4 hold 3 to 5 wrong bits of magnitude 1 to 4 in different block",
-        "columns. Row 5 holds one wrong bit at full scale in block column 0. Every Q message of",
-        "a check that holds it then saturates at 31, so the check cannot tell the wrong bit",
-        "from the others and sends -23 to each of them. The model ends row 5 with "
+        "columns. Row 5 holds one wrong bit at full scale in block column 0, so every Q message",
+        "of its checks starts at the clip of 31. The model ends row 5 with "
         f"{masked['wrong'][-1]:,} wrong",
         f"bits and pass = {int(masked['pass'][-1])}, and rows 0 to 4 with "
         f"{sum(masked['wrong'][:-1])} wrong bits.",
@@ -577,8 +613,7 @@ def readme_text(summaries):
         "a random codeword plus a word whose syndrome holds exactly two checks, both in check row",
         "k mod 32 of two different layers, where k is the row index. The first iteration changes",
         "no decision and is therefore a stall on the checks of one check-row offset, and the 32",
-        "rows place it at every offset. Some rows flip bits in the second iteration, once the",
-        "stale messages are subtracted from saturated APP values.",
+        "rows place it at every offset.",
         "",
         "In an erased row every bit of four random block columns has a magnitude of 0 to 4 and a",
         "random sign. Each block column is weight 2 in one layer, so in that layer the two weakest",
@@ -596,6 +631,12 @@ def readme_text(summaries):
         "A flip row is built as a saturate row and kept only when some iteration before its last",
         "reads every check satisfied while its write-back still turns a hard decision. The stop",
         "rule must not end the row in that iteration, whose word is no longer a codeword.",
+        "",
+        "A fullscale row holds a codeword at full scale (-32 and +31) with one bit at the opposite",
+        "full scale. Rows 0 and 1 hold the all-zero codeword at +31 with bit 997 or bit 1950 at",
+        "-31, rows 2 and 3 send the same rows as retries with every other lane masked, and the",
+        "random codewords of the other rows place the wrong bit in block column 31 or 60. Every",
+        "row must leave as its codeword with pass = 1.",
         "",
         "A row's tag is the set number times 256 plus the row index.",
         "",

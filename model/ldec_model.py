@@ -27,7 +27,8 @@ CHECKS       = LAYERS * LANES
 USER_BITS    = 1792
 ROW_BYTES    = ROW_BITS // 8
 
-APP_LIMIT    = 63
+APP_LIMIT    = 127
+PINNED_APP   = 63
 MESSAGE_LIMIT = 31
 MINIMUM_INIT = MESSAGE_LIMIT
 ITERATION_LIMIT = 8
@@ -233,13 +234,13 @@ def syndrome(hard_bits, code=None):
 # -----------------------------------------------------------------------------
 
 def load_row(llr6, mask=None, retry=False):
-    """Channel LLRs (-32..31) to 7-bit APP values, with the retry mask applied."""
+    """Channel LLRs (-32..31) to 8-bit APP values, with the retry mask applied."""
     app = np.asarray(llr6, dtype=np.int64).copy()
     if app.shape != (ROW_BITS,) or app.min() < -32 or app.max() > 31:
         raise ValueError("llr6 must hold 2048 values in -32..31")
     if retry and mask is not None:
         pinned = np.asarray(mask, dtype=bool)
-        app[pinned] = np.where(app[pinned] >= 0, APP_LIMIT, -APP_LIMIT)
+        app[pinned] = np.where(app[pinned] >= 0, PINNED_APP, -PINNED_APP)
     return app
 
 

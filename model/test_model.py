@@ -44,7 +44,7 @@ def decode_literal(llr6, mask, retry, max_iter, early_stop, threshold, log=None)
     app = [int(value) for value in llr6]
     if retry and mask is not None:
         app = [(63 if value >= 0 else -63) if pinned else value for value, pinned in zip(app, mask)]
-    sat = lambda value: min(63, max(-63, value))  # noqa: E731
+    sat = lambda value: min(127, max(-127, value))  # noqa: E731
     sat_message = lambda value: min(31, max(-31, value))  # noqa: E731
 
     def message(state, edge, own_sign):
@@ -344,10 +344,8 @@ class DecodeTest(unittest.TestCase):
         self.assertEqual(result[1:3], expected[1:3])
 
     # One wrong bit at -31 in block column 0 among correct bits at +31, or masked
-    # at +63. Every Q message of its checks saturates at 31, so each check sends
-    # -23 to its correct bits, and the model drives the whole row to the
+    # at +63, with early stop off. With a 7-bit APP this row left as the
     # complement codeword, which passes the syndrome check.
-    @unittest.expectedFailure
     def test_full_scale_wrong_bit_among_saturated_bits(self):
         wrong = 9
         llr = np.full(model.ROW_BITS, 31, dtype=np.int64)
@@ -357,6 +355,43 @@ class DecodeTest(unittest.TestCase):
         for retry in (False, True):
             hard, _, _, _ = model.decode_row(llr, mask, retry, 8, False, 0)
             self.assertEqual(int(hard.sum()), 0, f"retry {retry}")
+
+    def test_full_scale_wrong_bit_at_every_position(self):
+        for wrong in range(model.ROW_BITS):
+            llr = np.full(model.ROW_BITS, 31, dtype=np.int64)
+            llr[wrong] = -31
+            mask = np.ones(model.ROW_BITS, dtype=bool)
+            mask[wrong] = False
+            for retry in (False, True):
+                hard, passed, _, _ = model.decode_row(llr, mask, retry, 8, True, 12)
+                self.assertEqual((int(hard.sum()), passed), (0, True), (wrong, retry))
+
+    def test_fullscale_rows_leave_as_codewords(self):
+        config, rows = gen_vectors.read_set(CASES_DIR, "fullscale")
+        self.assertEqual((config["max_iter"], config["early_stop"], config["threshold"]), (8, 1, 12))
+        wrong_bits = []
+        for row in rows:
+            word = CODE.encode(np.zeros(model.USER_BITS, dtype=np.uint8)) if row["tag"] % 256 < 4 else None
+            received = (row["llr"] < 0).astype(np.uint8)
+            hard, passed, _, _ = model.decode_row(row["llr"], row["mask"], row["retry"], 8, True, 12)
+            self.assertTrue(passed, row["tag"])
+            self.assertFalse(CODE.syndrome(hard).any(), row["tag"])
+            if word is not None:
+                np.testing.assert_array_equal(hard, word)
+            wrong_bits.append(np.flatnonzero(hard != received).tolist())
+        self.assertEqual(wrong_bits[:4], [[997], [1950], [997], [1950]])
+        self.assertTrue(all(len(bits) == 1 and bits[0] // model.LANES in (31, 60) for bits in wrong_bits[4:]))
+
+    def test_channel_values_never_saturate(self):
+        # -32 plus four messages of -23 stays inside the APP range
+        for name in ("awgn_mid", "saturate", "pairs", "fullscale"):
+            _, rows = gen_vectors.read_set(CASES_DIR, name)
+            for row in rows:
+                if row["retry"]:
+                    continue
+                trace = []
+                model.decode_row(row["llr"], None, False, 8, False, 0, trace=trace)
+                self.assertLessEqual(max(int(np.abs(step["app"]).max()) for step in trace), 124, row["tag"])
 
     def test_message_saturates_at_31(self):
         _, signs, state = model.scan_checks(np.array([[63], [-63], [40]]), np.array([[0], [0], [0]]))

@@ -26,8 +26,8 @@ module ldec_cnu_slice (
   // stage 2: variable messages
   input  logic       s2_update,
   input  logic       s2_weight2,
-  input  logic [6:0] app0,
-  input  logic [6:0] app1,
+  input  logic [7:0] app0,
+  input  logic [7:0] app1,
 
   // stage 3: running minima
   input  logic [4:0] s3_edge,
@@ -56,20 +56,20 @@ module ldec_cnu_slice (
   endfunction
 
   // L - R_old, with R_old given as magnitude and negative flag
-  function automatic logic [7:0] variable_difference(input logic [6:0] app,
+  function automatic logic [8:0] variable_difference(input logic [7:0] app,
                                                      input logic [4:0] old_magnitude,
                                                      input logic       old_negative);
-    return {app[6], app} + ({3'b000, old_magnitude} ^ {8{~old_negative}}) + {7'd0, ~old_negative};
+    return {app[7], app} + ({4'b0000, old_magnitude} ^ {9{~old_negative}}) + {8'd0, ~old_negative};
   endfunction
 
   // |satq(d)| of a difference, the negation done as ones' complement plus one
-  function automatic logic [4:0] clipped_magnitude(input logic [7:0] difference);
+  function automatic logic [4:0] clipped_magnitude(input logic [8:0] difference);
     logic       negative;
-    logic [6:0] ones;
+    logic [7:0] ones;
     logic       clipped;
-    negative = difference[7];
-    ones     = difference[6:0] ^ {7{negative}};
-    clipped  = (|ones[6:5]) | (negative & (&ones[4:0]));
+    negative = difference[8];
+    ones     = difference[7:0] ^ {8{negative}};
+    clipped  = (|ones[7:5]) | (negative & (&ones[4:0]));
     return clipped ? MINIMUM_INIT : ones[4:0] + {4'd0, negative};
   endfunction
 
@@ -167,8 +167,8 @@ module ldec_cnu_slice (
   // ===========================================================================
   // Stage 2: L - R_old
   // ===========================================================================
-  logic [7:0] difference0;
-  logic [7:0] difference1;
+  logic [8:0] difference0;
+  logic [8:0] difference1;
   logic       update1;
 
   assign difference0 = variable_difference(app0, old_magnitude0_q, old_negative0_q);
@@ -176,20 +176,20 @@ module ldec_cnu_slice (
   assign update1     = s2_update & s2_weight2;
 
   // Outside scan 1, and for the missing second edge of a weight-1 slot, the
-  // registers take the neutral difference +127 so that stage 3 leaves T unchanged.
-  logic [7:0] difference0_q;
-  logic [7:0] difference1_q;
+  // registers take the neutral difference +255 so that stage 3 leaves T unchanged.
+  logic [8:0] difference0_q;
+  logic [8:0] difference1_q;
   logic       hard0_q;
   logic       hard1_q;
 
   always_ff @(posedge clk) begin
-    difference0_q <= {difference0[7] & s2_update, difference0[6:0] | {7{~s2_update}}};
-    hard0_q       <= app0[6] & s2_update;
-    difference1_q <= {difference1[7] & update1, difference1[6:0] | {7{~update1}}};
-    hard1_q       <= app1[6] & update1;
+    difference0_q <= {difference0[8] & s2_update, difference0[7:0] | {8{~s2_update}}};
+    hard0_q       <= app0[7] & s2_update;
+    difference1_q <= {difference1[8] & update1, difference1[7:0] | {8{~update1}}};
+    hard1_q       <= app1[7] & update1;
   end
 
-  assign edge_signs = {difference1_q[7], difference0_q[7]};
+  assign edge_signs = {difference1_q[8], difference0_q[8]};
 
   // ===========================================================================
   // Stage 3: Q magnitudes and the two-edge minimum update in edge order
@@ -253,7 +253,7 @@ module ldec_cnu_slice (
       minimum0_q <= next_minimum0;
       minimum1_q <= next_minimum1;
       index_q    <= next_index;
-      sign_q     <= sign_q ^ difference0_q[7] ^ difference1_q[7];
+      sign_q     <= sign_q ^ difference0_q[8] ^ difference1_q[8];
       parity_q   <= parity_q ^ hard0_q ^ hard1_q;
     end
   end

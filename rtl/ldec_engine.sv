@@ -92,7 +92,9 @@ module ldec_engine (
   logic [3:0]  load_role;
   logic [3:0]  decode_role;
   logic        datapath_enable;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  threshold;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   logic        decode_app_enable;
   logic        decode_app_write;
@@ -340,11 +342,11 @@ module ldec_engine (
   logic [31:0]  app_hard [0:3];
   logic [31:0]  app_weak [0:3];
 
-  // hard decisions and weak flags for the unload
+  // hard decisions and weak flags for the unload, no flags in the base revision
   for (genvar slot = 0; slot < 4; slot++) begin : g_app_flags
     for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-      assign app_hard[slot][lane] = app_read_data[slot][8*lane+6];
-      assign app_weak[slot][lane] = app_read_data[slot][8*lane+7];
+      assign app_hard[slot][lane] = app_read_data[slot][8*lane+7];
+      assign app_weak[slot][lane] = 1'b0;
     end
   end
 
@@ -354,41 +356,41 @@ module ldec_engine (
   // ===========================================================================
   // Stage 1 words and permuters
   // ===========================================================================
-  // Scan 1 rotates the 7-bit APP lanes twice; scan 2 rotates the two delta
-  // words back. The selects are one-hot or zero, so the word multiplexers
-  // are AND-OR trees.
-  logic [223:0] app_lanes [0:3];
-  logic [223:0] decode_read;
+  // Scan 1 rotates the 8-bit APP lanes twice; scan 2 rotates the two delta
+  // words back, sign-extended to 8 bits. The selects are one-hot or zero, so
+  // the word multiplexers are AND-OR trees.
   logic [223:0] delta0_word;
   logic [223:0] delta1_word;
-  logic [223:0] permute_a_q;
-  logic [223:0] permute_b_q;
-  logic [223:0] rotated_a;
-  logic [223:0] rotated_b;
+  logic [255:0] delta0_lanes;
+  logic [255:0] delta1_lanes;
+  logic [255:0] decode_read;
+  logic [255:0] permute_a_q;
+  logic [255:0] permute_b_q;
+  logic [255:0] rotated_a;
+  logic [255:0] rotated_b;
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_app_lanes
-    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-      assign app_lanes[slot][7*lane +: 7] = app_read_data[slot][8*lane +: 7];
-    end
+  for (genvar lane = 0; lane < 32; lane++) begin : g_delta_lane
+    assign delta0_lanes[8*lane +: 8] = {delta0_word[7*lane+6], delta0_word[7*lane +: 7]};
+    assign delta1_lanes[8*lane +: 8] = {delta1_word[7*lane+6], delta1_word[7*lane +: 7]};
   end
 
-  assign decode_read = (app_lanes[0] & {224{read_select[0]}})
-                     | (app_lanes[1] & {224{read_select[1]}})
-                     | (app_lanes[2] & {224{read_select[2]}})
-                     | (app_lanes[3] & {224{read_select[3]}});
+  assign decode_read = (app_read_data[0] & {256{read_select[0]}})
+                     | (app_read_data[1] & {256{read_select[1]}})
+                     | (app_read_data[2] & {256{read_select[2]}})
+                     | (app_read_data[3] & {256{read_select[3]}});
 
   always_ff @(posedge gated_clk) begin
-    permute_a_q <= decode_read | (delta0_word & {224{s1_scan2}});
-    permute_b_q <= decode_read | (delta1_word & {224{s1_scan2}});
+    permute_a_q <= decode_read | (delta0_lanes & {256{s1_scan2}});
+    permute_b_q <= decode_read | (delta1_lanes & {256{s1_scan2}});
   end
 
-  ldec_permuter #(.WIDTH(7)) u_permuter_a (
+  ldec_permuter #(.WIDTH(8)) u_permuter_a (
     .data_in  (permute_a_q),
     .amount   (rotate_a),
     .data_out (rotated_a)
   );
 
-  ldec_permuter #(.WIDTH(7)) u_permuter_b (
+  ldec_permuter #(.WIDTH(8)) u_permuter_b (
     .data_in  (permute_b_q),
     .amount   (rotate_b),
     .data_out (rotated_b)
@@ -397,17 +399,7 @@ module ldec_engine (
   // ===========================================================================
   // V2C, minima and sign memories
   // ===========================================================================
-  // The V2C memory keeps the 7-bit lanes in the low bits of 8-bit lanes.
-  logic [255:0] v2c_write_data;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] v2c_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [223:0] v2c_lanes;
-
-  for (genvar lane = 0; lane < 32; lane++) begin : g_v2c_lane
-    assign v2c_write_data[8*lane +: 8] = {1'b0, permute_a_q[7*lane +: 7]};
-    assign v2c_lanes[7*lane +: 7]      = v2c_read_data[8*lane +: 7];
-  end
 
   ldec_sram_1p64x256 u_v2c (
     .clk         (clk),
@@ -415,7 +407,7 @@ module ldec_engine (
     .enable      (v2c_enable),
     .write       (v2c_write),
     .address     (v2c_address),
-    .write_data  (v2c_write_data),
+    .write_data  (permute_a_q),
     .read_data   (v2c_read_data)
   );
 
@@ -493,8 +485,8 @@ module ldec_engine (
       .delta1       (delta1_word[7*row +: 7]),
       .s2_update    (s2_update),
       .s2_weight2   (s2_weight2),
-      .app0         (rotated_a[7*row +: 7]),
-      .app1         (rotated_b[7*row +: 7]),
+      .app0         (rotated_a[8*row +: 8]),
+      .app1         (rotated_b[8*row +: 8]),
       .s3_edge      (s3_edge),
       .edge_signs   ({edge1_signs[row], edge0_signs[row]})
     );
@@ -507,8 +499,7 @@ module ldec_engine (
     .clk       (gated_clk),
     .delta0    (rotated_a),
     .delta1    (rotated_b),
-    .v2c_data  (v2c_lanes),
-    .threshold (threshold),
+    .v2c_data  (v2c_read_data),
     .app_data  (writeback_data),
     .changed   (app_changed)
   );

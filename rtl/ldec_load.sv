@@ -50,9 +50,9 @@ module ldec_load (
   assign write_enable  = row_started | next_beat;
   assign write_address = beat_first ? 6'd0 : beat_q;
 
-  // 7-bit lanes into 8-bit APP lanes, weak flag clear
+  // 7-bit lanes sign-extended into the 8-bit APP lanes
   for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-    assign write_data[8*lane +: 8] = {1'b0, beat_llr[7*lane +: 7]};
+    assign write_data[8*lane +: 8] = {beat_llr[7*lane+6], beat_llr[7*lane +: 7]};
   end
 
 endmodule

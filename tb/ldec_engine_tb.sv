@@ -539,6 +539,15 @@ module ldec_engine_tb;
     test_sets(FLIP, 1, 0);
   endtask
 
+  // One wrong bit at full scale, plain and as masked retries. Each row must
+  // leave as its codeword, which differs from the received signs in one bit.
+  task automatic test_fullscale();
+    for (int index = 0; index < set_rows[FULLSCALE]; index++)
+      if (!row_pass(set_row(FULLSCALE, index)) || row_flips(set_row(FULLSCALE, index)) != 1)
+        fail($sformatf("fullscale vector row %0d is not its received word with one bit corrected", index));
+    test_sets(FULLSCALE, 1, 0);
+  endtask
+
   task automatic test_flow();
     ready_percent    = 30 + random_below(50);
     ready_bursts     = seed[0];
@@ -695,6 +704,7 @@ module ldec_engine_tb;
       "saturate": begin
         test_sets(SATURATE, 2, 2);
         test_sets(MASKED, 1, 0);
+        test_fullscale();
       end
       "weak": begin
         test_sets(WEAK, 3, 3);

@@ -17,7 +17,7 @@ package ldec_tb_pkg;
   localparam int WINDOW_CYCLES    = 200;
   localparam int ROW_CYCLE_LIMIT  = 3600;
   localparam int USER_BITS        = 1792;
-  localparam int SETS             = 14;
+  localparam int SETS             = 15;
   localparam int MAX_ROWS         = 192;
   localparam int MAX_FAILURES     = 20;
 
@@ -38,6 +38,7 @@ package ldec_tb_pkg;
   localparam int MASKED    = 11;
   localparam int PAIRS     = 12;
   localparam int FLIP      = 13;
+  localparam int FULLSCALE = 14;
 
   function automatic string set_name(int set);
     case (set)
@@ -54,7 +55,8 @@ package ldec_tb_pkg;
       ERASED:    return "erased";
       MASKED:    return "masked";
       PAIRS:     return "pairs";
-      default:   return "flip";
+      FLIP:      return "flip";
+      default:   return "fullscale";
     endcase
   endfunction
 
@@ -205,6 +207,17 @@ package ldec_tb_pkg;
 
   function automatic logic [31:0] hard_bits(int row, int column);
     return out_words[row * BEATS + column][31:0];
+  endfunction
+
+  // Expected hard decisions that differ from the signs of the channel LLRs
+  function automatic int row_flips(int row);
+    int flips = 0;
+    for (int beat = 0; beat < BEATS; beat++) begin
+      logic [191:0] llr  = channel_llr(row, beat);
+      logic [31:0]  hard = hard_bits(row, beat);
+      for (int lane = 0; lane < LANES; lane++) flips += int'(hard[lane] != llr[6*lane+5]);
+    end
+    return flips;
   endfunction
 
   // Side bits expected of the revision under test

@@ -1261,6 +1261,17 @@ module ldec_top_tb;
     queue_set(MASKED, 0, set_rows[MASKED]);
     wait_done();
     check_counters("masked retry rows");
+
+    // One wrong bit at full scale, plain and as masked retries, at the reset
+    // configuration. Each row must leave as its codeword.
+    for (int index = 0; index < set_rows[FULLSCALE]; index++)
+      if (!row_pass(set_row(FULLSCALE, index)) || row_flips(set_row(FULLSCALE, index)) != 1)
+        fail($sformatf("fullscale vector row %0d is not its received word with one bit corrected", index));
+    if (cfg_register(FULLSCALE) != CONFIG_RESET) fail("fullscale vectors are not made at the reset configuration");
+    write_config(cfg_register(FULLSCALE));
+    queue_set(FULLSCALE, 0, set_rows[FULLSCALE]);
+    wait_done();
+    check_counters("full-scale rows");
   endtask
 
   task automatic test_registers();
