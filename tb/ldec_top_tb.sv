@@ -25,6 +25,19 @@ module ldec_top_tb;
   // beat, so a row that left within this many cycles may still hold a slot.
   localparam int          CREDIT_LAG    = 8;
 
+  // A counter takes an event at the second clk edge after the falling edge
+  // at which the bench records it.
+  localparam real         COUNT_EDGE_NS  = 1.5;
+  // Clear times from the fall of hresetn as the bench drives it, measured in
+  // simulation. A clear already sent acts by 2.7 ns, and a clear that the
+  // core repeats for a request withdrawn by hresetn acts at 4.7 ns or later.
+  // The late bound allows one clk cycle more and lies between clk edges.
+  // Requests go every 4 hclk cycles, so a clear acting less than 5.55 ns
+  // before hresetn rode the last one.
+  localparam real         CLEAR_LATE_NS  = 3.95;
+  localparam real         CLEAR_AGAIN_NS = 4.75;
+  localparam real         CLEAR_CLOSE_NS = 5.55;
+
   localparam logic [11:0] ID_ADDR       = 12'h000;
   localparam logic [11:0] CONFIG_ADDR   = 12'h004;
   localparam logic [11:0] STATUS_ADDR   = 12'h008;
@@ -202,6 +215,7 @@ module ldec_top_tb;
   int           count_pass;
   int           count_fail;
   int           count_flagged;
+  real          cut_ns[$];
   real          in_start_ns[$];
   real          in_end_ns[$];
   real          pass_start_ns[$];
@@ -296,6 +310,7 @@ module ldec_top_tb;
     count_pass    = 0;
     count_fail    = 0;
     count_flagged = 0;
+    cut_ns.delete();
     in_start_ns.delete();
     in_end_ns.delete();
     pass_start_ns.delete();
@@ -488,6 +503,7 @@ module ldec_top_tb;
       // Beyond the slots, only the collector may still hold the tail of a row.
       if (in_first) begin
         if (!core_mid_row) rows_started++;
+        else cut_ns.push_back($realtime);
         if (rows_started - rows_finished > 4 * engines + 2)
           fail($sformatf("a row is taken with %0d rows in the core, beyond the %0d slots",
                          rows_started - rows_finished - 1, 4 * engines));
@@ -704,6 +720,13 @@ module ldec_top_tb;
     expect_register(FLAGGED_ADDR, 32'(count_flagged), {when, ": FLAGGED_BYTES"});
   endtask
 
+  // Events that a clear at limit_ns leaves counted
+  function automatic int count_after(real times[$], real limit_ns);
+    int count = 0;
+    foreach (times[index]) if (times[index] + COUNT_EDGE_NS > limit_ns) count++;
+    return count;
+  endfunction
+
   // A counter read in traffic shows a value between the count of a snapshot
   // that has had time to arrive and the count at the read.
   function automatic int count_before(real times[$], real limit_ns);
@@ -727,6 +750,15 @@ module ldec_top_tb;
       fail($sformatf("ROWS_PASS reads %0d in traffic, outside %0d..%0d", rows_pass,
                      count_before(pass_end_ns, start_ns - lag_ns), pass_start_ns.size()));
   endtask
+
+  // A row of the default set that passes in one iteration
+  function automatic int quick_row();
+    int row = set_row(AWGN_HIGH, 0);
+    for (int index = 0; index < set_rows[AWGN_HIGH]; index++)
+      if (row_iterations(set_row(AWGN_HIGH, index)) == 1 && row_pass(set_row(AWGN_HIGH, index)))
+        row = set_row(AWGN_HIGH, index);
+    return row;
+  endfunction
 
   task automatic pulse_core_reset(int cycles);
     #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
@@ -916,13 +948,10 @@ module ldec_top_tb;
   // cleared, so they must show zero.
   task automatic test_reset_during_reads();
     logic [11:0] addrs[4] = '{CUT_ADDR, IN_ADDR, PASS_ADDR, STATUS_ADDR};
-    int          quick    = set_row(AWGN_HIGH, 0);
+    int          quick    = quick_row();
     ahb_op_t     ops[$];
     logic [31:0] reads[$];
 
-    for (int index = 0; index < set_rows[AWGN_HIGH]; index++)
-      if (row_iterations(set_row(AWGN_HIGH, index)) == 1 && row_pass(set_row(AWGN_HIGH, index)))
-        quick = set_row(AWGN_HIGH, index);
     ops.delete();
     for (int index = 0; index < 64; index++) ops.push_back(word_op(1'b0, addrs[index % 4]));
 
@@ -1110,6 +1139,7 @@ module ldec_top_tb;
     run_measured(set_row(ONE_ITER, 1));
     check_counters("after the second hresetn");
     test_ahb_reset_offsets();
+    test_clear_ahb_reset();
   endtask
 
   // hresetn 0 to 12 hclk cycles after the data phase of a CONFIG write that
@@ -1176,6 +1206,134 @@ module ldec_top_tb;
     for (int offset = 0; offset <= 12; offset++) shown[offset] = seen_iterations[tags[2 * offset]];
     $display("hresetn at offsets 0 to 12 after the CONFIG write: probe A ran %p iterations", shown);
     check_counters("hresetn during a CONFIG transfer");
+  endtask
+
+  // hresetn 1 to 8 hclk cycles after the data phase of a counter clear. At
+  // each offset the write moves over six hclk cycles, more than one status
+  // request, so that it meets the request toggle at either value. One-beat
+  // rows cut a row in every clk cycle across the write and the reset, so
+  // ROWS_CUT shows when the last clear acted. hresetn may drop the clear,
+  // but no clear may act after CLEAR_LATE_NS.
+  task automatic test_clear_ahb_reset();
+    logic [11:0] addrs[4]  = '{CUT_ADDR, IN_ADDR, PASS_ADDR, FAIL_ADDR};
+    string       names[4]  = '{"ROWS_CUT", "ROWS_IN", "ROWS_PASS", "ROWS_FAIL"};
+    int          quick     = quick_row();
+    logic [31:0] base[4];
+    int          trials    = 0;
+    int          in_flight = 0;
+    int          revealing = 0;
+    ahb_op_t     ops[$];
+    logic [31:0] reads[$];
+    logic [31:0] status;
+
+    write_config(cfg_register(AWGN_HIGH));
+    wait_quiet();
+    base = '{32'(count_cut), 32'(count_in), 32'(count_pass), 32'(count_fail)};
+
+    for (int offset = 1; offset <= 8; offset++) begin
+      for (int start = 0; start < 6; start++) begin
+        string when = $sformatf("hresetn %0d hclk cycles after a clear at start %0d", offset, start);
+        real   write_ns;
+        real   reset_ns;
+        int    cuts;
+        bit    window;
+
+        // Traffic. The full row's first beat cuts the last one-beat row of
+        // the trial before.
+        clear_counts();
+        ready_percent = 100;
+        queue_row(quick);
+        repeat (3 * (start + offset) + 20) queue_row(quick, 1'b0, 1);
+        while (in_end_ns.size() == 0) @(posedge clk);
+        cuts = cut_ns.size();
+        while (cut_ns.size() < cuts + 4) @(posedge clk);
+
+        // Address phase, data phase, then hresetn
+        repeat (start + 1) @(negedge hclk);
+        hsel   = 1'b1;
+        hwrite = 1'b1;
+        haddr  = CONTROL_ADDR;
+        htrans = 2'b10;
+        hready = 1'b1;
+        hsize  = 3'd2;
+        @(negedge hclk);
+        hwdata   = 32'h0000_0001;
+        write_ns = $realtime;
+        ahb_bus_idle();
+        repeat (offset) @(negedge hclk);
+        hresetn  = 1'b0;
+        reset_ns = $realtime;
+        repeat (2) @(negedge hclk);
+
+        ops.delete();
+        ops.push_back(word_op(1'b0, STATUS_ADDR));
+        ahb_run(ops, reads, 1'b1);
+        if (reads[0][1]) fail($sformatf("%s: STATUS.clear_pending high after hresetn", when));
+        if (!reads[0][0]) fail($sformatf("%s: STATUS.config_pending low after hresetn", when));
+
+        // Counters once quiet
+        while (sending || source_queue.size() > 0) @(posedge clk);
+        ready_percent = 0;
+        wait_cycles(COUNT_LAG_CLK + 16);
+        repeat (10) @(posedge hclk);
+        wait_config();
+        ops.delete();
+        foreach (addrs[counter]) ops.push_back(word_op(1'b0, addrs[counter]));
+        ahb_run(ops, reads);
+
+        // Judged against the events of this trial
+        window = 1'b0;
+        foreach (addrs[counter]) begin
+          real times[$];
+          int  whole;
+          int  kept;
+          int  most;
+          // Quick rows all pass, so ROWS_FAIL has no events
+          case (counter)
+            0:       times = cut_ns;
+            1:       times = in_end_ns;
+            2:       times = pass_end_ns;
+            default: times = {};
+          endcase
+          whole = int'(base[counter]) + times.size();
+          kept  = count_after(times, reset_ns + CLEAR_LATE_NS);
+          most  = count_after(times, write_ns + HCLK_NS / 2.0);
+          if (reads[counter] < 32'(kept))
+            fail($sformatf("%s: %s reads %0d, below the %0d counted after the latest clear: cleared again", when,
+                           names[counter], reads[counter], kept));
+          else if (reads[counter] != 32'(whole) && reads[counter] > 32'(most))
+            fail($sformatf("%s: %s reads %0d, neither %0d uncleared nor at most %0d after the write", when,
+                           names[counter], reads[counter], whole, most));
+          if (count_after(times, reset_ns + CLEAR_AGAIN_NS) < kept) window = 1'b1;
+        end
+
+        // Cuts come in every clk cycle, so ROWS_CUT tells when the clear acted
+        if (reads[0] != 32'(int'(base[0]) + cut_ns.size())
+            && reads[0] <= 32'(count_after(cut_ns, reset_ns - CLEAR_CLOSE_NS))) begin
+          in_flight++;
+          if (window) revealing++;
+        end
+        if (verbose)
+          $display("%s: write at %0.2f, reset at %0.2f, ROWS_CUT %0d of %0d cuts from %0d, %0d after the late bound",
+                   when, write_ns, reset_ns, reads[0], cut_ns.size(), base[0],
+                   count_after(cut_ns, reset_ns + CLEAR_LATE_NS));
+        trials++;
+        base = '{reads[0], reads[1], reads[2], reads[3]};
+      end
+    end
+
+    $display("counter clear before hresetn: %0d trials, %0d with the clear in flight, %0d able to show a repeat",
+             trials, in_flight, revealing);
+    if (revealing == 0) fail("counter clear before hresetn: no trial could show a repeated clear");
+
+    // A clear with no reset after it leaves every counter at zero
+    ready_percent = 100;
+    queue_row(quick);
+    wait_quiet();
+    ahb_write(CONTROL_ADDR, 32'h0000_0001);
+    do read_status(status); while (status[1] && hcycle < 4000000);
+    clear_counts();
+    check_counters("after the clears across hresetn");
   endtask
 
   // Holds hresetn low and leaves its release to the next transfer
