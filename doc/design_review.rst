@@ -408,15 +408,16 @@ figures in the failing cases are estimates from the kit's tables, not runs.
        levels.
    * - DR4-5
      - The final revision's patch may not fit the new base. The patch edits
-       stage 3 of the write-back and the top's revision field, and the same
-       files may change in this job. With fuzz a hunk could land at an
+       the engine's unload path and slot control and the top's revision
+       field, and the same files may change in this job. With fuzz a hunk could land at an
        offset, and the final revision's equivalence check reads a netlist of
        the same patched copy, so it cannot see a misplaced hunk.
      - serious
      - The patch is applied with ``--fuzz=0``, so that a hunk that does not
-       fit stops the build. The final revision adds no register bank of its
-       own (the flagged-byte counter and its status path are base logic and
-       are gated there).
+       fit stops the build. The final revision's only register banks of its
+       own are the four 6-bit slot thresholds of the weak flags, each behind
+       its own gate (the flagged-byte counter and its status path are base
+       logic and are gated there).
      - The final revision's build and sign-off (record 018).
 
 Five more faults came out of the runs of this work rather than out of the
@@ -506,7 +507,51 @@ open.
      - The top's sign-off, slack (run 127, record 020; release 1.6 run 136,
        record 021).
 
-6 Found Sound
+6 Faults Found in Released RTL
+==============================
+
+Two faults were found by probes of the RTL of release 1.6, in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR5-1
+     - One wrong bit at full scale among full-scale bits left as the
+       complement codeword with ``out_pass`` high. With a 7-bit APP most
+       values saturated at 63 in iteration 0 while a channel value plus four
+       messages reaches 123, and the combined update then subtracted stored
+       messages that the clipped APP never held. Bits 997 and 1950 at -31
+       among bits at +31 failed, plain and as masked retries, and so did
+       about 3 random full-scale codewords in 100 with one bit at the
+       opposite full scale.
+     - critical
+     - The APP is 8 bits (-127 to 127), which holds a channel value plus four
+       messages (specification, Section 3.2). The final revision's weak flags
+       move from bit 7 of the lane to the unload.
+     - Model tests ``test_full_scale_wrong_bit_at_every_position``,
+       ``test_full_scale_wrong_bit_among_saturated_bits`` and
+       ``test_channel_values_never_saturate``. The ``fullscale`` set in the
+       engine's ``saturate`` run and the top's ``retry`` run.
+   * - DR5-2
+     - A counter clear followed by ``hresetn`` cleared the counters twice.
+       The held clear bit has no reset, ``hresetn`` returns the request
+       toggle to 0, and when the clear had gone out on a toggle from 0 to 1
+       the core took the withdrawn request as a new one carrying the same
+       bit. The counts between the two clears were lost.
+     - serious
+     - A clear rides only on a request that turns the toggle to 1, and the
+       core acts on the bit only then, so a withdrawn request repeats
+       nothing.
+     - The top's ``ahb_reset`` run, ``hresetn`` 1 to 8 ``hclk`` cycles after
+       a clear.
+
+7 Found Sound
 =============
 
 The layer pipeline and its 54 cycles, the use of every memory port in every

@@ -172,14 +172,18 @@ load enable, before a register.
 =========
 
 A beat transfers in a cycle in which ``in_valid`` and ``in_ready`` are both
-high. A row is 64 beats, and beat j carries block column j. ``in_llr[6i+5:6i]``
-is the LLR of lane i and ``in_mask[i]`` its mask bit.
+high. ``in_valid`` may fall before a beat transfers, and the other ingress
+inputs are ignored while ``in_valid`` is low. A row is 64 beats, and beat j
+carries block column j. ``in_llr[6i+5:6i]`` is the LLR of lane i and
+``in_mask[i]`` its mask bit.
 
 A beat with ``in_first`` high always starts a new row. ``in_tag`` and
-``in_retry`` are taken from that beat and ignored on the others. On a row whose
+``in_retry`` are taken from that beat and ignored on the others. Tags need not
+be unique. On a row whose
 first beat has ``in_retry`` high, every lane whose mask bit is set loads at full
 scale, +63 when its LLR is zero or positive and -63 when it is negative. The
-other lanes load their LLR sign-extended to the 7-bit APP format.
+other lanes load their LLR sign-extended to the 8-bit APP format, whose range
+is -127 to 127.
 
 A beat with ``in_first`` high that arrives before the open row has all 64 beats
 cuts that row. The cut row is discarded and counted in ``ROWS_CUT``, and the new
@@ -226,9 +230,15 @@ constant over a row, and ``out_last`` is high on beat 31 only.
 
 ``out_pass`` is high when the syndrome of the row's final hard decisions is
 zero. A row with ``out_pass`` low is marked for retry by the column decoder.
-Rows leave in completion order and never interleave, so the tag identifies a
-row. Rows decoded by one engine leave in the order that engine received them.
+Rows never interleave. The collector takes engines with a finished row in
+round-robin order, so rows of different engines can leave out of completion
+order. Rows decoded by one engine leave in the order that engine received them.
 ``out_valid`` is low while the core is in reset.
+
+On an idle top, the first output beat of a row follows the row's last ingress
+beat by 432 I + 147 to 150 cycles, where I is the row's iteration count and the
+offset depends on the engine's place on the spine (Section 7.4 gives the
+engine's own figure).
 
 5 AHB-Lite Slave
 ================
@@ -263,9 +273,10 @@ The registers are listed below. Offsets are byte addresses.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C44_0108
+     - per fields
      - [31:16] 0x4C44, [15:8] revision (0x01 base, 0x02 final),
-       [7:0] ``ENGINES``
+       [7:0] ``ENGINES``. At 6 engines the base revision reads 0x4C44_0106
+       and the final revision 0x4C44_0206.
    * - 0x004
      - ``CONFIG``
      - RW
@@ -274,19 +285,22 @@ The registers are listed below. Offsets are byte addresses.
        [13:8] ``threshold`` (12 after reset), other bits read as zero. In
        the final revision a bit is weak when ``threshold`` is not 0 and its
        APP value L after the last iteration has abs(L) <= ``threshold``, so
-       0 flags no byte and 63 flags every byte. The base revision holds
-       ``threshold`` but flags no bit.
+       0 flags no byte. L ranges from -127 to 127, so no threshold flags
+       every byte by itself. The base revision holds ``threshold`` but flags
+       no bit.
    * - 0x008
      - ``STATUS``
      - RO
      - see below
      - [0] ``config_pending``, [1] ``clear_pending``, [2] ``core_ready``,
-       [15:8] engine busy bits (bit e for engine e), [23:16] ``ENGINES``
+       [15:8] engine busy bits (bit e for engine e), [23:16] ``ENGINES``,
+       other bits read as zero
    * - 0x00C
      - ``CONTROL``
      - WO
      - 0
-     - [0] ``clear_counters``, write 1 to clear every counter
+     - [0] ``clear_counters``, write 1 to clear every counter. Reads as
+       zero.
    * - 0x010
      - ``ROWS_IN``
      - RO
@@ -323,8 +337,12 @@ The registers are listed below. Offsets are byte addresses.
 ``STATUS`` reads ``ENGINES`` in bits [23:16], and after ``hresetn`` it shows
 ``config_pending`` = 1 until the reset configuration has reached the core.
 ``STATUS.config_pending`` is 1 from a ``CONFIG`` write until the core has loaded
-it. ``STATUS.clear_pending`` is 1 from a clear until a snapshot taken after it
-has arrived. ``STATUS.core_ready`` is 1 while the core is out of reset and holds
+it, and from a core reset until the core has loaded the configuration again.
+``STATUS.clear_pending`` is 1 from a clear until a snapshot taken after it
+has arrived. With both clocks at their rated frequencies, ``config_pending``
+falls at most 7 ``hclk`` cycles (18 ``clk`` cycles) after the data phase of a
+``CONFIG`` write, and ``clear_pending`` at most 16 ``hclk`` cycles (40 ``clk``
+cycles) after the data phase of a clear, outside the resets. ``STATUS.core_ready`` is 1 while the core is out of reset and holds
 a configuration.
 
 5.3 Counters and Configuration Crossing
@@ -366,9 +384,11 @@ The effect of each reset alone is given below.
        cycles after ``hresetn`` rises the reset ``CONFIG`` is sent to the core
        (``config_pending`` is 1 meanwhile). A ``CONFIG`` write in the first
        cycle after ``hresetn`` is sent at the same point. The core keeps decoding, and rows
-       in flight keep their configuration. Counter snapshots restart from the
-       core's counts, so a read in the first cycles after the reset may show
-       zero until the first snapshot has arrived.
+       in flight keep their configuration. Counter snapshots and the busy
+       bits restart from the core's state, so a read in the first cycles
+       after the reset may show zero until the first snapshot has arrived. A
+       clear that is still pending when ``hresetn`` is asserted acts once or
+       not at all, and ``clear_pending`` reads 0 after the reset either way.
 
 The core logic uses the output of a two-stage reset synchroniser as a
 synchronous reset, and each engine receives a registered copy of it. In

@@ -36,11 +36,13 @@ The engine runs are listed below.
      - The ``retry`` set with the mask applied by the bench, as the top does
    * - ``one_iter``
      - DR-3: max_iter 1 with early stop off, every row passes; max_iter 0 and
-       9 to 15 run 8 iterations
+       9 to 15 run 8 iterations. The ``stale`` rows, whose first iteration
+       depends on every layer's running minima starting again at 31
    * - ``saturate``
-     - DR-1 and DR-12: rows that saturate the APP and the Q messages, and the
-       ``masked`` retry rows, in which every lane but the wrong bits loads at
-       full scale
+     - DR-1 and DR-12: rows that saturate the Q messages, the ``masked``
+       retry rows, in which every lane but the wrong bits loads at full
+       scale, and DR5-1: the ``fullscale`` rows, each with one wrong bit at
+       full scale, which must leave as their codewords
    * - ``weak``
      - ``weak``, ``limit3``, ``erased`` and ``pairs`` rows, the last with
        both edges of a weight-2 pair often a check row's two smallest
@@ -87,13 +89,16 @@ The top runs are listed below.
        first cycle after it. ``hresetn`` 0 to 12 ``hclk`` cycles after the
        data phase of a ``CONFIG`` write of max_iter 7. A stall row that starts
        decoding meanwhile runs 7 or 8 iterations, and one sent once
-       ``config_pending`` has fallen runs 8
+       ``config_pending`` has fallen runs 8. DR5-2: ``hresetn`` 1 to 8
+       ``hclk`` cycles after a clear, described below
    * - ``one_iter``
      - DR-3 at the top, two quick ``CONFIG`` writes (the last one applies),
-       max_iter 0 and 15 run 8 iterations
+       max_iter 0 and 15 run 8 iterations, and the ``stale`` rows on every
+       engine
    * - ``retry``
-     - Retry rows with ``in_mask``, the mask ignored on other rows, and the
-       ``masked`` rows spread over the engines
+     - Retry rows with ``in_mask``, the mask ignored on other rows, the
+       ``masked`` rows spread over the engines, and DR5-1: the ``fullscale``
+       rows at the reset configuration
    * - ``registers``
      - ID, reset values, unmapped and read-only accesses, cuts counted in
        ``ROWS_CUT``, ``STATUS`` busy bits, counter clear. 4 ENGINES + 8 rows
@@ -104,6 +109,22 @@ The top runs are listed below.
    * - ``stall``, ``sets``
      - Rows of every other set through every engine, with gaps and stalls.
        ``stall`` holds the ``stall``, ``pinned`` and ``flip`` rows.
+
+The clear across ``hresetn`` is written 1 to 8 ``hclk`` cycles before
+``hresetn`` falls, and at each of these offsets its start moves over 6
+``hclk`` cycles so that it meets the status request toggle at either value (48
+trials). One-beat rows cut the row before them in every ``clk`` cycle across
+the write and the reset, so ``ROWS_CUT`` moves in every cycle, while full rows
+go in and leave. Once traffic stops, ``ROWS_CUT``, ``ROWS_IN``, ``ROWS_PASS``
+and ``ROWS_FAIL`` must each show either no clear or one clear acting between
+the write and 3.95 ns after ``hresetn`` falls, against the events the bench
+saw at the ports. A clear already sent acts by 2.7 ns after ``hresetn`` falls,
+and the repeated clear of the old crossing acted at 4.7 ns or later (measured
+in RTL simulation with a probe that is not part of the bench).
+``STATUS.clear_pending`` must read 0 after the reset, and the test fails if no
+trial had a clear in flight with a count that a repeat would lose. With the
+crossing before DR5-2 the run failed 12 of the 48 trials, at offsets 2 to 8,
+each with ``ROWS_CUT`` 1 or 2 below the count that must survive.
 
 Every top run also checks that ``in_ready`` stays high within a row, except
 at the second beat of a row whose first beat transferred in the cycle after the
@@ -122,9 +143,9 @@ the base benches and vector sets are left as they are. The final
 configurations run every base run and one ``flags`` run at each level, all with
 ``+final``. With ``+final`` the benches expect revision 0x02 in ``ID`` and
 compare ``ul_side`` and ``out_side`` with the model's weak-byte flags at the
-threshold in force. Threshold 0 flags no byte and 63 every byte whatever the
-row, so rows of any set can run at those two values. Any other threshold is
-checked only on rows of the set made with it.
+threshold in force. Threshold 0 flags no byte whatever the row, so rows of
+any set can run at it. Any other threshold, 63 included, is checked only on
+rows of the set made with it.
 
 The patch adds the vector sets listed below.
 
@@ -143,7 +164,7 @@ The patch adds the vector sets listed below.
    * - ``lone``
      - 61
      - Correct bits at 20 to 31 and one wrong bit at 31, which ends at 61
-       while every other bit ends at 63. Rows 0 to 7 place that bit under each
+       while every other bit ends above 61. Rows 0 to 7 place that bit under each
        ``out_side`` bit in turn. In rows 8 and 9 it is at 30 and ends at 62,
        so no byte is flagged.
    * - ``last``
@@ -164,16 +185,17 @@ The runs added or extended are listed below.
    * - Engine
      - ``flags``
      - Threshold 0 on ``zero`` rows and ``erased`` rows. Threshold 63 on
-       ``awgn_high`` rows (those that stop after one iteration end with sums
-       beyond full scale), ``masked`` rows and ``zero`` rows. The ``lone``
+       ``saturate`` rows and ``pinned`` rows, which load every bit at 63. The
+       ``lone``
        rows, and the ``last`` rows with the configuration inputs changed
        during two of their decodes. ``rst_n`` with ``last`` rows loading,
        decoding and unloading, then ``last`` and ``lone`` rows.
    * - Top
      - ``flags``
      - Through ``CONFIG``: ``zero`` rows on every engine and ``erased`` rows
-       at threshold 0 with ``FLAGGED_BYTES`` unchanged. Threshold 63 with
-       ``FLAGGED_BYTES`` up by 256 a row. ``lone`` rows on every engine with
+       at threshold 0 with ``FLAGGED_BYTES`` unchanged. ``saturate`` and
+       ``pinned`` rows at threshold 63 with ``FLAGGED_BYTES`` up by their
+       flagged bytes. ``lone`` rows on every engine with
        ``FLAGGED_BYTES`` up by one a flagged row. ``last`` rows on every
        engine with ``out_pass`` low on the failed ones, while
        ``FLAGGED_BYTES`` is read back to back. Then a clear, ``rst_n`` alone
@@ -193,17 +215,17 @@ before the write.
 ``rst_n`` comes while a ``lone`` row is at beat 30 and at least three flagged
 rows are in flight. In the first ``hclk`` cycle after it a ``CONFIG`` write
 sets threshold 63, and the ``FLAGGED_BYTES`` read that follows must show 0 or
-a count from before the reset. The dropped rows never leave, and the rows sent
-afterwards are flagged on every byte and counted from 0. ``hresetn`` comes
+a count from before the reset. The dropped rows never leave, and the
+``saturate`` rows sent afterwards are counted from 0. ``hresetn`` comes
 while one ``lone`` row an engine is in the core and the last of them is at
-beat 30. A ``CONFIG`` write of threshold 63 is made in the first cycle after
-it, and ``FLAGGED_BYTES`` then reads 0 or a count that the core has had. The
-rows already decoding keep threshold 61. The half-sent row may start at 61 or
-63 and must match one of them on every beat, the rows sent after
-``config_pending`` falls decode at 63, and the counters carry on.
+beat 30. A ``CONFIG`` write of max_iter 7 is made in the first cycle after
+it, and ``FLAGGED_BYTES`` then reads 0 or a count that the core has had. Every
+row keeps threshold 61, a ``lone`` row passes after two iterations under
+either limit, and the counters carry on.
 
-Each new case was run once on a bad input, listed below, and failed. Runs
-named in parentheses pass on the same input.
+Each case was run once on a bad input in the final revision's copy, listed
+below, with the RTL of commit d7c6518, and failed. Runs named in parentheses
+also fail on the same input.
 
 .. list-table::
    :header-rows: 1
@@ -212,28 +234,32 @@ named in parentheses pass on the same input.
    * - Bad input
      - Failing run and case
    * - Weak comparison enabled at threshold 0
-     - Engine and top ``flags``, ``zero`` row 0 (every other engine run, top
-       ``stall`` and ``sets``)
-   * - Saturated sums not flagged at threshold 63
-     - Engine and top ``flags``, rows at threshold 63
-   * - Base write-back, which writes every flag as 0
-     - Engine and top ``flags``, rows at threshold 63
+     - Engine and top ``flags``, ``out_side`` ff where 00 is expected at
+       threshold 0
+   * - Every flag read as 0, as in the base revision
+     - Engine ``awgn`` (``saturate``, ``weak``, ``stall``, ``flags``). Top
+       ``config_core_reset`` (``one_iter``, ``stall``, ``sets``, ``flags``)
    * - Equality left out of the weak window
-     - Engine and top ``flags``, ``lone`` rows
-   * - ``last`` vectors holding the flags of the iteration before the last
-     - Engine ``flags`` on a row stopped after 4 iterations, and with only the
-       failed rows changed, on a row failed at 8. Top ``flags``.
-   * - Write-back fed the live threshold instead of the latched one
-     - Top ``flags``, rows decoding across ``hresetn`` (``ahb_reset``).
-       Engine ``flags``, a row whose configuration inputs change.
+     - Engine ``awgn`` (``saturate``, ``weak``, ``stall``, ``flags``). Top
+       ``config_core_reset`` (``stall``, ``sets``, ``flags``)
+   * - The live threshold instead of the unloading slot's
+     - Engine ``awgn`` (``weak``, ``flags``). Top ``flags``, a ``lone`` row
+       that leaves after the ``CONFIG`` write of threshold 0 that follows
+       ``hresetn`` (the top bench with d7c6518's own ``hresetn`` case, at
+       max_iter 7 and threshold 61, passed this input)
+   * - The decoding slot's threshold instead of the unloading slot's
+     - Engine ``awgn`` (``saturate``, ``weak``, ``stall``, ``flags``). Top
+       ``config_core_reset`` (``one_iter``, ``flags``)
    * - ``FLAGGED_BYTES`` not cleared by ``CONTROL``
-     - Top ``flags``, clear in traffic (``registers``)
+     - Top ``flags``, clear in traffic
    * - ``FLAGGED_BYTES`` not cleared by ``rst_n``
-     - Top ``flags``, ``rst_n`` alone (``core_reset``)
+     - Top ``config_core_reset`` (``flags``)
    * - One count per flagged beat instead of one per flagged byte
-     - Top ``flags``, threshold 63
-   * - Traffic reads held to counts a snapshot age old
-     - Top ``flags``, reads while the ``last`` rows leave
+     - Top ``config_core_reset`` (``ahb_reset``, ``one_iter``, ``stall``,
+       ``sets``, ``flags``)
+
+A snapshot held one exchange late needs a register of its own and was not
+run as a bad input.
 
 The final configurations' results from
 ``signoff run --only lock,design,bench,mutants`` are listed below, from a
@@ -425,14 +451,6 @@ below. Their results from the sign-off build are in the README.
 
 The following weaknesses are known and not yet closed.
 
-- One wrong bit at full scale (-31) among bits at full scale or masked to
-  +63 can lead the decoder to the complement codeword, which passes the
-  syndrome check with every bit wrong. The model shows it for a wrong bit in
-  9 of the 64 block columns, and the RTL matches the model. Every Q of the
-  wrong bit's checks saturates at 31, so no check singles it out. The model
-  test ``test_full_scale_wrong_bit_among_saturated_bits`` states the expected
-  behaviour and is marked as an expected failure. The number formats follow
-  the reference document's case study, and no change has been decided.
 - ``ul_grant`` and ``ul_ready`` reach the engine's unload registers through
   one gate rather than through a port register, since the one-cycle ready
   rule leaves no room for a second register.

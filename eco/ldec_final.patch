@@ -5,7 +5,7 @@
 
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -260,6 +260,53 @@
+@@ -302,6 +302,53 @@
      return signed(word, magnitude), np.ones(model.ROW_BITS, dtype=bool), True
  
  
@@ -59,7 +59,7 @@
  def build_flip(rng, index):
      # Rows are drawn until an iteration before the last reads every check
      # satisfied while its write-back still turns a hard decision.
-@@ -270,6 +317,24 @@
+@@ -312,6 +359,24 @@
              return llr, None, False
  
  
@@ -84,7 +84,7 @@
  # -----------------------------------------------------------------------------
  # Set definitions
  # -----------------------------------------------------------------------------
-@@ -292,6 +357,14 @@
+@@ -335,6 +400,14 @@
  MASKED_WEAK      = 4
  PAIRS_FLOOR      = 20
  PAIRS_COLUMNS    = 2
@@ -99,7 +99,7 @@
  FLIP_LIMIT       = 8
  
  SETS = [
-@@ -335,6 +408,15 @@
+@@ -378,6 +451,15 @@
       "build": build_pairs,
       "content": f"{PAIRS_FLOOR} to {LLR_LIMIT}, {PAIRS_COLUMNS} block columns at 0 to {ERASED_MAGNITUDE} "
                  f"and {PAIRS_COLUMNS} at 0 to {LLR_LIMIT}, random signs"},
@@ -115,7 +115,7 @@
      {"name": "flip", "number": 17, "rows": 4, "max_iter": FLIP_LIMIT, "early_stop": 1, "threshold": 12,
       "build": build_flip,
       "content": "as saturate, every parity zero in an iteration that turns a hard decision"},
-@@ -477,6 +559,13 @@
+@@ -523,6 +605,13 @@
          })
      if entry["name"] == "one_iter" and not all(row["pass"] and row["iterations"] == 1 for row in rows):
          raise RuntimeError("one_iter: a row is not corrected in one iteration")
@@ -129,7 +129,7 @@
      if entry["name"] == "flip":
          for row in rows:
              log = iteration_log(row["llr"], row["mask"], row["retry"], entry["max_iter"], entry["early_stop"])
-@@ -628,6 +717,23 @@
+@@ -674,6 +763,23 @@
          "minimum, and its magnitude takes every value from 1 to 30 over the rows. Early stop is",
          "off, so every row runs 8 iterations.",
          "",
@@ -472,7 +472,7 @@
        end
      end
    endtask
-@@ -612,6 +616,63 @@
+@@ -617,6 +621,63 @@
      if (rows_done == done) fail("reset test: no row after the last reset");
    endtask
  
@@ -536,7 +536,7 @@
    // ---------------------------------------------------------------------------
    // Main sequence
    // ---------------------------------------------------------------------------
-@@ -684,6 +745,7 @@
+@@ -689,6 +750,7 @@
        "stall":    watchdog_cycles = 90000;
        "flow":     watchdog_cycles = 40000;
        "reset":    watchdog_cycles = 40000;
@@ -544,7 +544,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(test_name);
-@@ -715,6 +777,7 @@
+@@ -720,6 +782,7 @@
        "stall":    test_stall();
        "flow":     test_flow();
        "reset":    test_reset();
@@ -558,28 +558,30 @@
    localparam int WINDOW_CYCLES    = 200;
    localparam int ROW_CYCLE_LIMIT  = 3600;
    localparam int USER_BITS        = 1792;
--  localparam int SETS             = 15;
+-  localparam int SETS             = 16;
 -  localparam int MAX_ROWS         = 192;
-+  localparam int SETS             = 18;
++  localparam int SETS             = 19;
 +  localparam int MAX_ROWS         = 224;
    localparam int MAX_FAILURES     = 20;
  
    // ---------------------------------------------------------------------------
-@@ -37,8 +37,11 @@
+@@ -37,9 +37,12 @@
    localparam int ERASED    = 10;
    localparam int MASKED    = 11;
    localparam int PAIRS     = 12;
 -  localparam int FLIP      = 13;
 -  localparam int FULLSCALE = 14;
+-  localparam int STALE     = 15;
 +  localparam int ZERO      = 13;
 +  localparam int LONE      = 14;
 +  localparam int LAST      = 15;
 +  localparam int FLIP      = 16;
 +  localparam int FULLSCALE = 17;
++  localparam int STALE     = 18;
  
    function automatic string set_name(int set);
      case (set)
-@@ -55,6 +58,9 @@
+@@ -56,6 +59,9 @@
        ERASED:    return "erased";
        MASKED:    return "masked";
        PAIRS:     return "pairs";
@@ -587,9 +589,9 @@
 +      LONE:      return "lone";
 +      LAST:      return "last";
        FLIP:      return "flip";
-       default:   return "fullscale";
-     endcase
-@@ -100,12 +106,15 @@
+       FULLSCALE: return "fullscale";
+       default:   return "stale";
+@@ -102,12 +108,15 @@
    // ---------------------------------------------------------------------------
    // A missing file only draws a warning from the simulator, so every word is
    // preset to a value that a complete file overwrites, and the presets are
@@ -608,7 +610,7 @@
        int    rows;
  
        cfg_buffer[0] = '1;
-@@ -225,6 +234,23 @@
+@@ -227,6 +236,23 @@
      return final_revision ? out_words[row * BEATS + column][35:32] : 4'h0;
    endfunction
  
@@ -634,7 +636,7 @@
    // ---------------------------------------------------------------------------
 --- a/tb/ldec_top_tb.sv
 +++ b/tb/ldec_top_tb.sv
-@@ -131,6 +131,8 @@
+@@ -144,6 +144,8 @@
      int          alt_iterations;
      bit          check_data;
      bit          check_side;
@@ -643,7 +645,7 @@
    } source_job_t;
  
    typedef struct {
-@@ -142,6 +144,8 @@
+@@ -155,6 +157,8 @@
      int          alt_iterations;
      bit          check_data;
      bit          check_side;
@@ -652,7 +654,7 @@
    } flight_t;
  
    typedef struct {
-@@ -190,6 +194,8 @@
+@@ -203,6 +207,8 @@
    logic         held_pass;
    logic         held_last;
    logic         row_pass_seen;
@@ -661,7 +663,7 @@
    int           ready_percent;
    bit           ready_bursts;
    int           burst_left;
-@@ -206,6 +212,9 @@
+@@ -220,6 +226,9 @@
    real          in_end_ns[$];
    real          pass_start_ns[$];
    real          pass_end_ns[$];
@@ -671,7 +673,7 @@
  
    // Core reset
    bit           core_reset;
-@@ -300,8 +309,17 @@
+@@ -315,8 +324,17 @@
      in_end_ns.delete();
      pass_start_ns.delete();
      pass_end_ns.delete();
@@ -689,7 +691,7 @@
    // ---------------------------------------------------------------------------
    // Output monitor
    // ---------------------------------------------------------------------------
-@@ -327,7 +345,8 @@
+@@ -342,7 +360,8 @@
        if (!flight.exists(out_tag)) begin
          fail($sformatf("row with tag %h leaves the core, but no such row is in flight", out_tag));
          out_row = '{row: set_row(AWGN_HIGH, 0), tag: out_tag, load_end: cycle, measure: 1'b0, iterations: 0,
@@ -699,7 +701,7 @@
        end else begin
          int latency;
          out_row = flight[out_tag];
-@@ -391,14 +410,31 @@
+@@ -406,14 +425,31 @@
          if (out_data !== data)
            fail($sformatf("row %h beat %0d: out_data %h, expected %h", out_row.tag, out_beat, out_data, data));
        end
@@ -734,7 +736,7 @@
        out_beat++;
        if (out_beat == OUT_BEATS) begin
          out_beat = 0;
-@@ -411,6 +447,7 @@
+@@ -426,6 +462,7 @@
            pass_end_ns.push_back($realtime);
          end else begin
            count_fail++;
@@ -742,7 +744,7 @@
          end
        end
      end
-@@ -508,7 +545,8 @@
+@@ -524,7 +561,8 @@
            in_end_ns.push_back($realtime);
            flight[job.tag] = '{row: job.row, tag: job.tag, load_end: cycle, measure: job.measure,
                                iterations: job.iterations, alt_iterations: job.alt_iterations,
@@ -752,7 +754,7 @@
          end
        end
      end
-@@ -641,6 +679,8 @@
+@@ -657,6 +695,8 @@
      entry.alt_iterations = 0;
      entry.check_data     = 1'b1;
      entry.check_side     = threshold < 0 || threshold == int'(set_threshold(row_set(row)));
@@ -761,7 +763,7 @@
      source_queue.push_back(entry);
      rows_sent++;
      if (cut_beats == 0) rows_queued++;
-@@ -1442,6 +1482,300 @@
+@@ -1604,6 +1644,300 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -1017,11 +1019,11 @@
 +  endtask
 +
 +  // hresetn alone with a row half sent and a flagged row decoding in every
-+  // other engine. Every row keeps threshold 61, and the half sent one may
-+  // start at the iteration limit of 8 or at the 7 written in the first cycle
-+  // after the reset, which a lone row never reaches. The counters carry on.
++  // other engine. Those rows keep threshold 61, the half sent one may start
++  // at 61 or at the 0 written in the first cycle after the reset, and later
++  // rows decode at 0. The counters carry on.
 +  task automatic test_flag_ahb_reset();
-+    logic [31:0] full   = (cfg_register(LONE) & ~32'hf) | 32'h7;
++    logic [31:0] full   = cfg_register(LONE) & ~32'h0000_3f00;
 +    real         lag_ns = COUNT_LAG_CLK * period_ns + 10 * HCLK_NS;
 +    real         reset_ns;
 +    logic [15:0] last_tag;
@@ -1032,7 +1034,7 @@
 +    wait_quiet();
 +    gap_percent = 20;
 +    queue_set(LONE, 0, engines - 1);
-+    queue_flag_row(set_row(LONE, engines - 1), -1);
++    queue_flag_row(set_row(LONE, engines - 1), -1, 0);
 +    last_tag = source_queue[$].tag;
 +    while (!(sending && job.tag == last_tag && send_beat >= 30)) @(posedge clk);
 +
@@ -1053,7 +1055,7 @@
 +    wait_config();
 +    gap_percent = 0;
 +    wait_done();
-+    for (int index = 0; index < engines; index++) queue_flag_row(set_row(LONE, index), -1);
++    for (int index = 0; index < engines; index++) queue_flag_row(set_row(LONE, index), 0);
 +    wait_done();
 +    check_counters("after hresetn alone with flagged rows in flight");
 +  endtask
@@ -1062,7 +1064,7 @@
    // Main sequence
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1520,6 +1854,7 @@
+@@ -1682,6 +2016,7 @@
        "registers":         watchdog_cycles = 40000;
        "stall":             watchdog_cycles = 120000;
        "sets":              watchdog_cycles = 200000;
@@ -1070,7 +1072,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(test_name);
-@@ -1556,6 +1891,7 @@
+@@ -1718,6 +2053,7 @@
        "registers":         test_registers();
        "stall":             test_stall();
        "sets":              test_sets();

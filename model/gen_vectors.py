@@ -217,6 +217,48 @@ def build_fullscale(rng, index):
     return llr, None, False
 
 
+def stale_minimum_decode(llr, check_row, max_iter, early_stop):
+    """Decoder result when one check row's running minimum keeps the second
+    minimum of the layer before it wherever every Q of that row is at 31."""
+    scan_checks = model.scan_checks
+    previous = [model.MINIMUM_INIT]
+
+    def stale_scan(read_values, old_messages):
+        q, signs, state = scan_checks(read_values, old_messages)
+        if (np.abs(q[:, check_row]) == model.MESSAGE_LIMIT).all():
+            state["minimum1"] = state["minimum1"].copy()
+            state["minimum1"][check_row] = previous[0]
+        previous[0] = int(state["minimum1"][check_row])
+        return q, signs, state
+
+    model.scan_checks = stale_scan
+    try:
+        return model.decode_row(llr, None, False, max_iter, early_stop, 0)
+    finally:
+        model.scan_checks = scan_checks
+
+
+def build_stale(rng, index):
+    # A full-scale codeword with wrong bits on edge 0 of check row 1 and weak
+    # bits in check row 1 of other layers. Rows are drawn until the first
+    # iteration's decisions change when that check row's minimum is not
+    # started again at 31 in each layer.
+    while True:
+        word = random_codeword(rng)
+        llr = np.where(word == 1, -LLR_LIMIT - 1, LLR_LIMIT).astype(np.int64)
+        for _ in range(rng.randint(1, 5)):
+            bit = int(CODE.edges[rng.randrange(model.LAYERS)][0, STALE_ROW])
+            llr[bit] = LLR_LIMIT if word[bit] else -LLR_LIMIT - 1
+        for _ in range(rng.randint(2, 10)):
+            layer = rng.randrange(model.LAYERS)
+            bit = int(CODE.edges[layer][rng.randrange(model.EDGES), STALE_ROW])
+            magnitude = rng.randint(0, ERASED_MAGNITUDE)
+            llr[bit] = -1 - magnitude if word[bit] else magnitude
+        hard = model.decode_row(llr, None, False, 1, False, 0)[0]
+        if (stale_minimum_decode(llr, STALE_ROW, 1, False)[0] != hard).any():
+            return llr, None, False
+
+
 def build_pairs(rng, index):
     word = random_codeword(rng)
     llr = signed(word, np.array([rng.randint(PAIRS_FLOOR, LLR_LIMIT) for _ in range(model.ROW_BITS)]))
@@ -274,6 +316,7 @@ def build_flip(rng, index):
 # Set definitions
 # -----------------------------------------------------------------------------
 
+STALE_ROW         = 1
 FULLSCALE_BITS    = (997, 1950)
 FULLSCALE_COLUMNS = (31, 60)
 HIGH_EBN0        = (6.0, 7.0, 8.0, 9.0)
@@ -341,6 +384,9 @@ SETS = [
     {"name": "fullscale", "number": 18, "rows": 10, "max_iter": 8, "early_stop": 1, "threshold": 12,
      "build": build_fullscale,
      "content": "full-scale codeword, one wrong bit at the opposite full scale"},
+    {"name": "stale", "number": 19, "rows": 4, "max_iter": 1, "early_stop": 0, "threshold": 12,
+     "build": build_stale,
+     "content": f"full-scale codeword, wrong and weak bits in check row {STALE_ROW}"},
 ]
 SET_NAMES = [entry["name"] for entry in SETS]
 
@@ -637,6 +683,13 @@ def readme_text(summaries):
         "-31, rows 2 and 3 send the same rows as retries with every other lane masked, and the",
         "random codewords of the other rows place the wrong bit in block column 31 or 60. Every",
         "row must leave as its codeword with pass = 1.",
+        "",
+        "A stale row holds a codeword at full scale with wrong bits on edge 0 of check row",
+        f"{STALE_ROW} and weak correct bits elsewhere in that check row. Rows are kept only when "
+        "the",
+        "hard decisions after one iteration change if the check row's running minimum keeps",
+        "the second minimum of the layer before it wherever every Q of the row is at 31,",
+        "instead of starting again at 31.",
         "",
         "A row's tag is the set number times 256 plus the row index.",
         "",

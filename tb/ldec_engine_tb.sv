@@ -512,6 +512,11 @@ module ldec_engine_tb;
       fail("one_iter vectors are not made with max_iter 1 and early stop off");
     test_sets(ONE_ITER, 3, 3);
 
+    // Rows whose first iteration depends on each layer's minima starting at 31
+    if (set_max_iter(STALE) != 1 || set_early_stop(STALE) != 0)
+      fail("stale vectors are not made with max_iter 1 and early stop off");
+    test_sets(STALE, 1, 0);
+
     // Values 0 and 9..15 mean 8 iterations
     use_config(FULL8);
     config_max_iter = 4'd0;

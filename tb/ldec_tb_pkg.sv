@@ -17,7 +17,7 @@ package ldec_tb_pkg;
   localparam int WINDOW_CYCLES    = 200;
   localparam int ROW_CYCLE_LIMIT  = 3600;
   localparam int USER_BITS        = 1792;
-  localparam int SETS             = 15;
+  localparam int SETS             = 16;
   localparam int MAX_ROWS         = 192;
   localparam int MAX_FAILURES     = 20;
 
@@ -39,6 +39,7 @@ package ldec_tb_pkg;
   localparam int PAIRS     = 12;
   localparam int FLIP      = 13;
   localparam int FULLSCALE = 14;
+  localparam int STALE     = 15;
 
   function automatic string set_name(int set);
     case (set)
@@ -56,7 +57,8 @@ package ldec_tb_pkg;
       MASKED:    return "masked";
       PAIRS:     return "pairs";
       FLIP:      return "flip";
-      default:   return "fullscale";
+      FULLSCALE: return "fullscale";
+      default:   return "stale";
     endcase
   endfunction
 

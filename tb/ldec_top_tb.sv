@@ -1387,6 +1387,10 @@ module ldec_top_tb;
     queue_set(ONE_ITER, 1, set_rows[ONE_ITER] - 1);
     wait_done();
     check_counters("one_iter");
+
+    // Rows whose first iteration depends on each layer's minima starting at 31
+    run_every_engine(STALE, 0, set_rows[STALE]);
+    check_counters("stale");
     test_limit_codes();
   endtask
 

@@ -20,6 +20,16 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
+**The RTL has changed since release 1.6, and no release of the new RTL has
+been laid out and signed off yet.** Two faults of both revisions are mended
+(design review DR5-1 and DR5-2): the APP value is now 8 bits (-127 to 127),
+so one wrong bit at full scale no longer drives a row to the complement
+codeword, and a counter clear followed by `hresetn` no longer clears the
+counters twice. The final revision's weak flags moved from the write-back to
+the unload. The model tests, the benches of all four levels and `make ci`
+pass on the new RTL. Every layout figure below comes from release 1.6, whose
+RTL had both faults.
+
 **Release 1.6** is the run of `make signoff` from a clean checkout of commit
 3459667 (runs 133 to 136, record 021), with signoff 1.6d, and is the last
 release. It differs from release 1.5 only in the top's ECO, which now gives
@@ -205,9 +215,8 @@ Open (each with its figure in `signoff/pending` where sign-off judges it):
 - The base top's register skew at the tree stage is 132.3 ps (96.4 ps before
   the port buffers were held at their pins), mostly from the reset
   synchroniser and spare flops at the north edge (record 020, Section 2).
-- A probe found that one wrong bit at full scale among saturated bits can
-  lead to the complement codeword with pass set (`doc/verification.rst`,
-  Section 5). No change of the number formats has been decided.
+- Layout and sign-off of the RTL with the 8-bit APP and the mended status
+  crossing, at both levels and revisions.
 
 ## Layout of the repository
 
