@@ -339,10 +339,12 @@ The registers are listed below. Offsets are byte addresses.
 ``STATUS.config_pending`` is 1 from a ``CONFIG`` write until the core has loaded
 it, and from a core reset until the core has loaded the configuration again.
 ``STATUS.clear_pending`` is 1 from a clear until a snapshot taken after it
-has arrived. With both clocks at their rated frequencies, ``config_pending``
-falls at most 7 ``hclk`` cycles (18 ``clk`` cycles) after the data phase of a
-``CONFIG`` write, and ``clear_pending`` at most 16 ``hclk`` cycles (40 ``clk``
-cycles) after the data phase of a clear, outside the resets. ``STATUS.core_ready`` is 1 while the core is out of reset and holds
+has arrived. With both clocks at their rated frequencies and outside the
+resets, a ``STATUS`` read whose data phase starts 9 ``hclk`` cycles (23 ``clk``
+cycles) after that of a ``CONFIG`` write shows ``config_pending`` low, and one
+that starts 18 ``hclk`` cycles (45 ``clk`` cycles) after that of a clear shows
+``clear_pending`` low. A clear waits for a request that turns the handshake
+toggle to 1, which takes one exchange longer than a ``CONFIG`` write. ``STATUS.core_ready`` is 1 while the core is out of reset and holds
 a configuration.
 
 5.3 Counters and Configuration Crossing
