@@ -115,6 +115,11 @@ what   = "unread_input"
 names  = ["cfg_threshold"]
 reason = "the base revision carries the final revision's weak-bit threshold port, which only the final revision reads"
 
+[[allow]]
+what   = "constant_output"
+names  = ["ul_side[0]", "ul_side[1]", "ul_side[2]", "ul_side[3]"]
+reason = "the base revision computes no weak flags, so its unload drives ul_side low; the final revision drives it from the flags"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------

@@ -87,6 +87,12 @@ reason = "held counter snapshot, copied into the hclk domain on the synchronised
 
 [[crossing]]
 scheme = "other"
+from   = ["g_engine[*].u_engine.ul_side"]
+to     = ["u_collect.beat_side_q", "u_spine.mid_side_q"]
+reason = "the base engine drives ul_side constant low, so its timing model has no clock arc for it and the side bits carry no data; the final engine registers ul_side and the final top times it"
+
+[[crossing]]
+scheme = "other"
 from   = ["scan_in"]
 to     = ["g_engine[*].u_engine.scan_in"]
 reason = "scan_in is read only while scan_en is 1; in mission mode the chain heads' scan multiplexers select D, so their setup is cut there and timed in the shift mode"
