@@ -101,7 +101,9 @@ The top runs are listed below.
        rows at the reset configuration
    * - ``registers``
      - ID, reset values, unmapped and read-only accesses, cuts counted in
-       ``ROWS_CUT``, ``STATUS`` busy bits, counter clear. 4 ENGINES + 8 rows
+       ``ROWS_CUT``, ``STATUS`` busy bits, counter clear, the datasheet's
+       bounds on ``config_pending`` and ``clear_pending`` (9 and 18 ``hclk``
+       cycles, 12 writes of each at random phases). 4 ENGINES + 8 rows
        in a row cut after 1 to 63 beats, after which every slot of every
        engine takes exactly one full row while the output is held, with
        ``in_ready`` never low for more than 3,600 cycles while a row waits
@@ -263,7 +265,7 @@ run as a bad input.
 
 The final configurations' results from
 ``signoff run --only lock,design,bench,mutants`` are listed below, from a
-clean-clone ``.ci/run`` of commit aa3e2e8 (release 1.4's RTL).
+clean-clone ``.ci/run`` of commit a465e65 (the RTL of release 1.7).
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +287,8 @@ clean-clone ``.ci/run`` of commit aa3e2e8 (release 1.4's RTL).
      - ``user_gbps`` 3.108, ``engine_row_cycles`` 3,459
 
 The seven survivors (five in the engine's draw, two in the top's) are the
-same mutants as those listed for the base revision in Section 3, drawn on the
-patched copy's files. The
+same mutants as those drawn for the base revision at that commit, on the
+patched copy's files (Section 3). The
 top's draw also holds the change term of engine 0's stop rule stuck at 0,
 which the ``flip`` rows of the top ``stall`` run catch as in the base. The
 threshold-0 enable is in neither draw, and the first bad input above stands
@@ -296,8 +298,8 @@ for it.
 ======================
 
 The results below are from ``signoff run --only lock,design,bench,mutants,coverage``,
-which ``make ci`` repeats at every landing. The figures are those of commit
-aa3e2e8, with the SRAM clock gates of release 1.4.
+which ``make ci`` repeats at every landing. The figures are those of a
+clean-clone ``.ci/run`` of commit a465e65, the RTL of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -315,18 +317,19 @@ aa3e2e8, with the SRAM clock gates of release 1.4.
    * - ``ldec_top``
      - 28 of 30 (1 more proved equivalent)
      - 20 of 20
-     - 770 of 770
-     - 342 of 342
+     - 768 of 768
+     - 329 of 329
 
 The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
 One line at each level is excluded from coverage: the restart of a slot that
 is neither free nor loading in ``ldec_load``, which a first beat reaches only
 without a credit, and the load rules forbid that.
 
-The survivors and the reasoning for each are given below. None was proved
-equivalent by the command, so each stays listed. The testbench is locked for
-the power work of release 1.4, so the survivors that came with the clock gates
-take no new test in that release.
+The survivors of that draw and the reasoning for each are given below. None
+was proved equivalent by the command, so each stays listed. The draw of the
+new RTL first also left the second minimum of check row 1 without its reload
+at the start of a layer; the ``stale`` rows catch it (Section 1), and with
+them it no longer survives.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +339,13 @@ take no new test in that release.
      - Reasoning
    * - Top: bit 0 of the configuration crossing's settle count stuck at 1 in
        ``settle_q != 0``, the condition of its decrement
-     - A ``CONFIG`` send after ``hresetn`` waits up to 7 more ``hclk``
-       cycles. The datasheet bounds no such latency, so no test can fail it.
+     - The settle count then runs on, and a ``CONFIG`` write waits up to 7
+       more ``hclk`` cycles for it. The datasheet now bounds that latency,
+       and the ``registers`` run checks the bound on 12 ``CONFIG`` writes and
+       12 clears at random clock phases. On a copy of the RTL with this
+       mutant the run fails (``config_pending`` high 11 cycles after the
+       write's data phase), so it is expected to be caught from the next
+       draw on; the figures above predate the check.
    * - Engine: ``minima_write_event`` stuck at 1
      - Adds writes of the layer in progress in steps 0 to 26, whose stored
        state was read before the layer and is rewritten in steps 27 and 28

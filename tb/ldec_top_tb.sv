@@ -1538,6 +1538,7 @@ module ldec_top_tb;
     if (!reads[0][1]) fail("STATUS.clear_pending low right after a clear");
     clear_counts();
     do read_status(status); while (status[1] && hcycle < 4000000);
+    test_pending_bounds();
     expect_register(PASS_ADDR, 32'h0, "ROWS_PASS after a clear");
     expect_register(CUT_ADDR, 32'h0, "ROWS_CUT after a clear");
     queue_set(AWGN_HIGH, 12, 3);
@@ -1546,6 +1547,41 @@ module ldec_top_tb;
     wait_done();
     check_counters("after a counter clear");
     test_cut_credits();
+  endtask
+
+  // A STATUS read whose data phase starts 9 hclk cycles after that of a
+  // CONFIG write shows config_pending low, and one 18 cycles after that of a
+  // clear shows clear_pending low. The writes start at random phases of both
+  // clocks, with the core idle.
+  task automatic test_pending_bounds();
+    localparam int READS = 20;
+    logic [31:0] config_value;
+    int          worst[2] = '{0, 0};
+
+    ahb_read(CONFIG_ADDR, config_value);
+    for (int trial = 0; trial < 24; trial++) begin
+      ahb_op_t     ops[$];
+      logic [31:0] reads[$];
+      int          clear = trial % 2;
+      int          first = -1;
+
+      repeat (random_below(5)) @(negedge hclk);
+      repeat (random_below(3)) @(posedge clk);
+      ops.push_back(word_op(1'b1, clear ? CONTROL_ADDR : CONFIG_ADDR, clear ? 32'h1 : config_value));
+      for (int index = 0; index < READS; index++) ops.push_back(word_op(1'b0, STATUS_ADDR));
+      ahb_run(ops, reads);
+      for (int index = READS - 1; index >= 0; index--)
+        if (reads[index][clear]) begin
+          first = index + 1;
+          break;
+        end
+      if (first == -1) first = 0;
+      if (first + 1 > worst[clear]) worst[clear] = first + 1;
+      if (first + 1 > (clear ? 18 : 9))
+        fail($sformatf("STATUS.%s high %0d hclk cycles after the write's data phase", clear ? "clear_pending"
+                       : "config_pending", first + 1));
+    end
+    $display("pending bounds: config_pending low from %0d, clear_pending from %0d hclk cycles", worst[0], worst[1]);
   endtask
 
   // More cut rows in a row than the slots of every engine. A cut row's slot
