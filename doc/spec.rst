@@ -507,7 +507,9 @@ The height cannot shrink, because the three stacked SRAMs and their gaps fill
 the 142.56 um core. In this outline the final revision's estimate fills 48.0%
 of the core less the macros. As routed, the base fills 46.1% (run 30) and the
 final revision 46.3% (run 35): the hold delay cells grew the base by about
-190 um2 over the estimate, and the weak-flag logic added only 25 um2.
+190 um2 over the estimate, and the weak-flag logic added only 25 um2. The
+8-bit APP of Section 3.2 raised both inside the frozen outline: in release 1.7
+the base fills 46.7% (run 137) and the final revision 48.4% (run 139).
 
 The cut count is kept as a figure for arranging the macros and lanes. At
 152.7 um its worst cut, across the lanes at mid-height, needs 91.9% of the
@@ -1067,7 +1069,9 @@ threshold swaps on the routed database (record 006), and the broadcast of the
 rotation amount into 256 multiplexers per permuter, its worst path, stays as it
 is. The engine outline was fixed at the freeze (Section 9.1). The power goals
 of release 1.4 changed the RTL once more, for the clock gates of Section 10.3,
-with the faults of the design review's fourth round.
+with the faults of the design review's fourth round, and the repairs of
+DR5-1 and DR5-2 (Section 3.2 and the status crossing) changed it again for
+release 1.7.
 
 The RTL matches the reference model bit for bit on every vector set, and
 ``ENGINES`` is 6 (``runs/``, record 001). The README holds the current table of

@@ -1528,6 +1528,94 @@ last column gives the cause and the fix.
      - 10,402
      - 1,565 um2
      - 021
+   * - 137
+     - release 1.7 (8c9351f), base engine
+     - sign-off: SIGNOFF FAIL (structure, record)
+     - +6.2
+     - 0
+     - 22.8 / 5.6
+     - 0
+     - 0
+     - 40,522
+     - 5,441 um2, 46.7%
+     - 022
+   * - 138
+     - release 1.7, base top
+     - sign-off: SIGNOFF FAIL (crossings, levels; open: drc, record)
+     - +48.4
+     - 0
+     - 8.5 / 7.6
+     - 0
+     - 21,039 (M4.W.3, sampled)
+     - 9,973
+     - 1,554 um2
+     - 022
+   * - 139
+     - release 1.7, final engine
+     - sign-off: SIGNOFF FAIL (goals, record)
+     - +5.7
+     - 0
+     - 24.0 / 4.9
+     - 0
+     - 0
+     - 42,151
+     - 5,632 um2, 48.4%
+     - 022
+   * - 140
+     - release 1.7, final top
+     - ECO: routing left 21 markers after 230 hold cells (before the ECO: -6.2 / -23.8 ps hold)
+     - +37.6 (routed)
+     - 0
+     - -6.2 / -23.8 (routed)
+     - 0
+     - 21 (ECO route)
+     - not reached
+     - not reached
+     - 022
+   * - 141
+     - base engine of 137, commit a19c53c, with --record
+     - sign-off: SIGNOFF PASS
+     - +6.2
+     - 0
+     - 22.8 / 5.6
+     - 0
+     - 0
+     - 40,522
+     - 5,441 um2
+     - 022
+   * - 142
+     - base engine of 137, commit e7f3628
+     - sign-off: SIGNOFF PASS
+     - +6.2
+     - 0
+     - 22.8 / 5.6
+     - 0
+     - 0
+     - 40,522
+     - 5,441 um2
+     - 022
+   * - 143
+     - base top of 138, commit b0bee95
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +48.4
+     - 0
+     - 8.5 / 7.6
+     - 0
+     - 21,039 (M4.W.3, sampled)
+     - 9,973
+     - 1,554 um2
+     - 022
+   * - 144
+     - final engine of 139, commit b0bee95
+     - sign-off: SIGNOFF OPEN (goals, record)
+     - +5.7
+     - 0
+     - 24.0 / 4.9
+     - 0
+     - 0
+     - 42,151
+     - 5,632 um2
+     - 022
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1622,6 +1710,12 @@ of a top is that of sign-off's sampled windows. Run 132 is the base engine
 with the wrappers' buses ANDed with their enable registers, in a work tree of
 its own, stopped by its failed detailed placement; its figures are the flow's
 at global placement with ideal clocks (record 020).
+Runs 137 to 140 are release 1.7, one ``make signoff`` of commit 8c9351f in a
+build folder that earlier make runs of the same sources had filled through the
+engines, the base top and the final top's clock tree (record 022). Runs 141 to
+144 are sign-off runs on the same layouts at the commits named, with two
+configuration entries and two pending rows added.
+
 Runs 133 to 136 are release 1.6, one ``make signoff`` from a clean clone of
 commit 3459667, with sign-off's figures and placed cell counts; the DRC count
 of a top is that of sign-off's sampled windows (record 021).
