@@ -239,6 +239,17 @@ set cts_bank_gate ICGx1_ASAP7_75t_R
 # slew at SS, and flat timing read -11.8 ps inside engine 4 (run 41). With the buffers a trial read
 # +11.5 ps inside the engines (record 011).
 set cts_block_clock_buffers 1
+# The engines' branch is mostly wire (240 um unbuffered from the clk pin to the tree's root, then about
+# 100 um to each engine's buffer), and the registers' branch mostly buffers, so a balance at SS leaves
+# the engines' registers late at FF. In the final top of release run 140 engine 4's clock pin read
+# 312 ps at FF and its registers stand about 205 ps behind it, where the top's registers read 409 ps,
+# so each path into an engine needs delay for hold (the view's hold time at an ld_llr pin is 154 to
+# 161 ps at FF). There the routed paths into the engines kept 190 ps of setup slack at SS, and those
+# out of them 57 ps of hold slack at FF and 96 ps at SS. The final revision's engines stand 60 ps
+# earlier at SS, about two register-root buffers, or some 34 ps at FF.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set cts_block_early_ps 60
+}
 set cts_setup_margin   0
 set cts_hold_margin    10
 set cts_buffer_max_pct 20
@@ -270,6 +281,15 @@ set route_setup_margin       10
 # Routed wires left out_ready into out_last short of hold (-19.0 ps at FF in run 31), so hold is
 # repaired here with 25 ps to spare.
 set route_hold_margin        25
+# Detailed routing brought the engines' clock pins later at FF than global route had estimated them,
+# most of it on the clk pin's net and the branches: over the 498 engine input pins then under 80 ps,
+# hold fell by 21 to 54 ps (median 26 ps) in the final top of release run 140, where the ECO then put
+# 173 delay cells at ld_llr pins in the spine and routing left 21 markers beside them. In the final
+# revision each engine input pin is held to 35 ps more here, by delay cells at the pin, placed before
+# detailed routing.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set route_hold_block_margin 35
+}
 set route_hold_cells {
     HB4xp67_ASAP7_75t_R 37 75  HB3xp67_ASAP7_75t_R 28 57  HB2xp67_ASAP7_75t_R 20 41  HB1xp67_ASAP7_75t_R 13 27
 }

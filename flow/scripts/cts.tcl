@@ -175,7 +175,8 @@ if {[info exists cts_rehang_branch_sinks] && $cts_rehang_branch_sinks} {
 # (run 36). Where cts_block_clock_buffers is set, each block's clock pin gets a buffer of its own at the
 # pin. The builder delays the register branch at its root (clkbuf_regs_0_clk's input) to meet the
 # blocks' insertion delay, so that branch then takes as many more buffers as keep the registers' mean
-# as near the blocks' clock arrival at SS as before.
+# as near the blocks' clock arrival at SS as before, or, where cts_block_early_ps is set, as bring the
+# blocks' clock pins that much earlier at SS than before.
 if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
     proc block_clock_offset {pins} {
         estimate_parasitics -placement
@@ -221,6 +222,7 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
     }
     set buffer_master [[ord::get_db] findMaster $cts_buffer]
     set offset_before [block_clock_offset $block_pins]
+    set target [expr {$offset_before - ([info exists cts_block_early_ps] ? $cts_block_early_ps : 0)}]
     set index 0
     foreach iterm $block_pins {
         set box [$iterm getBBox]
@@ -239,7 +241,7 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
     lassign [$register_root getLocation] root_x root_y
     for {set step 0} {$step < 8} {incr step} {
         set root_input [[$register_root findITerm A] getNet]
-        if {$offset < $offset_before} {
+        if {$offset < $target} {
             set driver [$root_input getFirstOutput]
             if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
             set inst   [$driver getInst]
@@ -248,7 +250,7 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
             lassign [$inst getLocation] x y
             take_out_before $register_root $inst
             set trial [block_clock_offset $block_pins]
-            if {abs($trial - $offset_before) >= abs($offset - $offset_before)} {
+            if {abs($trial - $target) >= abs($offset - $target)} {
                 # Taking it out overshoots: it goes back.
                 set buffer [buffer_before $block [$register_root findITerm A] $master $name]
                 $buffer setLocation $x $y
@@ -263,7 +265,7 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
             $buffer setPlacementStatus PLACED
             legalize
             set trial [block_clock_offset $block_pins]
-            if {abs($trial - $offset_before) >= abs($offset - $offset_before)} {
+            if {abs($trial - $target) >= abs($offset - $target)} {
                 # One more overshoots: it comes out again.
                 take_out_before $register_root $buffer
                 set offset [block_clock_offset $block_pins]
@@ -276,6 +278,7 @@ if {[info exists cts_block_clock_buffers] && $cts_block_clock_buffers} {
     set handle [open $run_dir/reports/cts_block_clocks.txt w]
     puts $handle [format "%-32s %d" block_clock_buffers $index]
     puts $handle [format "%-32s %.1f" block_offset_ss_ps_before $offset_before]
+    puts $handle [format "%-32s %.1f" block_offset_ss_ps_target $target]
     puts $handle [format "%-32s %.1f" block_offset_ss_ps_with_buffers $offset_blocks]
     puts $handle [format "%-32s %d" register_root_buffers_added $added]
     puts $handle [format "%-32s %s" register_root_buffers_removed [join $removed " "]]

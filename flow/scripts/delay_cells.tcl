@@ -53,6 +53,25 @@ proc insert_delay_chain {block iterm chain prefix index} {
     return [list $index $nets]
 }
 
+# A hardened block's pin: the point of the rows nearest its centre. Delay cells for it stand there,
+# not at the block's origin, where the final top's cells for engine 1's ld_llr pins went, at (161, 6)
+# with 573 to 680 ps of slew (run 66). Started at the centre of an SRAM pin, inside the macro, one
+# could not be legalised beside the locked cells (DPL-0036, final engine of run 85).
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set row_box [$row getBBox]
+        set px [expr {min(max($x, [$row_box xMin]), [$row_box xMax])}]
+        set py [$row_box yMin]
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    return [lrange $best 1 2]
+}
+
 # One line of a delay-cell report.
 proc delay_chain_line {name slack setup chain need} {
     return [format "%-50s hold %6.1f ps setup %6.1f ps  %s%s" $name $slack $setup \

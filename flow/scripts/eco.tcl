@@ -572,24 +572,6 @@ if {[llength $endpoints] || [dict size $resizes] || [dict size $splits] || [dict
             if {[[$other getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $other }
         }
     }
-    # A hardened block's pin: the point of the rows nearest its centre. Delay cells for it stand there,
-    # not at the block's origin, where the final top's cells for engine 1's ld_llr pins went, at (161, 6)
-    # with 573 to 680 ps of slew (run 66). Started at the centre of an SRAM pin, inside the macro, one
-    # could not be legalised beside the locked cells (DPL-0036, final engine of run 85).
-    proc pin_point {iterm} {
-        set box [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best ""
-        foreach row [[ord::get_db_block] getRows] {
-            set row_box [$row getBBox]
-            set px [expr {min(max($x, [$row_box xMin]), [$row_box xMax])}]
-            set py [$row_box yMin]
-            set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
-        }
-        return [lrange $best 1 2]
-    }
     proc make_room {block inst half_um} {
         set box [$inst getBBox]
         make_room_at $block [$box xMin] [$box yMin] [$box xMax] [$box yMax] $half_um

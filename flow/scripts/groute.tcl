@@ -56,19 +56,32 @@ estimate_parasitics -global_routing
 # (run 31). Where route_hold_cells is set, each such endpoint gets delay cells at its own pin, the largest
 # first, as far as its setup slack at SS allows. Each cell is given with its delay at FF and SS in ps
 # (Liberty at a light load), and the SS delay counts 1.4 times for slew and derate.
+# Where route_hold_block_margin is set, an input pin of a hardened block is held to that much more than
+# route_hold_margin, for the clock drift that detailed routing brings to the block's clock pin.
 if {[info exists route_hold_cells]} {
     source flow/scripts/delay_cells.tcl
-    set endpoints [hold_endpoints $route_hold_margin]
+    set block_margin [expr {[info exists route_hold_block_margin] ? $route_hold_block_margin : 0}]
+    set endpoints [hold_endpoints [expr {$route_hold_margin + $block_margin}]]
 
     global_route -start_incremental
     set index 0
     set handle [open $run_dir/reports/groute_hold_cells.txt w]
     foreach item $endpoints {
         lassign $item name slack setup
-        lassign [delay_chain [expr {$route_hold_margin - $slack}] [expr {$setup - $route_hold_margin}] \
-            $route_hold_cells] chain need
         set iterm [sta::sta_to_db_pin [get_pins $name]]
+        set margin $route_hold_margin
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set margin [expr {$margin + $block_margin}]
+        }
+        if {$slack >= $margin} continue
+        lassign [delay_chain [expr {$margin - $slack}] [expr {$setup - $route_hold_margin}] \
+            $route_hold_cells] chain need
+        set first $index
         set index [lindex [insert_delay_chain $block $iterm $chain hold_pin $index] 0]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lassign [pin_point $iterm] x y
+            for {set i $first} {$i < $index} {incr i} { [$block findInst hold_pin_$i] setLocation $x $y }
+        }
         puts $handle [delay_chain_line $name $slack $setup $chain $need]
     }
     close $handle
