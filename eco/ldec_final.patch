@@ -392,7 +392,7 @@
  
    logic        decode_app_enable;
    logic        decode_app_write;
-@@ -339,19 +337,44 @@
+@@ -339,19 +337,22 @@
      .read_data   (app_read_data[3])
    );
  
@@ -405,42 +405,22 @@
 -    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
 -      assign app_hard[slot][lane] = app_read_data[slot][8*lane+7];
 -      assign app_weak[slot][lane] = 1'b0;
+-    end
+-  end
 +  assign unload_word = app_read_data[unload_slot];
-+
-+  // The weak-flag comparison sees a memory's read data only in the cycle after
-+  // an unload read of its slot, which is the cycle in which the unload takes
-+  // the word. In every other cycle its input is zero, so that the decode reads
-+  // of the slot that unload_slot points at next do not toggle it.
-+  logic [3:0]   weak_select_q;
-+  logic [255:0] weak_word;
-+
-+  always_ff @(posedge clk) begin
-+    if (reset_q) begin
-+      weak_select_q <= 4'd0;
-+    end else begin
-+      for (int slot = 0; slot < 4; slot++) begin
-+        weak_select_q[slot] <= unload_read & (unload_slot == 2'(slot));
-+      end
-     end
-   end
- 
--  assign unload_hard = app_hard[unload_slot];
--  assign unload_weak = app_weak[unload_slot];
-+  assign weak_word = (app_read_data[0] & {256{weak_select_q[0]}})
-+                   | (app_read_data[1] & {256{weak_select_q[1]}})
-+                   | (app_read_data[2] & {256{weak_select_q[2]}})
-+                   | (app_read_data[3] & {256{weak_select_q[3]}});
 +
 +  // Hard decisions and weak flags for the unload. A bit is weak when |L| is
 +  // at most the row's threshold, and threshold 0 flags nothing.
 +  for (genvar lane = 0; lane < 32; lane++) begin : g_unload_lane
 +    logic signed [7:0] value;
 +    logic signed [7:0] limit;
-+
-+    assign value = weak_word[8*lane +: 8];
+ 
+-  assign unload_hard = app_hard[unload_slot];
+-  assign unload_weak = app_weak[unload_slot];
++    assign value = unload_word[8*lane +: 8];
 +    assign limit = {2'b00, threshold};
 +
-+    assign unload_hard[lane] = unload_word[8*lane+7];
++    assign unload_hard[lane] = value[7];
 +    assign unload_weak[lane] = (|threshold) & (value[7] ? (value >= -limit) : (value <= limit));
 +  end
  
