@@ -763,7 +763,7 @@
      source_queue.push_back(entry);
      rows_sent++;
      if (cut_beats == 0) rows_queued++;
-@@ -1640,6 +1680,300 @@
+@@ -1646,6 +1686,300 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -1064,7 +1064,7 @@
    // Main sequence
    // ---------------------------------------------------------------------------
    initial begin
-@@ -1718,6 +2052,7 @@
+@@ -1724,6 +2058,7 @@
        "registers":         watchdog_cycles = 40000;
        "stall":             watchdog_cycles = 120000;
        "sets":              watchdog_cycles = 200000;
@@ -1072,7 +1072,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run(test_name);
-@@ -1754,6 +2089,7 @@
+@@ -1760,6 +2095,7 @@
        "registers":         test_registers();
        "stall":             test_stall();
        "sets":              test_sets();

@@ -1326,14 +1326,20 @@ module ldec_top_tb;
              trials, in_flight, revealing);
     if (revealing == 0) fail("counter clear before hresetn: no trial could show a repeated clear");
 
-    // A clear with no reset after it leaves every counter at zero
+    // A clear with no reset after it leaves every counter at zero. Eight
+    // clears, each after a row and a random wait of 0 to 7 hclk cycles, meet
+    // the request toggle at both values, so a clear that a request turning
+    // the toggle to 0 swallowed would show.
     ready_percent = 100;
-    queue_row(quick);
-    wait_quiet();
-    ahb_write(CONTROL_ADDR, 32'h0000_0001);
-    do read_status(status); while (status[1] && hcycle < 4000000);
-    clear_counts();
-    check_counters("after the clears across hresetn");
+    for (int clear = 0; clear < 8; clear++) begin
+      queue_row(quick);
+      wait_quiet();
+      repeat (random_below(8)) @(negedge hclk);
+      ahb_write(CONTROL_ADDR, 32'h0000_0001);
+      do read_status(status); while (status[1] && hcycle < 4000000);
+      clear_counts();
+      check_counters($sformatf("after clear %0d following the clears across hresetn", clear));
+    end
   endtask
 
   // Holds hresetn low and leaves its release to the next transfer
