@@ -551,7 +551,54 @@ Two faults were found by probes of the RTL of release 1.6, in both revisions.
      - The top's ``ahb_reset`` run, ``hresetn`` 1 to 8 ``hclk`` cycles after
        a clear.
 
-7 Found Sound
+7 Sixth Review: Closure of the Final Revision in Release 1.7
+============================================================
+
+Release 1.7 left the final top unrouted and the final engine over its power
+goal. The causes were read from that release's databases and sign-off reports
+(runs 140 and 144); the fixes were judged on new layouts (record 023).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR6-1
+     - The final top's ECO added 230 hold cells, 173 of them at engine
+       ``ld_llr`` pins in the spine, and its routing left 21 markers. The
+       engines' clock branch is mostly wire (240 um unbuffered from the clk
+       pin to the tree's root, then about 100 um to each engine's buffer),
+       so the balance at SS left the engines' registers about 100 ps after
+       the top's at FF, and every path into an engine needed hold delay.
+       Detailed routing then put the engines' clock pins 21 to 54 ps later
+       at FF than global route's estimate (median 26 ps), so paths repaired
+       to 25 ps at global route fell to -23.8 ps.
+     - serious
+     - In the final top the engines' clock pins stand 60 ps earlier at SS
+       than the builder's balance (``cts_block_early_ps``, two register-root
+       buffers), and each engine input pin is held to 35 ps more hold at
+       global route, by delay cells at the pin's point in the rows
+       (``route_hold_block_margin``).
+     - The final top's layout and sign-off (record 023).
+   * - DR6-2
+     - The final engine read 62.27 mW against the 62.0 mW goal. Its weak-flag
+       comparators follow ``app_read_data[unload_slot]`` in every cycle, and
+       the slot that ``unload_slot`` points at next is usually decoding:
+       1,379 cells and 0.339 mW in the fan-in of the unload's side bits.
+     - minor
+     - Open. A registered select per slot, set in the cycle after an unload
+       read of that slot, ANDed the memory's read data into the comparators'
+       input (commit edae65b; the final bench passed, and failed with one
+       select forced high). Its layout did not close: global route's
+       electrical repair put nine buffers in a row on a slice net
+       (-309.3 ps of setup), so the change was reverted (record 023).
+     - Not covered: the final engine's goals row stays pending.
+
+8 Found Sound
 =============
 
 The layer pipeline and its 54 cycles, the use of every memory port in every
