@@ -14,6 +14,7 @@ help:
 	@echo "  make cut-count                                 routing demand across the lane area"
 	@echo "  make check-floorplan                           placed design against the plan"
 	@echo "  make test-check-floorplan                      the check must reject a bad case"
+	@echo "  make eco recover finish gds                    ECO, power recovery, fill and GDS on the routed design"
 	@echo "  make abstract                                  engine views for the top"
 	@echo "  make flow-ci                                   engine through global placement"
 	@echo "Model and checks:"
@@ -69,7 +70,7 @@ define run_logged
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(RUN_DIR)/reports/$(1).time
 endef
 
-.PHONY: synth floorplan pdn gplace place cts groute route eco finish gds cut-count check-floorplan test-check-floorplan abstract flow-ci
+.PHONY: synth floorplan pdn gplace place cts groute route eco recover finish gds cut-count check-floorplan test-check-floorplan abstract flow-ci
 synth:     $(SYNTH_DIR)/1_synth.v
 floorplan: $(RUN_DIR)/2_floorplan.odb
 pdn:       $(RUN_DIR)/3_pdn.odb
@@ -79,6 +80,7 @@ cts:       $(RUN_DIR)/5_1_cts.odb
 groute:    $(RUN_DIR)/6_groute.odb
 route:     $(RUN_DIR)/7_route.odb
 eco:       $(RUN_DIR)/7_1_eco.odb
+recover:   $(RUN_DIR)/7_2_recover.odb
 finish:    $(RUN_DIR)/final.odb
 gds:       $(RUN_DIR)/final.gds
 
@@ -120,7 +122,10 @@ $(STAMPS)/eco: $(RUN_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Detailed routing|ECO) $(SESSION) $(SCRIPTS)/eco.tcl \
 	    $(SCRIPTS)/delay_cells.tcl $(SCRIPTS)/long_wires.tcl $(if $(filter ldec_top,$(LEVEL)),constraints/ldec_engine.func.sdc)
 
-$(STAMPS)/finish: $(RUN_DIR)/7_1_eco.odb FORCE
+$(STAMPS)/recover: $(RUN_DIR)/7_1_eco.odb FORCE
+	@$(STAMP) $@ $< $(call settings,Routing|Power recovery) $(SESSION) $(SCRIPTS)/recover.tcl
+
+$(STAMPS)/finish: $(RUN_DIR)/7_2_recover.odb FORCE
 	@$(STAMP) $@ $< $(call settings,Routing|Fill) $(SESSION) $(SCRIPTS)/finish.tcl
 
 $(STAMPS)/gds: $(RUN_DIR)/final.odb FORCE
@@ -184,6 +189,12 @@ $(RUN_DIR)/7_1_eco.odb: $(STAMPS)/eco
 	$(call run_logged,eco_close_2,ECO_PASS=2 ECO_STEP=close $(OPENROAD) $(SCRIPTS)/eco.tcl)
 	@if [ -f $(RUN_DIR)/reports/eco_2.summary ]; then cat $(RUN_DIR)/reports/eco_2.summary; fi
 	@cp $(RUN_DIR)/7_1_eco_2.odb $@
+
+# Power recovery moves cells to slower threshold flavours where timing allows, on the ECO's wires; a
+# level that does not set it passes the ECO's database on.
+$(RUN_DIR)/7_2_recover.odb: $(STAMPS)/recover
+	$(call run_logged,recover,$(OPENROAD) $(SCRIPTS)/recover.tcl)
+	@cat $(RUN_DIR)/reports/recover.summary
 
 $(RUN_DIR)/final.odb: $(STAMPS)/finish
 	$(call run_logged,finish,$(OPENROAD) $(SCRIPTS)/finish.tcl)

@@ -216,6 +216,20 @@ set eco_hold_cells {
 # budgets, ul_tag[14]'s BUFx2 read 333.2 ps at its 50 fF after routing (run 84).
 set eco_resize 1
 
+# Power recovery
+# The final engine drew 62.27 mW on sign-off's workload against the 62.0 mW goal (release 1.7, with
+# the 8-bit APP). After the ECO its logic cells move to slower threshold flavours, which switch with
+# less internal power, where every path through a changed cell keeps 10 ps of setup at SS and 5 ps of
+# hold, and its driver's slew stays within 94% of the limit (recover.tcl). The thresholds are the setup
+# slack over which a cell moves one flavour in each round. The base engine meets the goal as built
+# (61.68 mW) and is left as it is.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set recover_setup_margin 10
+    set recover_hold_margin  5
+    set recover_slew_pct     94
+    set recover_thresholds   {200 120 80 50 30 20}
+}
+
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires.
 # Each threshold flavour needs fillers of its own implant.

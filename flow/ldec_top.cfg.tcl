@@ -358,6 +358,9 @@ set eco_tree_split_slew_ps 320
 set eco_split_cell      BUFx6f_ASAP7_75t_L
 set eco_passes          2
 
+# Power recovery
+# Not set: the top's own cells draw 6.55 mW of its figure, and its power follows the engines'.
+
 # Fill
 # Each threshold flavour needs fillers of its own implant.
 set fill_cells {

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/scripts/session.tcl
-open_stage $run_dir/7_1_eco.odb
+open_stage $run_dir/7_2_recover.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_sdc
