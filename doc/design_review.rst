@@ -556,7 +556,8 @@ Two faults were found by probes of the RTL of release 1.6, in both revisions.
 
 Release 1.7 left the final top unrouted and the final engine over its power
 goal. The causes were read from that release's databases and sign-off reports
-(runs 140 and 144); the fixes were judged on new layouts (record 023).
+(runs 140 and 144); the fixes were judged on new layouts and built again in
+release 1.8's ``make signoff`` (record 023).
 
 .. list-table::
    :header-rows: 1
@@ -590,13 +591,18 @@ goal. The causes were read from that release's databases and sign-off reports
        the slot that ``unload_slot`` points at next is usually decoding:
        1,379 cells and 0.339 mW in the fan-in of the unload's side bits.
      - minor
-     - Open. A registered select per slot, set in the cycle after an unload
-       read of that slot, ANDed the memory's read data into the comparators'
-       input (commit edae65b; the final bench passed, and failed with one
-       select forced high). Its layout did not close: global route's
-       electrical repair put nine buffers in a row on a slice net
-       (-309.3 ps of setup), so the change was reverted (record 023).
-     - Not covered: the final engine's goals row stays pending.
+     - A registered select per slot, set in the cycle after an unload read of
+       that slot, ANDed the memory's read data into the comparators' input
+       (commit edae65b; the final bench passed, and failed with one select
+       forced high). Its layout did not close: global route's electrical
+       repair put nine buffers in a row on a slice net (-309.3 ps of setup),
+       so the change was reverted. A power recovery stage after the ECO
+       (commit 8869564) then moved 8,680 of the final engine's logic cells to
+       slower threshold flavours where every path through them keeps 10 ps of
+       setup and 5 ps of hold, which lowered the figure to 61.89 mW
+       (record 023).
+     - The final engine's sign-off, goals (release 1.8 runs 155 and 157), and
+       the final top's (run 156).
 
 8 Found Sound
 =============

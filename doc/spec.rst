@@ -870,6 +870,20 @@ enable register, failed in detailed placement and cost the APP write data
 95 ps of a path left at +0.3 ps (run 132, record 020), so the buses stay
 ungated.
 
+After the ECO a power recovery stage (``recover.tcl``) moves logic cells to
+slower threshold flavours where timing allows. The flavours share a layout and
+pins, so no wire moves, and in the kit's typical views a slower flavour
+switches with less internal power: a BUFx2 takes 0.27 pJ a transition in RVT,
+0.33 pJ in LVT and 0.50 pJ in SLVT, averaged over its tables. Each round moves
+the cells whose setup slack at SS lies over the round's threshold (200 ps down
+to 20 ps) one flavour slower, and takes back every change on a path left under
+10 ps of setup at SS or 5 ps of hold at SS or FF, or on a net whose slew passes
+94% of the limit. Clock-tree cells and spares keep their flavour. Only the
+final engine sets the stage, since the 8-bit APP took it over its goal (62.27
+mW in release 1.7); in release 1.8 the stage changed 8,680 of its cells and
+sign-off read 61.89 mW (record 023). The base engine meets its goal as built,
+and each top's power follows its engines'.
+
 11 Timing Budgets
 =================
 

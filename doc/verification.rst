@@ -320,6 +320,15 @@ clean-clone ``.ci/run`` of commit a465e65, the RTL of release 1.7.
      - 768 of 768
      - 329 of 329
 
+Release 1.8's sign-off runs (record 023; runs 153 to 157) drew the same
+mutants on the built layouts' RTL: both engines caught 29 of 30 and 16 of 20,
+with the five engine survivors below, and both tops 29 of 30 (1 more proved
+equivalent) and 20 of 20, the only survivor being the ``u_app2`` gate enable
+below; the settle-count mutant and the mutant that holds a clear's request
+toggle at 1 are now caught. Lines and branches read 408 of 408 and 187 of 187
+(base engine), 409 and 187 (final engine), and 768 or 769 of them and 329 of
+329 (base and final tops).
+
 The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
 One line at each level is excluded from coverage: the restart of a slot that
 is neither free nor loading in ``ldec_load``, which a first beat reaches only

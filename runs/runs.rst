@@ -1616,6 +1616,149 @@ last column gives the cause and the fix.
      - 42,151
      - 5,632 um2
      - 022
+   * - 145
+     - final top, commit cbede3b, on the final engine of 139
+     - ECO (clock tree on): no marker
+     - +37.2 (ECO)
+     - 0
+     - 14.1 / 11.0 (ECO)
+     - 0
+     - 0
+     - 10,274
+     - 1,554 um2
+     - 023
+   * - 146
+     - final engine, commit edae65b (gated weak-flag comparators)
+     - ECO: stopped, DPL-0036 (routed setup -296.7)
+     - -309.3 (global route)
+     - -52,234
+     - 30.7 / 15.0 (global route)
+     - 0
+     - not reached
+     - 42,650
+     - 5,666 um2
+     - 023
+   * - 147
+     - final engine of 139, commit 60d7f48
+     - sign-off: SIGNOFF OPEN (goals, record)
+     - +5.7
+     - 0
+     - 24.0 / 4.9
+     - 0
+     - 0
+     - 42,151
+     - 5,632 um2
+     - 023
+   * - 148
+     - final top of 145, commit 60d7f48
+     - sign-off: SIGNOFF FAIL (goals); open: drc, levels, record
+     - +32.1
+     - 0
+     - 14.5 / 4.0
+     - 0
+     - 20,389 (M4.W.3, sampled)
+     - 9,993
+     - 1,514 um2
+     - 023
+   * - 149
+     - base engine, commit edae65b, from the clock tree
+     - finish: DEF and GDS equal to 137's
+     - +6.2 (ECO)
+     - 0
+     - 22.8 / 5.6 (ECO)
+     - 0
+     - 0
+     - 40,765
+     - 5,438 um2
+     - 023
+   * - 150
+     - base top, commit edae65b, from the clock tree, on 149's views
+     - finish: DEF and GDS equal to 138's
+     - +46.5 (ECO)
+     - 0
+     - 8.5 / 8.3 (ECO)
+     - 0
+     - 0
+     - 10,254
+     - 1,552 um2
+     - 023
+   * - 151
+     - final engine, commit edae65b with setup repair at global route (trial setting outside the repository)
+     - global route: not finished, the machine stopped in the ECO
+     - -121.2 (global route)
+     - not kept
+     - not kept
+     - 0
+     - not reached
+     - not kept
+     - not kept
+     - 023
+   * - 152
+     - final top of 145, commit f55d330
+     - sign-off: not finished, the machine stopped
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 023
+   * - 153
+     - release 1.8, base engine, commit 8869564
+     - sign-off: SIGNOFF PASS
+     - +6.2
+     - 0
+     - 22.7 / 5.6
+     - 0
+     - 0
+     - 40,822
+     - 5,441 um2
+     - 023
+   * - 154
+     - release 1.8, base top, commit 8869564
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +48.4
+     - 0
+     - 8.5 / 7.6
+     - 0
+     - 21,039 (M4.W.3, sampled)
+     - 10,303
+     - 1,554 um2
+     - 023
+   * - 155
+     - release 1.8, final engine with power recovery, commit 8869564
+     - sign-off: SIGNOFF FAIL (goals, on a pending row that no longer failed; power 61.89 mW); open: record
+     - +5.9
+     - 0
+     - 24.0 / 4.9
+     - 0
+     - 0
+     - 42,451
+     - 5,632 um2
+     - 023
+   * - 156
+     - release 1.8, final top, commit 8869564, on the views of 155
+     - sign-off: SIGNOFF OPEN (drc, record)
+     - +32.1
+     - 0
+     - 38.8 / 6.1
+     - 0
+     - 20,399 (M4.W.3, sampled)
+     - 10,324
+     - 1,556 um2
+     - 023
+   * - 157
+     - final engine of 155, commit b195818, signoff run --record
+     - sign-off: SIGNOFF PASS (61.89 mW)
+     - +5.9
+     - 0
+     - 24.0 / 4.9
+     - 0
+     - 0
+     - 42,451
+     - 5,632 um2
+     - 023
 
 Runs 1 to 7 come from the flow at commit 825a160 and the RTL at da97b3a; the
 engine RTL did not change between them. Runs 8 to 11 come from the flow at
@@ -1719,3 +1862,23 @@ configuration entries and two pending rows added.
 Runs 133 to 136 are release 1.6, one ``make signoff`` from a clean clone of
 commit 3459667, with sign-off's figures and placed cell counts; the DRC count
 of a top is that of sign-off's sampled windows (record 021).
+
+Runs 145 to 157 are release 1.8 (record 023). Run 145 is the final top of
+commit cbede3b built by make from its clock tree on, in a folder that held
+release 1.7's final engine and final top through placement; its figures are
+the flow's, extracted after the ECO. Run 146 is the final engine of commit
+edae65b built from synthesis, stopped in its ECO; its figures are the flow's
+at global route after repair. Runs 147 and 148 are sign-off runs of those
+layouts at the commits named, with sign-off's figures and placed cell counts;
+the DRC count of a top is that of sign-off's sampled windows. Runs 149 and 150
+are the base engine and top of commit edae65b built by make from their clock
+trees, in a folder that held release 1.7's base stages through placement,
+with the flow's figures; their DEF and GDS equal release 1.7's. Run 151 is the
+final engine of commit edae65b again from its global route, with setup
+repaired there (a trial setting kept outside the repository), and run 152 a
+sign-off run of run 145's layout at commit f55d330; the machine stopped during
+both, and its databases were lost with it. Runs 153 to 156 are one ``make
+signoff`` of commit 8869564 on the replacement machine, in a folder where a
+``make layout`` of commit f55d330 had built both engines through their ECO and
+both tops through placement, with sign-off's figures and placed cell counts.
+Run 157 is a recording sign-off run of run 155's layout at commit b195818.

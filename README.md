@@ -20,80 +20,80 @@ model and test changes are one patch (`eco/ldec_final.patch`).
 
 ## Status
 
-**Release 1.7** is the run of `make signoff` from a checkout of commit 8c9351f
-(runs 137 to 140, record 022), with signoff 1.6d, on RTL that mends two faults
-of both revisions (design review DR5-1 and DR5-2): the APP value is now 8 bits
-(-127 to 127), so one wrong bit at full scale no longer drives a row to the
-complement codeword, and a counter clear followed by `hresetn` no longer clears
-the counters twice. The final revision's weak flags moved from the write-back
-to the unload. The build folder already held the engines, the base top and the
-final top through its clock tree from earlier make runs of the same sources;
-their content stamps matched, so `make signoff` kept them and ran every later
-stage, every sign-off run and the project's checks. Sign-off then ran again at
-commits a19c53c to b0bee95 (runs 141 to 144), which add two configuration
-entries of the base revision and two pending rows of the final engine.
+**Release 1.8** is one `make signoff` of commit 8869564 with signoff 1.6d
+(runs 153 to 156, record 023), on a replaced machine, in a build folder where
+a `make layout` of commit f55d330 had built both engines through their ECO and
+both tops through placement; every later stage and every sign-off run and
+check ran in the `make signoff`. Run 157 signed off the final engine's layout
+again at commit b195818, which takes the power rows that no longer fail off
+the pending list, and recorded its figures (commit 99daaae).
 
-**Release 1.7 is incomplete, and the design is not signed off.** The final
-top did not route: the top's ECO added 230 hold cells, 173 of them at the final
-engines' `ld_llr` pins, whose hold need at FF rose to 145 ps in the new final
-engine's views (114 ps in the base engine's), and its routing kept 21 markers
-(9 shorts) through three attempts (run 140, record 022, Section 4). The final
-top therefore has no sign-off run and none of its checks.
+The RTL of both revisions is that of release 1.7, with its two mends (design
+review DR5-1 and DR5-2): an 8-bit APP value, so one wrong bit at full scale no
+longer drives a row to the complement codeword, and a counter clear that
+`hresetn` follows no longer acts twice. This release closes the final
+revision:
+- The final top lays out and routes clean: its engines' clock pins stand 60
+  ps earlier at SS than the tree builder's balance, and global route holds
+  their input pins to 35 ps more hold margin (commit cbede3b, DR6-1), so the
+  ECO puts no cell at an engine pin.
+- The final engine meets its power goal: a power recovery stage after the ECO
+  (commit 8869564, DR6-2) moves 8,680 logic cells to slower threshold
+  flavours where every path through them keeps 10 ps of setup and 5 ps of
+  hold, and sign-off's workload power falls from 62.27 to 61.89 mW.
+
+**Two levels are signed off, and the tops stay open only on their DRC
+`tool:` rows.** The base and final engines read SIGNOFF PASS; both tops pass
+every check but `drc` and `record`, whose markers all lie on grid via landings
+inside the SRAM outlines, where the kit's SRAMs have no layout (`signoff/pending`).
 
 | Level | Verdict (signoff 1.6d) | Workload power, goal 62.0 / 380.0 mW | Setup SS / hold FF |
 |---|---|---|---|
-| Base engine (run 142) | SIGNOFF PASS | 61.68 mW | +6.2 / +5.6 ps |
-| Final engine (run 144) | SIGNOFF OPEN (goals, record) | 62.27 mW, over the goal | +5.7 / +4.9 ps |
-| Base top (run 143) | SIGNOFF OPEN (drc, record) | 376.73 mW | +48.4 / +7.6 ps |
-| Final top (run 140) | not routed: the ECO's routing left 21 markers | not run | not run |
+| Base engine (run 153) | SIGNOFF PASS, 28 checks | 61.68 mW | +6.2 / +5.6 ps |
+| Final engine (run 157) | SIGNOFF PASS, 28 checks | 61.89 mW | +5.9 / +4.9 ps |
+| Base top (run 154) | SIGNOFF OPEN (drc, record), 28 checks pass | 376.73 mW | +48.4 / +7.6 ps |
+| Final top (run 156) | SIGNOFF OPEN (drc, record), 28 checks pass | 377.91 mW | +32.1 / +6.1 ps |
 
-The release's `make signoff` itself ended failed, on the layout of the final
-top and every check that needs it, on the verdicts of the three other levels,
-and on `targets`, `power-inputs` and `power-inputs-final`. Two of its sign-off
-failures came from the configurations, not the layouts: the base engine now
-drives `ul_side` low, which structure found as four unlisted constant outputs,
-and the base top's crossings found the same pins without a clock arc; the
-entries of commit a19c53c list them with their reason, and runs 141 to 143
-pass both checks. The base top's first run also failed `levels`, because the
-base engine's run had failed. The project's checks of the base revision
-passed and rejected their bad cases, besides `targets` and `power-inputs`:
-flat timing across the engines' edges reads +6.5 ps setup and +4.4 ps hold at
-FF, all 372 engine outputs of the base top lie within their load budgets,
-every scan chain of both levels shifts (engine 4 chains, top 28), and no
-control output is unknown after reset.
+In the `make signoff` itself the final engine's run (155) ended SIGNOFF FAIL
+on one item: the pending row of its power goal, under which nothing failed any
+more. The base levels' layouts give the same sign-off figures as release 1.7's
+(runs 142 and 143) to the last digit. `make signoff` ended failed on the three
+verdicts above and on `targets`, `power-inputs` and `power-inputs-final`. The
+project's other checks passed and rejected their bad cases: flat timing across
+the engines' edges reads +6.5 ps setup and +4.4 ps hold at FF (base) and +7.0
+ps and +6.1 ps (final), all 372 engine outputs of each top lie within their
+load budgets, every scan chain shifts (engine 4 chains, top 28), and no
+control output is unknown after reset (record 023, Section 7).
 
-Open in release 1.7:
-- The final top's layout (above). Candidate fixes, not yet tried: repair the
-  engine-pin hold margin in the top's clock-tree and global-route stages, so
-  that the cells are placed before detailed routing, or lower the final
-  engine's input hold need by placing its port registers earlier on its tree.
-- The final engine's power: 62.27 mW on sign-off's figure against 62.0 mW
-  (60.10 mW in release 1.6). The 8-bit APP adds about 2.5 mW an engine; the
-  base engine reads 61.68 mW. `signoff/pending` lists the goal and the record
-  row that waits on it. No attempt at this figure has been made yet.
+Open:
+- The final engine's power margin is 0.11 mW (61.89 against 62.0 mW), and the
+  final top's 2.09 mW. The base engine does not run power recovery, since it
+  meets its goal as built.
 - The base engine's utilization reads 46.7% against the plan's 44 +- 2%, so
   `make targets` fails: the 8-bit datapath adds about 2.6 points inside the
-  frozen outline. The final engine's reads 48.4%, inside its band of 48 +- 2%,
-  which had failed at 45.2% in releases 1.4 to 1.6 (DR4-7); `make
-  targets-final` still fails, on the missing final top.
-- Power with the SRAMs' bus inputs, which sign-off leaves out: the base engine
-  61.68 + 5.41 = 67.09 mW and the base top 409.18 mW, each over its goal
-  (`make power-inputs`, the `tool:` rows `power-inputs` and
+  frozen outline. The final engine's reads 48.4%, inside its band of 48 +- 2%
+  (DR4-7), and `make targets-final` passes.
+- Power with the SRAMs' bus inputs, which sign-off leaves out: engines 67.09
+  and 67.30 mW, tops 409.18 and 410.36 mW, each over its goal (`make
+  power-inputs power-inputs-final`, the `tool:` rows `power-inputs` and
   `power-inputs-final`). Three attempts missed the goal on this figure
   (records 019 and 020).
-- Top DRC (a `tool:` row): the base top's 21,039 markers of M4.W.3 all lie on
-  the M4 landings of the engine grid's vias inside SRAM outlines (`make
-  drc-trace`: 19,296 over the 64x256 SRAMs, 1,743 over the sign memories, none
-  untraced). The engine's run draws the SRAMs as their LEF pins, whose rails
-  lie under the landings; the top's run reads the engine's GDS, where the SRAM
-  cells are empty. `make drc-macro-pins` and `make drc-trace` stand in. The
-  tops' record rows wait on it.
+- Top DRC (a `tool:` row at each top): 21,039 markers of M4.W.3 in the base
+  top's sampled windows and 20,399 in the final top's all lie on the M4
+  landings of the engine grid's vias inside SRAM outlines (`make drc-trace
+  drc-trace-final`, none untraced). The engine's run draws the SRAMs as their
+  LEF pins, whose rails lie under the landings; the top's run reads the
+  engine's GDS, where the SRAM cells are empty. `make drc-macro-pins` and
+  `make drc-trace` stand in. The tops' record rows wait on it.
 - DRC coverage: sign-off and the further seeds drew 520 of the base top's
-  1,617 windows and 95 and 94 of the engines' 240 (`make drc-coverage`); the
-  rest are unchecked.
-- The base top's register skew at the tree stage, 132.3 ps in release 1.6,
-  was not traced further. Its hclk port registers now stand 113.1 ps from the
-  hclk mean at SS, inside the 125 ps limit (120.0 ps in release 1.6).
+  1,617 windows, 517 of the final top's, and 95 and 94 of the engines' 240
+  (`make drc-coverage drc-coverage-final`); the rest are unchecked.
+- Mutants that survive the benches: at each top one SRAM clock-gate enable
+  held at 1 (`u_app2.enable_q`), which changes power only; in the final engine
+  five (one of `u_unload.read_next`, four control mutants), as in release 1.7.
+- The tops' register skew at the tree stage was not traced further; the port
+  registers stand within their limits (final top: clk 28.2 ps, hclk 98.9 ps
+  from the mean at SS).
 
 ![Base top](runs/pictures/top_final.png)
 
@@ -102,48 +102,68 @@ The picture shows the base revision's top from release 1.7 (run 138, 482.3 x
 between the two rows, the ingress pins on the west edge and the output pins on
 the east, and the AHB, clock, reset and scan pins on the north edge, whose nets
 run down the two channels between the engine columns.
-`runs/pictures/top_final_revision.png` still shows the final top of release
-1.6, whose RTL had both faults.
+`runs/pictures/top_final_revision.png` shows the final top of release 1.8 (run
+156).
 
-Every figure in the table below comes from release 1.7 (runs 137 to 144,
-commits 8c9351f to b0bee95), except where a row names another release. The
-final top has no figure in release 1.7.
+Every figure in the table below comes from release 1.8 (`make signoff` of
+commit 8869564, runs 153 to 156 and its checks, and run 157 of the final
+engine at commit b195818; record 023), except where a row names another run.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
 | Engine row period at 8 iterations | at most 3,600 cycles | 3,459 cycles | 3,459 cycles | engine sign-off, bench |
-| Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | not run | top sign-off, bench |
-| Coverage, lines and branches | 90% | engine 408 of 408 and 187 of 187; top 768 of 768 and 329 of 329 (`make ci`, commit a465e65) | engine 409 of 409 and 187 of 187 (run 144) | sign-off, coverage |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 29, 16; top 28 (1 more proved equivalent), 20 | the same at both levels | `make ci`, commit a465e65 |
-| Engine setup and hold, SS and FF, both modes | no violation | +6.2 ps, +5.6 ps | +5.7 ps, +4.9 ps | engine sign-off, slack |
-| Top setup and hold | no violation | +48.4 ps, +7.6 ps | not routed | top sign-off, slack |
-| Flat timing across the hierarchy | no violation | setup +6.5 ps, hold +4.4 ps (FF) | not run | `make flat-timing` |
+| Throughput of the top | at least 2.98 Gb/s | 3.108 Gb/s (6 engines) | 3.108 Gb/s (6 engines) | top sign-off, bench |
+| Coverage, lines and branches | 90% | engine 408 of 408 and 187 of 187; top 768 of 768 and 329 of 329 | engine 409 of 409 and 187 of 187; top 769 of 769 and 329 of 329 | sign-off, coverage |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | engine 29, 16; top 29 (1 more proved equivalent), 20 | the same at both levels | sign-off, mutants |
+| Engine setup and hold, SS and FF, both modes | no violation | +6.2 ps, +5.6 ps | +5.9 ps, +4.9 ps | engine sign-off, slack |
+| Top setup and hold | no violation | +48.4 ps, +7.6 ps | +32.1 ps, +6.1 ps | top sign-off, slack |
+| Flat timing across the hierarchy | no violation | setup +6.5 ps, hold +4.4 ps (FF) | setup +7.0 ps, hold +6.1 ps (FF) | `make flat-timing flat-timing-final` |
 | Engine outline | 48% of the core less macros with the final estimate, aspect at most 2:1 | 152.7 x 144.7 um = 22,100 um2 (limit 22,110), aspect 1.06 | the same, held to the base by the frozen check | engine sign-off, goals, frozen |
 | Engine utilization, without spares | base near 44%, final 48% | 46.7%, a miss (plan band 44 +- 2%) | 48.4% (plan band 48 +- 2%) | `make targets targets-final` |
-| Spare cells | a cluster within about 20 um of every point of the logic area | engine 20 clusters, 17.3 um at most, 38.5 um2; top 22 clusters, 17.2 um, 42.3 um2 | engine 20 clusters, 17.4 um, 38.5 um2 | `make targets targets-final` |
-| SLVT share | at most 32% | engine 7.1%, top 2.3% | engine 12.4% | `make targets targets-final` |
-| Port register skew | clk within 50 ps of the mean, hclk within 125 ps | engine 36.4 ps; top clk 17.5 ps, hclk 113.1 ps (SS) | engine 34.1 ps | sign-off, clocks |
-| Clock-pin slew at TT | at most 60 ps | engine 19.8 ps, top 30.2 ps | engine 19.3 ps | sign-off, clocks |
-| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.32% / 0.32%; top 1.04% / 1.37% (VDD / VSS); 1.69% in all | engine 0.26% / 0.28% | sign-off, ir; "in all" adds the engine's and the top's worst drop on one rail |
-| Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 309.1 ps, top 297.2 ps at most | engine 315.2 ps | sign-off, electrical |
-| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within | not run | `make engine-loads` |
-| Workload power | engine at most 62.0 mW, top at most 380.0 mW | engine 61.68 mW, top 376.73 mW | engine 62.27 mW, a miss | sign-off, power |
-| Workload power with the SRAMs' bus inputs | the same | engine 67.09 mW, top 409.18 mW, misses | not run | `make power-inputs` |
-| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checks pass, DRC reads 21,039 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass | sign-off, drc, lvs, routing |
-| Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | not run | `make scan-shift` |
+| Spare cells | a cluster within about 20 um of every point of the logic area | engine 20 clusters, 17.3 um at most, 38.5 um2; top 22 clusters, 17.2 um, 42.3 um2 | engine 20 clusters, 17.4 um, 38.5 um2; top 22 clusters, 17.1 um, 42.3 um2 | `make targets targets-final` |
+| SLVT share | at most 32% | engine 7.1%, top 2.3% | engine 2.8%, top 1.4% | `make targets targets-final` |
+| Port register skew | clk within 50 ps of the mean, hclk within 125 ps | engine 36.4 ps; top clk 17.5 ps, hclk 113.1 ps (SS) | engine 34.1 ps; top clk 28.2 ps, hclk 98.9 ps (SS) | sign-off, clocks |
+| Clock-pin slew at TT | at most 60 ps | engine 19.8 ps, top 30.2 ps | engine 19.3 ps, top 24.1 ps | sign-off, clocks |
+| Static IR drop | 0.5% engine, 2.5% top, 3% in all | engine 0.32% / 0.32%; top 1.04% / 1.37% (VDD / VSS); 1.69% in all | engine 0.26% / 0.28%; top 1.05% / 1.37%; 1.65% in all | sign-off, ir; "in all" adds the engine's and the top's worst drop on one rail |
+| Slew at SS | 320 ps at every port and pin of both levels (SDC) | engine 309.1 ps, top 297.2 ps at most | engine 314.8 ps, top 291.8 ps | sign-off, electrical |
+| Engine output loads at the top | within the budgets of the specification, Section 11.1 | 372 of 372 within | 372 of 372 within | `make engine-loads engine-loads-final` |
+| Workload power | engine at most 62.0 mW, top at most 380.0 mW | engine 61.68 mW, top 376.73 mW | engine 61.89 mW, top 377.91 mW | sign-off, power |
+| Workload power with the SRAMs' bus inputs | the same | engine 67.09 mW, top 409.18 mW, misses | engine 67.30 mW, top 410.36 mW, misses | `make power-inputs power-inputs-final` |
+| DRC, LVS, routing | clean | engine: all pass; top: LVS and router checks pass, DRC reads 21,039 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace`) | engine: all pass; top: LVS and router checks pass, DRC reads 20,399 M4.W.3 markers, every one on a grid via landing inside an SRAM (`make drc-trace-final`) | sign-off, drc, lvs, routing |
+| Scan shift through every chain | every chain | 4 engine chains, 28 top chains pass | 4 engine chains, 28 top chains pass | `make scan-shift scan-shift-final` |
 | Four-state reset | no unknown control output | pass at both levels | pass at both levels | `make fourstate fourstate-final` |
 
 ## Closed and open
+
+Closed in release 1.8 (record 023):
+- The final top's layout (DR6-1). Its engines' clock pins stand 60 ps earlier
+  at SS than the tree builder's balance, and global route holds their input
+  pins to 35 ps more hold margin; the ECO added 38 hold cells, none at an
+  engine pin, and routed with no marker (run 156). Sign-off passes every
+  check but drc and record (run 156).
+- The final engine's power (DR6-2): a power recovery stage after the ECO,
+  set for the final engine, moves logic cells off the clock tree to slower
+  threshold flavours where timing allows, and the engine reads 61.89 mW
+  against 62.0 mW (SIGNOFF PASS, run 157); the final top reads 377.91 mW. An
+  earlier attempt, feeding the weak-flag comparators only in the cycle in
+  which the unload takes a word, did not lay out (run 146) and was reverted
+  (commit 60d7f48).
+- A counter clear that a request turning the handshake toggle to 0 would
+  swallow: the top bench's `ahb_reset` run now checks eight clears at random
+  phases, and the mutant that run 148's draw left alive is caught in runs 154
+  and 156.
+- Every level of both revisions was built again from committed files on a
+  replaced machine, and the base levels give release 1.7's sign-off figures.
 
 Closed in release 1.7 (record 022):
 - One wrong bit at full scale left as the complement codeword with
   `out_pass` high (DR5-1). The APP range of +-127 holds a channel value plus
   four messages, and the model, the `fullscale` vector set and both benches
-  hold the rows that failed; the engines of both revisions are laid out with
+  hold the rows that failed; every level of both revisions is laid out with
   it and the base engine is signed off.
 - A counter clear followed by `hresetn` cleared the counters twice (DR5-2). A
   clear rides only on a request that turns the handshake toggle to 1; the
-  top's `ahb_reset` run judges 48 trials of it, and the base top is laid out
+  top's `ahb_reset` run judges 48 trials of it, and both tops are laid out
   with it.
 - The interface datasheet's output order, `ID` value, pending-bit bounds,
   top latency and the other ingress, register and reset rules.
@@ -209,7 +229,9 @@ revision). It fails unless every configuration ends SIGNOFF PASS and every
 check passes; the verdicts are in `build/signoff_status/`. Release 1.6 ran
 from 07:32 to 13:25 (record 021), with the further DRC seeds, on an empty build folder;
 release 1.7's ran from 00:17 to about 02:00 on a folder whose layouts earlier make runs had built
-(record 022).
+(record 022), and release 1.8's from 07:30 to 09:40 on a folder where a `make layout` of
+an earlier commit had built the engines through their ECO and the tops through placement
+(record 023).
 `make views` collects GDS, LEF, Liberty, netlists, parasitics, SDC
 and the engine pin order of both revisions under `build/handoff/`. Other targets are listed by `make help`. `build/` holds every
 output. Each flow stage saves a database and reruns only when the content of
