@@ -211,10 +211,10 @@ sign-off bench, mutant and coverage checks at both levels and the final
 revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
-check with its bad case. `.ci/run` installs what it needs and calls it; a clean clone of commit 62d7556,
-release 1.7's records, passed it in 14 minutes with an empty HOME on this
-machine, and one of b0bee95, release 1.7's last change to code, benches and
-configurations, in 18 minutes.
+check with its bad case. `.ci/run` installs what it needs and calls it; a clean clone of commit d9b6890,
+release 1.8's records, which holds every change to code, benches and
+configurations of the release, passed it in 15 minutes (905 s) with an empty
+HOME on this machine.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
