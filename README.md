@@ -89,8 +89,9 @@ Open:
   1,617 windows, 517 of the final top's, and 95 and 94 of the engines' 240
   (`make drc-coverage drc-coverage-final`); the rest are unchecked.
 - Mutants that survive the benches: at each top one SRAM clock-gate enable
-  held at 1 (`u_app2.enable_q`), which changes power only; in the final engine
-  five (one of `u_unload.read_next`, four control mutants), as in release 1.7.
+  held at 1 (`u_app2.enable_q`), which changes power only; in each engine
+  five (`u_unload.read_next` and four control mutants), as in release 1.7,
+  with the reasoning for each in the verification plan, Section 3.
 - The tops' register skew at the tree stage was not traced further; the port
   registers stand within their limits (final top: clk 28.2 ps, hclk 98.9 ps
   from the mean at SS).
