@@ -70,9 +70,9 @@ Open:
   final top's 2.09 mW. The base engine does not run power recovery, since it
   meets its goal as built.
 - The base engine's utilization reads 46.7% against the plan's 44 +- 2%, so
-  `make targets` fails: the 8-bit datapath adds about 2.6 points inside the
-  frozen outline. The final engine's reads 48.4%, inside its band of 48 +- 2%
-  (DR4-7), and `make targets-final` passes.
+  `make targets` fails (the project's row `targets`): the 8-bit datapath adds
+  about 2.6 points inside the frozen outline. The final engine's reads 48.4%,
+  inside its band of 48 +- 2% (DR4-7), and `make targets-final` passes.
 - Power with the SRAMs' bus inputs, which sign-off leaves out: engines 67.09
   and 67.30 mW, tops 409.18 and 410.36 mW, each over its goal (`make
   power-inputs power-inputs-final`, the `tool:` rows `power-inputs` and
@@ -177,8 +177,10 @@ engine output loads (release 1.3), engine ports, ECO figures, spare cells,
 DRC rows and static drop at short rail ends (release 1.2). Their records are
 017 to 021.
 
-Open: the items listed under the status above, each with its figure in
-`signoff/pending` where sign-off judges it.
+Open: the items listed under the status above. Each miss stands with its
+figure in `signoff/pending`: sign-off's items under their level's name, and the
+project's own checks `targets`, `power-inputs` and `power-inputs-final` under
+theirs.
 
 ## Layout of the repository
 
