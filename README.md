@@ -214,10 +214,9 @@ sign-off bench, mutant and coverage checks at both levels and the final
 revision's bench and mutant checks, the engine flow through global placement
 with the floorplan check (which must also reject its bad case), `signoff
 --early` on the placed engine and on the top's netlist, and the four-state
-check with its bad case. `.ci/run` installs what it needs and calls it; a clean clone of commit d9b6890,
-release 1.8's records, which holds every change to code, benches and
-configurations of the release, passed it in 15 minutes (905 s) with an empty
-HOME on this machine.
+check with its bad case. `.ci/run` installs what it needs and calls it; a clean clone of commit 4a057d1,
+which holds every change to code, benches and configurations of release 1.8,
+passed it in 14 minutes (805 s) with an empty HOME on this machine.
 
 `make signoff` builds both revisions at both levels from a clean checkout to
 GDS, the two revisions side by side (`REVISION=final` selects the final
